@@ -1,0 +1,410 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_directed.py    Directed testbench programs from the reference model
+# ============================================================================
+
+"""Writes tests/cases/directed_*.hex, the named cases of the testbench.
+
+The files are generated: run this script after a change to it or to the model.
+Each program loads every register that it reads before the first read, and
+stores every register that it writes, so that each runs alone from any state.
+"""
+
+import argparse
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(HERE)), "model"))
+
+from flufftail import LANES, UNIFORMS                                # noqa: E402
+from generate_vectors import ffma, fmov, moderate, moderate_lanes    # noqa: E402
+from operation import (FADD, FMUL, ILLEGAL, LDW, NOP, REUSE_A, REUSE_B,  # noqa: E402
+                       REUSE_C, STW, Operation)
+from program import Program, load, store, write_case                # noqa: E402
+
+SEED = 0x44_49_52
+ONE = 0x3F800000
+TWO = 0x40000000
+FIVE = 0x40A00000
+REUSE = {"a": REUSE_A, "b": REUSE_B, "c": REUSE_C}
+
+
+def nop():
+    return Operation(opcode=NOP)
+
+
+def reader(warp, result, register, operand, reuse=0, lane_mask=0xF):
+    """An operation that reads register as the given operand."""
+    if operand == "move":
+        return fmov(warp, result, register, lane_mask=lane_mask)
+    if operand == "store":
+        return store(warp, register)
+    sources = {"a": 33, "b": 35, "c": 37}
+    sources[operand] = register
+    marks = REUSE[operand] if reuse else 0
+    return ffma(warp, result, sources["a"], sources["b"], sources["c"], reuse=marks, lane_mask=lane_mask)
+
+
+class Directed:
+    """A program body with its operand loads put in front and its results stored at the end."""
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.body = []
+        self.values = {}
+        self.unstored = []
+
+    def pair(self, slot0, slot1=None):
+        slot1 = slot1 if slot1 is not None else nop()
+        self.body.append((slot0, slot1))
+        for operation in (slot0, slot1):
+            if operation.opcode == STW:
+                key = (operation.warp, operation.src_c)
+                self.unstored = [written for written in self.unstored if written != key]
+            elif operation.destination() is not None:
+                key = (operation.warp, operation.destination())
+                if key not in self.unstored:
+                    self.unstored.append(key)
+
+    def in_slot(self, slot, operation):
+        self.pair(*((operation, None) if slot == 0 else (nop(), operation)))
+
+    def store_results(self):
+        """Stores what the body wrote since the last call, before a later step overwrites it."""
+        for warp, register in list(self.unstored):
+            self.pair(store(warp, register))
+
+    def gap(self, count):
+        for _ in range(count):
+            self.pair(nop())
+
+    def value(self, warp, register, lanes):
+        """Fixes the loaded value of a register read before any write."""
+        self.values[(warp, register)] = lanes
+
+    def build(self):
+        program = Program()
+        written = set()
+        needed = []
+        for pair in self.body:
+            for operation in pair:
+                for _, register in operation.register_sources():
+                    key = (operation.warp, register)
+                    if key not in written and key not in needed:
+                        needed.append(key)
+            for operation in pair:
+                if operation.destination() is not None:
+                    written.add((operation.warp, operation.destination()))
+        loads = [program.operand_load(warp, register, self.values.get((warp, register)) or
+                                      moderate_lanes(self.rng)) for warp, register in needed]
+        program.stream(loads)
+        for slot0, slot1 in self.body:
+            program.pair(slot0, slot1)
+        program.store_dirty()
+        return program
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+def same_word_reads(rng):
+    """A pipe write of one half against reads of the other half at issue distances 5 to 10."""
+    case = Directed(rng)
+    number = 0
+    for distance in range(5, 11):
+        for both in (False, True):
+            for half in (0, 1):
+                warp = number % 16
+                number += 1
+                word = 8 * rng.randrange(1, 6) + 2 * rng.randrange(4)
+                written, other = word + half, word + 1 - half
+                operand = rng.choice("abc")
+                consumer = reader(warp, 48 + 2 * (number % 8), other, operand)
+                if both:
+                    consumer = ffma(warp, consumer.dst, other, written, other)
+                case.in_slot(rng.randrange(2), ffma(warp, written, 33, 35, 37))
+                case.gap(distance - 1)
+                case.in_slot(number % 2, consumer)
+                case.gap(4)
+                case.store_results()
+    return case.build(), [moderate(rng) for _ in range(UNIFORMS)]
+
+
+def same_word_load(rng):
+    """Loads into one half while the other half is read in every following pair."""
+    case = Directed(rng)
+    for number in range(8):
+        warp = number
+        word = 2 * rng.randrange(32)
+        half = number % 2
+        written, other = word + half, word + 1 - half
+        bank = (word >> 1) & 3
+        case.pair(load(warp, written, moderate_lanes(rng)))
+        for step in range(20):
+            # Results go to another bank, so the late load never holds them back
+            result = 8 * (step % 8) + 2 * ((bank + 1 + step % 3) % 4)
+            operand = ("move", "a", "b", "c")[step % 4]
+            case.pair(reader(warp, result, other, operand))
+            if step % 8 == 7:
+                case.store_results()
+        case.pair(reader(warp, 62 if bank != 3 else 60, written, "a"))
+        case.store_results()
+    return case.build(), [moderate(rng) for _ in range(UNIFORMS)]
+
+
+def load_in_slot1(rng):
+    """LDW in slot 1 of a pair whose slot 0 reads the loaded register."""
+    case = Directed(rng)
+    for number, operand in enumerate(("a", "b", "c", "move", "store", "a")):
+        warp = number
+        case.pair(reader(warp, 10, 1, operand, reuse=number == 5), load(warp, 1, moderate_lanes(rng)))
+        case.pair(reader(warp, 12, 1, "a"))
+        case.gap(number)
+        case.pair(reader(warp, 14, 1, "b"))
+        case.store_results()
+    return case.build(), [moderate(rng) for _ in range(UNIFORMS)]
+
+
+def load_after_fma(rng):
+    """FFMA r5, STW r5 and LDW r5 at the shortest spacings, then readers of r5."""
+    case = Directed(rng)
+    for variant in range(5):
+        warp = variant
+        produce = ffma(warp, 5, 33, 35, 37)
+        save = store(warp, 5)
+        fetch = load(warp, 5, moderate_lanes(rng))
+        orders = (
+            ((produce, None), (save, None), (fetch, None)),
+            ((produce, save), (fetch, None)),
+            ((produce, None), (save, fetch)),
+            ((produce, save), (nop(), fetch)),
+            ((produce, fetch), (save, None)),
+        )
+        for slot0, slot1 in orders[variant]:
+            case.pair(slot0, slot1)
+        case.pair(reader(warp, 6, 5, "c"))
+        case.store_results()
+    return case.build(), [moderate(rng) for _ in range(UNIFORMS)]
+
+
+def uniform_reuse(rng):
+    """A marked uniform operand b, then a read of the register of the same number."""
+    case = Directed(rng)
+    uniforms = [moderate(rng) for _ in range(UNIFORMS)]
+    number = 0
+    for slot in (0, 1):
+        for distance in (1, 2, 3):
+            for index in (3, 67):
+                warp = number % 16
+                number += 1
+                marked = ffma(warp, 8, 0, index & 0x3F, 8, b_uniform=1, ub_hi=index >> 6, reuse=REUSE_B)
+                alias = ffma(warp, 9, 0, 3, 9, reuse=REUSE_B)
+                again = ffma(warp, 10, 0, 3, 10)
+                case.in_slot(slot, marked)
+                case.gap(distance - 1)
+                case.in_slot(slot, alias)
+                case.in_slot(slot, again)
+                case.store_results()
+    return case.build(), uniforms
+
+
+def uniform_traffic(rng):
+    """FFMA and FMUL with uniform operands over 96 registers, for register-port traffic."""
+    case = Directed(rng)
+    uniforms = [moderate(rng) for _ in range(UNIFORMS)]
+    for step in range(240):
+        warp = step % 16
+        pair = []
+        for slot in (0, 1):
+            index = rng.randrange(96)
+            opcode = FMUL if step % 5 == 0 else None
+            operation = ffma(warp, 32 + 2 * (step % 8) + slot, 2 * rng.randrange(16) + 1, index & 0x3F,
+                             2 * rng.randrange(16) + 1, b_uniform=1, ub_hi=index >> 6)
+            if opcode is not None:
+                operation = operation.with_fields(opcode=opcode, src_c=0)
+            pair.append(operation)
+        case.pair(*pair)
+    return case.build(), uniforms
+
+
+def partial_mask_bypass(rng):
+    """r4 holds 1.0, a write of 5.0 to lane 0 only, then readers of r4 at gaps of 0 to 9 pairs."""
+    case = Directed(rng)
+    number = 0
+    for gap in range(10):
+        for operand, reuse, slot in (("a", False, 0), ("b", True, 1), ("c", False, 1), ("move", False, 0),
+                                     ("store", False, 0), ("a", True, 0)):
+            warp = number % 16
+            number += 1
+            case.value(warp, 1, [TWO] * LANES)
+            case.value(warp, 2, [TWO] * LANES)
+            case.value(warp, 3, [ONE] * LANES)
+            case.pair(load(warp, 4, [ONE] * LANES))
+            case.pair(ffma(warp, 4, 1, 2, 3, lane_mask=0b0001))
+            case.gap(gap)
+            case.in_slot(slot, reader(warp, 8, 4, operand, reuse=reuse))
+            if reuse:
+                # Read again through the entry that the marked read filled
+                case.in_slot(slot, reader(warp, 20, 4, operand))
+            case.store_results()
+    return case.build(), [moderate(rng) for _ in range(UNIFORMS)]
+
+
+def own_destination_reuse(rng):
+    """FFMA r4 = r4 * r5 + r6 with a marked, then a slot-0 reader of r4 as a."""
+    case = Directed(rng)
+    number = 0
+    for gap in range(9):
+        warp = number % 16
+        number += 1
+        case.pair(ffma(warp, 4, 4, 5, 6, reuse=REUSE_A))
+        case.gap(gap)
+        case.pair(ffma(warp, 8, 4, 7, 9, reuse=REUSE_A if gap % 2 else 0))
+        case.pair(ffma(warp, 10, 4, 7, 9))
+        case.store_results()
+
+        # Slot 0 marks r4 while slot 1 of the same pair writes it
+        warp = number % 16
+        number += 1
+        case.pair(ffma(warp, 9, 4, 5, 6, reuse=REUSE_A), ffma(warp, 4, 1, 3, 7))
+        case.gap(gap)
+        case.pair(ffma(warp, 8, 4, 7, 9))
+        case.store_results()
+    return case.build(), [moderate(rng) for _ in range(UNIFORMS)]
+
+
+def bank_conflicts(rng):
+    """Pairs wanting 1 to 6 words of one bank, with marks and uniform operands."""
+    case = Directed(rng)
+    for number in range(48):
+        warp = number % 16
+        bank = number % 4
+        words = 1 + number % 6
+        registers = [8 * word + 2 * bank + rng.randrange(2) for word in rng.sample(range(8), words)]
+        operands = registers + [rng.choice(registers) for _ in range(6 - words)]
+        rng.shuffle(operands)
+        result = 8 * rng.randrange(8) + 2 * ((bank + 2) % 4)
+        slot0 = ffma(warp, result, *operands[:3], reuse=rng.randrange(8))
+        slot1 = ffma(warp, result ^ 1, *operands[3:], reuse=rng.randrange(8))
+        if number % 3 == 0:
+            index = rng.randrange(UNIFORMS)
+            slot1 = slot1.with_fields(b_uniform=1, src_b=index & 0x3F, ub_hi=index >> 6)
+        case.pair(slot0, slot1)
+        if number % 2:
+            case.pair(slot0.with_fields(dst=result ^ 16), slot1.with_fields(dst=result ^ 17))
+        case.store_results()
+    return case.build(), [moderate(rng) for _ in range(UNIFORMS)]
+
+
+def return_into_idle(rng):
+    """Loads that the bench returns before their LDW is offered to an idle block."""
+    case = Directed(rng)
+    for warp in range(3):
+        for register in (1, 2, 9, 18):
+            case.pair(load(warp, register, moderate_lanes(rng)))
+        case.pair(load(warp, 9, moderate_lanes(rng), rng.choice((0x5, 0xA, 0x1))))
+        case.pair(ffma(warp, 20, 1, 2, 9), fmov(warp, 21, 18))
+    return case.build(), [moderate(rng) for _ in range(UNIFORMS)]
+
+
+def return_behind_store(rng):
+    """More stores than credits ahead of an LDW whose return arrives during the stall."""
+    case = Directed(rng)
+    for register in range(1, 8):
+        case.pair(store(0, register))
+    case.pair(load(0, 10, moderate_lanes(rng)))
+    case.pair(ffma(0, 11, 10, 1, 2))
+    case.pair(store(0, 10))
+    return case.build(), [moderate(rng) for _ in range(UNIFORMS)]
+
+
+def late_load_bound(rng):
+    """Four late returns behind a run of pipe writes to their banks."""
+    case = Directed(rng)
+
+    # The operand loads come first and are written before the gap ends
+    case.gap(30)
+    case.pair(load(0, 0, moderate_lanes(rng)), load(0, 1, moderate_lanes(rng)))
+    case.pair(load(0, 8, moderate_lanes(rng)), load(0, 2, moderate_lanes(rng)))
+    for step in range(8):
+        case.pair(ffma(1, 16 + 8 * (step % 6), 3, 5, 7), ffma(1, 18 + 8 * (step % 6), 5, 7, 3))
+    case.pair(ffma(0, 40, 0, 1, 8), fmov(0, 42, 2))
+    return case.build(), [moderate(rng) for _ in range(UNIFORMS)]
+
+
+def illegal_opcode(rng):
+    """An illegal opcode among arithmetic, to set the sticky status bit."""
+    case = Directed(rng)
+    bogus = Operation.decode(rng.getrandbits(46)).with_fields(opcode=ILLEGAL, warp=2, dst=7)
+    case.pair(ffma(2, 8, 1, 3, 5), bogus)
+    case.pair(ffma(2, 8, 8, 3, 5, lane_mask=0b0110))
+    return case.build(), [moderate(rng) for _ in range(UNIFORMS)]
+
+
+def idle_before(rng):
+    """A little of everything ahead of the idle stretch."""
+    case = Directed(rng)
+    index = 17
+    case.pair(ffma(0, 8, 1, 3, 5), ffma(0, 9, 3, index, 5, b_uniform=1))
+    case.pair(Operation(opcode=FADD, warp=0, dst=10, src_a=8, src_c=1), fmov(0, 11, 9))
+    case.pair(ffma(0, 12, 8, 9, 10, reuse=REUSE_A | REUSE_C))
+    case.pair(ffma(0, 14, 8, 3, 11, reuse=REUSE_A))
+    return case.build(), [moderate(rng) for _ in range(UNIFORMS)]
+
+
+def idle_after(rng):
+    """A loaded register stored by an STW alone in the block, for its latency."""
+    case = Directed(rng)
+    case.pair(load(3, 21, moderate_lanes(rng)))
+    case.gap(24)
+    case.pair(store(3, 21))
+    case.pair(store(3, 21), ffma(3, 22, 21, 21, 21))
+    return case.build(), [moderate(rng) for _ in range(UNIFORMS)]
+
+
+CASES = {
+    "directed_r2": same_word_reads,
+    "directed_r2_load": same_word_load,
+    "directed_r3": load_in_slot1,
+    "directed_r4": load_after_fma,
+    "directed_r5": uniform_reuse,
+    "directed_r6": uniform_traffic,
+    "directed_extra1": partial_mask_bypass,
+    "directed_extra2": own_destination_reuse,
+    "directed_conflicts": bank_conflicts,
+    "directed_r7": return_into_idle,
+    "directed_r7_store": return_behind_store,
+    "directed_r14": late_load_bound,
+    "directed_illegal": illegal_opcode,
+    "directed_idle_a": idle_before,
+    "directed_idle_b": idle_after,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the directed testbench programs")
+    parser.add_argument("--output", default=HERE, help="directory of the vector files")
+    arguments = parser.parse_args()
+
+    header = "// Generated by tests/cases/make_directed.py (case {}), do not edit"
+    print(f"{'case':<20} {'pairs':>6} {'LDW':>5} {'STW':>5} {'lane-FMAs':>10}")
+    for number, (name, build) in enumerate(CASES.items()):
+        program, uniforms = build(random.Random(SEED + number))
+        counts, _ = write_case(arguments.output, name, program, uniforms)
+
+        # The vector writer names its own generator on the first line
+        for kind in ("prog", "load", "store", "uniform", "count"):
+            path = os.path.join(arguments.output, f"{name}.{kind}.hex")
+            with open(path) as handle:
+                lines = handle.read().split("\n")
+            lines[0] = header.format(name)
+            with open(path, "w") as handle:
+                handle.write("\n".join(lines))
+        print(f"{name:<20} {counts[0]:6d} {counts[1]:5d} {counts[2]:5d} {counts[3]:10d}")
+
+
+if __name__ == "__main__":
+    main()
