@@ -1,0 +1,9 @@
+// ============================================================================
+// flufftail_pkg.sv    Block-wide sizing constants
+// ============================================================================
+
+package flufftail_pkg;
+
+    localparam int REUSE_ENTRIES = 2;
+
+endpackage
