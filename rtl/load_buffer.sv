@@ -13,14 +13,9 @@ module load_buffer (
     output logic [3:0]       entry_mask
 );
 
-    logic [1:0] load_entry_q;
-
-    // Target entry
-    always_ff @(posedge clk) begin
-        load_entry_q <= load_entry;
-    end
-
     // Entries
+    // load_entry comes straight from a top register and names the entry for a
+    // return at the coming edge, so it reaches the gate enables unregistered.
     for (genvar e = 0; e < 4; e++) begin : g_entry
         logic        entry_clock;
         logic [31:0] data_q;
@@ -28,7 +23,7 @@ module load_buffer (
 
         clock_gate u_entry_gate (
             .clk         (clk),
-            .enable      (ld_valid & (load_entry_q == 2'(e))),
+            .enable      (ld_valid & (load_entry == 2'(e))),
             .test_enable (test_mode),
             .gated_clk   (entry_clock)
         );
