@@ -1,0 +1,84 @@
+# ============================================================================
+# flufftail_interface.sdc    flufftail derates, port budgets and crossings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+# The queues and the uniform file have a typical view only, so they carry 10%
+# at every corner
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_64x64}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_64x64}]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Delays outside the block, counted from the mean clock arrival at its registers
+source /opt/signoff/sdc.tcl
+set core_outside    [at_mean_arrival clk]
+set regport_outside [at_mean_arrival clk_reg]
+
+# Scheduler link, north edge
+set_input_delay  {*}$core_outside -max 470 [get_ports {sched_valid sched_op[*]}]
+set_input_delay  {*}$core_outside -min 0   [get_ports {sched_valid sched_op[*]}]
+set_output_delay {*}$core_outside -max 470 [get_ports sched_ready]
+set_output_delay {*}$core_outside -min 0   [get_ports sched_ready]
+
+# Load return and store data links, south edge
+set load_store_inputs  [get_ports {ld_valid ld_data[*] ld_warp[*] ld_reg[*] ld_mask[*] st_credit}]
+set load_store_outputs [get_ports {ld_credit st_valid st_data[*]}]
+set_input_delay  {*}$core_outside -max 590 $load_store_inputs
+set_input_delay  {*}$core_outside -min 0   $load_store_inputs
+set_output_delay {*}$core_outside -max 590 $load_store_outputs
+set_output_delay {*}$core_outside -min 0   $load_store_outputs
+
+# Register port, west edge, on clk_reg
+set_input_delay  {*}$regport_outside -max 4000 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay  {*}$regport_outside -min 0    [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$regport_outside -max 4000 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$regport_outside -min 0    [get_ports {reg_ack reg_rdata[*]}]
+
+# Test ports, east edge: a quarter of the period outside, because scan_en and
+# test_mode still cross the strip to the lanes, whose own budget leaves them 45%
+set test_budget [expr {0.25 * [get_property [get_clocks clk] period]}]
+set_input_delay  {*}$core_outside -max $test_budget [get_ports {test_mode scan_en scan_in[*]}]
+set_input_delay  {*}$core_outside -min 0            [get_ports {test_mode scan_en scan_in[*]}]
+set_output_delay {*}$core_outside -max $test_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0            [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Register port crossings
+# ----------------------------------------------------------------------------
+# The request, address and write data are held in clk_reg registers from before
+# the request synchronizer's first stage sees the request until the access is
+# made two clk cycles later, so each crossing into clk is bounded to one clk
+# period. Hold between asynchronous clocks has no meaning.
+set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk_reg] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
+# The acknowledge enters the clk_reg synchronizer, and the read data is held
+# while the acknowledge is high, so both are bounded to one clk period.
+set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
+
+# ----------------------------------------------------------------------------
+# Reset inputs
+# ----------------------------------------------------------------------------
+# Both resets are asserted asynchronously at their synchronizers and released
+# through them, so each is bounded to one period of its own clock and has no
+# hold check. The zero input delays only name each reset's clock.
+set_input_delay {*}$core_outside    0 [get_ports rst_n]
+set_input_delay {*}$regport_outside 0 [get_ports rst_reg_n]
+set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_reg_n]
+set_false_path -hold -from [get_ports rst_reg_n]

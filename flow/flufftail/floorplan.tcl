@@ -1,0 +1,160 @@
+# ============================================================================
+# floorplan.tcl    flufftail outline, lanes, strip macros, pins and grid
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list 0 $core_margin_y $die_width [expr {$die_height - $core_margin_y}]]
+source $kit_dir/openRoad/make_tracks.tcl
+
+proc snap {value grid} { return [expr {round($value / $grid) * $grid}] }
+
+proc instances_of {master} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend names [$inst getName] }
+    }
+    return [lsort -dictionary $names]
+}
+
+# ----------------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------------
+# Four lanes in a row at R0, u_lane0 at the west end
+set lanes [instances_of fma_lane]
+if {[llength $lanes] != 4} { error "floorplan: expected 4 lanes, found [llength $lanes]" }
+set lane_x {}
+foreach lane $lanes {
+    set x [expr {$lane_end_margin + [llength $lane_x] * ($lane_width + $lane_channel)}]
+    place_macro -macro_name $lane -location [list $x $south_margin] -orientation R0
+    lappend lane_x $x
+}
+
+# ----------------------------------------------------------------------------
+# Strip macros
+# ----------------------------------------------------------------------------
+# At R90 the macros' west-edge pins face south, towards the strip logic and the
+# lanes. The uniform file sits at the west end with the register port, the two
+# queues under the scheduler pins at the centre of the north edge.
+set strip_top  $die_height
+set uniform    [instances_of fakeregfile_64x64]
+set queues     [instances_of fakeregfile_32x46]
+set uniform_master [[ord::get_db] findMaster fakeregfile_64x64]
+set queue_master   [[ord::get_db] findMaster fakeregfile_32x46]
+# At R90 a macro's height becomes its width
+set uniform_depth  [ord::dbu_to_microns [$uniform_master getWidth]]
+set queue_depth    [ord::dbu_to_microns [$queue_master getWidth]]
+set queue_span     [ord::dbu_to_microns [$queue_master getHeight]]
+
+# place_macro checks an R90 macro against the core at its R0 outline, so these
+# are placed through odb, whose location is the lower left of the turned outline.
+proc place_turned {name x y} {
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setOrient R90
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus FIRM
+}
+
+set uniform_y [snap [expr {$strip_top - $macro_halo - $uniform_depth}] 0.27]
+place_turned $uniform [snap $uniform_x 0.432] $uniform_y
+
+set centre_x  [expr {$die_width / 2.0}]
+set queue_y   [snap [expr {$strip_top - $macro_halo - $queue_depth}] 0.27]
+place_turned [lindex $queues 0] [snap [expr {$centre_x - $queue_gap / 2.0 - $queue_span}] 0.432] $queue_y
+place_turned [lindex $queues 1] [snap [expr {$centre_x + $queue_gap / 2.0}] 0.432] $queue_y
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+tapcell -distance $tap_distance \
+    -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set strip_bottom [expr {$south_margin + $lane_height}]
+set pin_depth 0.4
+place_pin -pin_name clk -layer $pin_layer_vertical -pin_size [list 0.032 $pin_depth] \
+    -location [list [snap $centre_x 0.064] [expr {$die_height - $pin_depth / 2.0}]]
+
+proc pins_matching {pattern} {
+    set names {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {[regexp $pattern [$port getName]]} { lappend names [$port getName] }
+    }
+    return $names
+}
+
+# Scheduler link and core reset at the north centre, above the queues
+set_io_pin_constraint -pin_names [pins_matching {^(sched_|rst_n$)}] \
+    -region top:[expr {$centre_x - 30}]-[expr {$centre_x + 30}]
+
+# Register port and its clock and reset on the west edge of the strip
+set_io_pin_constraint -pin_names [pins_matching {^(reg_|clk_reg$|rst_reg_n$)}] \
+    -region left:$strip_bottom-$die_height
+
+# Test ports on the east edge of the strip
+set_io_pin_constraint -pin_names [pins_matching {^(test_mode|scan_en|scan_in|scan_out)}] \
+    -region right:$strip_bottom-$die_height
+
+# Each lane's load and store slices under that lane, the link controls at the
+# centre channel
+foreach x $lane_x lane {0 1 2 3} {
+    set slice {}
+    for {set bit [expr {32 * $lane}]} {$bit < 32 * $lane + 32} {incr bit} {
+        lappend slice "ld_data\[$bit\]" "st_data\[$bit\]"
+    }
+    lappend slice "ld_mask\[$lane\]"
+    set_io_pin_constraint -pin_names $slice -region bottom:$x-[expr {$x + $lane_width}]
+}
+set channel_west [expr {[lindex $lane_x 1] + $lane_width}]
+set_io_pin_constraint -pin_names [pins_matching {^(ld_valid|ld_warp|ld_reg|ld_credit|st_valid|st_credit)}] \
+    -region bottom:$channel_west-[lindex $lane_x 2]
+
+place_pins_by_placement -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.128
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Rails on M1 and M2 and straps on M5 and M6 wherever rows are (strip, channels
+# and south margin), M8 straps over the whole die in line with the lanes' M6
+# straps, and M9 straps across them. The top's own M6 straps sit half a pitch
+# off the M8 ones, so that the stacked vias from M5 to M8 cross no M6 strap;
+# joined to M8 directly, the short M6 pieces in the channels stop pdngen
+# (PDN-0179).
+# Stripe offsets count from the core origin
+set strap_offset [expr {fmod($south_margin + $lane_strap_offset - $core_margin_y, $strap_pitch)}]
+define_pdn_grid -name top -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch \
+    -offset [expr {$strap_offset + $strap_pitch / 2}]
+add_pdn_stripe -grid top -layer M8 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Cut pitches keep the V6 and V8 arrays at the deck's spacing
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Lanes: their M6 pins join the M8 straps above
+define_pdn_grid -name lanes -macro -cells fma_lane -halo [list $block_halo $block_halo $block_halo $block_halo]
+add_pdn_connect -grid lanes -layers {M6 M8} -cut_pitch 0.078
+
+# Strip macros at R90: their M4 rails run north-south, so they join M6 straps
+define_pdn_grid -name strip_macros -macro -cells {fakeregfile_32x46 fakeregfile_64x64} -orient {R90} \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid strip_macros -layers {M4 M6}
+
+pdngen

@@ -1,0 +1,65 @@
+# ============================================================================
+# setup.tcl    flufftail flow settings
+# ============================================================================
+
+set macros              {fakeregfile_32x46 fakeregfile_64x64}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set synth_blackboxes    {fma_lane}
+# ABC maps for 900 ps of the 1176 ps period, leaving the rest for wires and
+# the flops' own delay and setup
+set synth_delay_target  900
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set blocks              {fma_lane}
+set scan_enable_port    scan_en
+# Die of 240.192 x 150.12 um: a 3.24 um south margin for the load and store
+# port buffers, the lanes (56.16 x 125.28) in a row with 5.184 um channels,
+# flush with the west and east edges, and a 21.6 um strip on top. The strip
+# holds the top's 2,317 um2 of cells (15,351 after synthesis, scan included)
+# and 438 um2 of macros at 53%. Lane origins sit on the 0.432 um
+# grid that keeps their M5 pins on the top's tracks.
+set lane_width          56.16
+set lane_height         125.28
+set lane_channel        5.184
+set lane_end_margin     0
+set south_margin        3.24
+set strip_height        21.6
+set die_width           [expr {2 * $lane_end_margin + 4 * $lane_width + 3 * $lane_channel}]
+set die_height          [expr {$south_margin + $lane_height + $strip_height}]
+# Rows stop 0.54 um short of the north and south edges, where the rail vias
+# would cross the die edge
+set core_margin_y       0.54
+set macro_halo          0.54
+set block_halo          0.54
+# Uniform file at the west end beside the register port logic
+set uniform_x           10.8
+set queue_gap           2.16
+set pin_layer_vertical  M7
+set pin_layer_horizontal M4
+set route_layers        {M2 M7}
+set clock_route_layers  {M4 M7}
+set tap_distance        25
+
+# Floorplan targets held by check_floorplan.tcl
+set utilization_window  {48 58}
+set reset_sync_flops    4
+set pin_sides           {
+    {^(sched_|clk$|rst_n$)}                north
+    {^(reg_|clk_reg$|rst_reg_n$)}          west
+    {^(ld_|st_)}                           south
+    {^(test_mode|scan_en|scan_in|scan_out)} east
+}
+# Lane power straps, repeated by the top's M6 and M8 straps above them
+set lane_strap_offset   [expr {1.08 + 0.513}]
+set strap_pitch         5.4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set flow_dont_use       {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_*}
+set place_density       0.62

@@ -1,0 +1,49 @@
+# ============================================================================
+# setup.tcl    fma_lane flow settings
+# ============================================================================
+
+set macros              {fakeregfile_128x64}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set synth_blackboxes    {}
+# ABC maps for 900 ps of the 1176 ps period, leaving the rest for wires and
+# the flops' own delay and setup
+set synth_delay_target  900
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set blocks              {}
+set scan_enable_port    scan_enable
+# Die of 56.16 x 125.28 um: 1040 sites wide, 464 rows tall, both on the 2.16 um
+# grid that puts rows and the banks' M4 pins on track.
+set die_width           56.16
+set die_height          125.28
+# Rows stop 1.08 um short of the north and south edges, so the M5 straps never
+# reach the M5 pins there.
+set core_margin_x       0.54
+set core_margin_y       1.08
+set collector_width     28.0
+# Bank keep-out, x and y
+set macro_halo          {1.08 0.54}
+set block_halo          0
+set pin_layer_vertical  M5
+set route_layers        {M2 M6}
+set clock_route_layers  {M4 M6}
+set tap_distance        25
+
+# Floorplan targets held by check_floorplan.tcl
+set utilization_window  {48 58}
+set reset_sync_flops    0
+set pin_sides           {
+    {^(ld_valid|ld_data|ld_mask|st_data)}  south
+    {.}                                    north
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set flow_dont_use       {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_*}
+set place_density       0.62
