@@ -65,6 +65,12 @@ name = "fma_lane"
 lef  = "build/fma_lane/abstract/fma_lane.lef"
 lib  = { slow = "build/fma_lane/abstract/fma_lane_SS.lib", typical = "build/fma_lane/abstract/fma_lane_TT.lib", fast = "build/fma_lane/abstract/fma_lane_FF.lib" }
 
+# The lanes' banks are simulated from their model at this level too
+[[macro]]
+name  = "fakeregfile_128x64"
+lib   = { typical = "build/kit/lib/fakeregfile_128x64.lib" }
+model = ["macros/fakeregfile_128x64.sv"]
+
 [[macro]]
 name  = "fakeregfile_32x46"
 lib   = { typical = "build/kit/lib/fakeregfile_32x46.lib" }

@@ -1,0 +1,1272 @@
+// ============================================================================
+// flufftail_tb.sv    Self-checking testbench of the lane block
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module flufftail_tb;
+
+    localparam int    DEPTH      = 4096;
+    localparam int    CONTROL    = 128;
+    localparam int    STATUS     = 129;
+    localparam int    CYCLES     = 130;
+    localparam int    FMA_COUNT  = 131;
+
+    // ========================================================================
+    // Clocks and resets
+    // ========================================================================
+
+    real    clk_period = 1.176;
+    real    reg_half = 5.0;
+    logic   clk = 1'b0;
+    logic   clk_reg = 1'b0;
+    logic   rst_n = 1'b0;
+    logic   rst_reg_n = 1'b0;
+    longint cycle = 0;
+    string  test_name = "";
+    int     seed = 1;
+
+    initial begin
+        real period;
+        if ($value$plusargs("period_ns=%f", period))
+            clk_period = period;
+        forever begin
+            #(clk_period / 2.0);
+            clk = ~clk;
+        end
+    end
+
+    initial begin
+        int phase;
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        void'($urandom(seed));
+        phase = $urandom % 1000;
+        #(phase * 0.01);
+        forever begin
+            #(reg_half);
+            clk_reg = ~clk_reg;
+        end
+    end
+
+    // The block takes transfers from the fourth clk edge and the third clk_reg
+    // edge after release. Outputs must be low from a few edges into a reset.
+    logic core_live;
+    logic core_next_live;
+    logic core_quiet;
+    int   core_release_edges;
+    logic reg_live;
+    logic reg_next_live;
+    logic reg_quiet;
+    int   reg_release_edges;
+    int   core_resets = 0;
+
+    reset_window u_core_window (
+        .clk           (clk),
+        .reset_n       (rst_n),
+        .first_edge    (4),
+        .settle_edges  (4),
+        .live          (core_live),
+        .next_live     (core_next_live),
+        .quiet         (core_quiet),
+        .release_edges (core_release_edges)
+    );
+
+    reset_window u_reg_window (
+        .clk           (clk_reg),
+        .reset_n       (rst_reg_n),
+        .first_edge    (3),
+        .settle_edges  (2),
+        .live          (reg_live),
+        .next_live     (reg_next_live),
+        .quiet         (reg_quiet),
+        .release_edges (reg_release_edges)
+    );
+
+    always @(posedge clk)
+        cycle <= cycle + 1;
+
+    always @(negedge rst_n)
+        core_resets++;
+
+    function automatic real clk_reg_period();
+        return 2.0 * reg_half;
+    endfunction
+
+    function automatic real core_reset_length();
+        real by_core;
+        real by_port;
+        by_core = 8.0 * clk_period;
+        by_port = 5.0 * clk_reg_period() + 3.0 * clk_period;
+        return by_core > by_port ? by_core : by_port;
+    endfunction
+
+    function automatic real reg_reset_length();
+        return 2.0 * clk_reg_period() + 4.0 * clk_period;
+    endfunction
+
+    // ========================================================================
+    // Block and its neighbours
+    // ========================================================================
+
+    logic         sched_valid;
+    logic [91:0]  sched_op;
+    logic         sched_ready;
+    logic         ld_valid;
+    logic [127:0] ld_data;
+    logic [3:0]   ld_warp;
+    logic [5:0]   ld_reg;
+    logic [3:0]   ld_mask;
+    logic         ld_credit;
+    logic         st_valid;
+    logic [127:0] st_data;
+    logic         st_credit;
+    logic         reg_req;
+    logic         reg_we;
+    logic [7:0]   reg_addr;
+    logic [31:0]  reg_wdata;
+    logic         reg_ack;
+    logic [31:0]  reg_rdata;
+    logic [19:0]  scan_in = '0;
+    logic [19:0]  scan_out;
+    int           pairs_taken;
+
+    flufftail dut (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .sched_valid (sched_valid),
+        .sched_op    (sched_op),
+        .sched_ready (sched_ready),
+        .ld_valid    (ld_valid),
+        .ld_data     (ld_data),
+        .ld_warp     (ld_warp),
+        .ld_reg      (ld_reg),
+        .ld_mask     (ld_mask),
+        .ld_credit   (ld_credit),
+        .st_valid    (st_valid),
+        .st_data     (st_data),
+        .st_credit   (st_credit),
+        .clk_reg     (clk_reg),
+        .rst_reg_n   (rst_reg_n),
+        .reg_req     (reg_req),
+        .reg_we      (reg_we),
+        .reg_addr    (reg_addr),
+        .reg_wdata   (reg_wdata),
+        .reg_ack     (reg_ack),
+        .reg_rdata   (reg_rdata),
+        .test_mode   (1'b0),
+        .scan_en     (1'b0),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
+    );
+
+    scheduler_driver u_scheduler (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .live        (core_live),
+        .next_live   (core_next_live),
+        .cycle       (cycle),
+        .sched_ready (sched_ready),
+        .sched_valid (sched_valid),
+        .sched_op    (sched_op),
+        .taken       (pairs_taken)
+    );
+
+    load_store_unit u_lsu (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .live        (core_live),
+        .next_live   (core_next_live),
+        .cycle       (cycle),
+        .pairs_taken (pairs_taken),
+        .ld_valid    (ld_valid),
+        .ld_data     (ld_data),
+        .ld_warp     (ld_warp),
+        .ld_reg      (ld_reg),
+        .ld_mask     (ld_mask),
+        .ld_credit   (ld_credit),
+        .st_valid    (st_valid),
+        .st_credit   (st_credit)
+    );
+
+    store_checker u_stores (
+        .clk         (clk),
+        .live        (core_live),
+        .cycle       (cycle),
+        .st_valid    (st_valid),
+        .st_data     (st_data)
+    );
+
+    register_requester u_requester (
+        .clk_reg     (clk_reg),
+        .rst_reg_n   (rst_reg_n),
+        .live        (reg_live),
+        .next_live   (reg_next_live),
+        .core_cycle  (cycle),
+        .reg_req     (reg_req),
+        .reg_we      (reg_we),
+        .reg_addr    (reg_addr),
+        .reg_wdata   (reg_wdata),
+        .reg_ack     (reg_ack),
+        .reg_rdata   (reg_rdata)
+    );
+
+    // ========================================================================
+    // Verdict
+    // ========================================================================
+
+    int errors = 0;
+    bit verbose = 0;
+
+    function automatic void fail(string text);
+        errors++;
+        if (errors <= 40)
+            $display("ERROR %0t ns: %s", $realtime, text);
+    endfunction
+
+    task automatic finish_run();
+        $display("run %s: %0d cycles, %0d pairs taken in the last program, %0d register accesses",
+                 test_name, cycle, pairs_taken, u_requester.accesses);
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL %s: %0d errors", test_name, errors);
+        $finish;
+    endtask
+
+    // Named cases
+    string case_name = "";
+    int    case_errors = 0;
+
+    function automatic void case_begin(string name);
+        case_name = name;
+        case_errors = errors;
+        $display("CASE %s start at %0t ns", name, $realtime);
+    endfunction
+
+    function automatic void case_end();
+        int found;
+        found = errors - case_errors;
+        if (found == 0)
+            $display("CASE %s PASS", case_name);
+        else
+            $display("CASE %s FAIL with %0d errors", case_name, found);
+    endfunction
+
+    // Overall watchdog
+    real watchdog_ns = 400000.0;
+
+    initial begin
+        real limit;
+        if ($value$plusargs("watchdog_ns=%f", limit))
+            watchdog_ns = limit;
+        #(watchdog_ns);
+        fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
+        finish_run();
+    end
+
+    // ========================================================================
+    // Output checks in every cycle
+    // ========================================================================
+
+    bit core_checked = 0;
+    bit reg_checked = 0;
+    longint last_ready_high = 0;
+    longint last_not_live = 0;
+
+    always @(posedge clk) begin
+        if (core_quiet)
+            core_checked = 1;
+        if (core_checked) begin
+            if ($isunknown({sched_ready, ld_credit, st_valid}))
+                fail($sformatf("unknown control output: sched_ready %b ld_credit %b st_valid %b",
+                               sched_ready, ld_credit, st_valid));
+            if (st_valid === 1'b1 && $isunknown(st_data))
+                fail("unknown st_data with st_valid");
+        end
+        if (core_quiet && (sched_ready !== 1'b0 || ld_credit !== 1'b0 || st_valid !== 1'b0))
+            fail($sformatf("output high in core reset: sched_ready %b ld_credit %b st_valid %b",
+                           sched_ready, ld_credit, st_valid));
+        if (!core_live)
+            last_not_live = cycle;
+        else if (sched_ready === 1'b1)
+            last_ready_high = cycle;
+    end
+
+    always @(posedge clk_reg) begin
+        if (reg_quiet)
+            reg_checked = 1;
+        if (reg_checked) begin
+            if ($isunknown(reg_ack))
+                fail("unknown reg_ack");
+            if (reg_ack === 1'b1 && $isunknown(reg_rdata))
+                fail("unknown reg_rdata with reg_ack");
+        end
+        if (reg_quiet && reg_ack !== 1'b0)
+            fail("reg_ack high in register port reset");
+    end
+
+    // ========================================================================
+    // Register port accesses
+    // ========================================================================
+
+    logic [31:0] uniform_shadow [128];
+    bit          uniform_known [128];
+    bit          uniform_used [128];
+    bit          count_enable = 0;
+    bit          illegal_expected = 0;
+    bit          port_locked = 0;
+
+    initial
+        for (int u = 0; u < 128; u++) begin
+            uniform_shadow[u] = '0;
+            uniform_known[u] = 0;
+            uniform_used[u] = 0;
+        end
+
+    task automatic port_access(input bit write, input int address, input logic [31:0] wdata,
+                               output logic [31:0] rdata, output bit done);
+        while (port_locked)
+            @(posedge clk_reg);
+        port_locked = 1;
+        u_requester.access(write, address[7:0], wdata, rdata, done);
+        port_locked = 0;
+        if (u_requester.timed_out)
+            finish_run();
+        if (write && address < 128) begin
+            if (done) begin
+                uniform_shadow[address] = wdata;
+                uniform_known[address] = 1;
+            end else if (uniform_shadow[address] !== wdata) begin
+                uniform_known[address] = 0;
+            end
+        end
+    endtask
+
+    // Register-port reset can end a write: it is made again, which is harmless
+    task automatic port_write(int address, logic [31:0] data);
+        logic [31:0] ignored;
+        bit done;
+        do
+            port_access(1, address, data, ignored, done);
+        while (!done);
+        if (address == CONTROL)
+            count_enable = data[0];
+        if (address == STATUS && data[0])
+            illegal_expected = 0;
+    endtask
+
+    task automatic port_read(int address, output logic [31:0] data);
+        bit done;
+        do
+            port_access(0, address, '0, data, done);
+        while (!done);
+    endtask
+
+    task automatic port_check(int address, logic [31:0] expected, string what);
+        logic [31:0] data;
+        port_read(address, data);
+        if (data !== expected)
+            fail($sformatf("register %0d (%s) reads %08h, expected %08h", address, what, data, expected));
+    endtask
+
+    // Counters against the core cycles around the enabling write and the read
+    longint enable_request = 0;
+    longint enable_ack = 0;
+
+    task automatic enable_counters();
+        port_write(CONTROL, 32'h3);
+        enable_request = u_requester.request_cycle;
+        enable_ack = u_requester.ack_cycle;
+    endtask
+
+    task automatic check_cycle_counter();
+        logic [31:0] data;
+        longint low;
+        longint high;
+        port_read(CYCLES, data);
+        low = u_requester.request_cycle - enable_ack - 4;
+        high = u_requester.ack_cycle - enable_request + 4;
+        if (longint'(data) < low || longint'(data) > high)
+            fail($sformatf("cycle counter %0d outside %0d to %0d", data, low, high));
+    endtask
+
+    task automatic check_idle_registers(int fma_expected);
+        port_check(FMA_COUNT, fma_expected, "lane-FMA counter");
+        check_cycle_counter();
+        port_check(CONTROL, {31'b0, count_enable}, "control");
+        port_check(STATUS, {31'b0, illegal_expected}, "status of an idle block");
+        if (illegal_expected) begin
+            port_write(STATUS, 32'h1);
+            port_check(STATUS, 32'h0, "status after clearing illegal");
+        end
+    endtask
+
+    // Background traffic: reads and writes of uniform registers and reads
+    // of the others. A write to a register that the program reads repeats its value.
+    bit traffic_on = 0;
+    bit traffic_running = 0;
+    int traffic_accesses = 0;
+
+    task automatic port_traffic();
+        logic [31:0] data;
+        logic [31:0] previous_cycles;
+        bit done;
+        int resets_before;
+        traffic_running = 1;
+        previous_cycles = '0;
+        while (traffic_on) begin
+            int choice;
+            int u;
+            choice = $urandom % 100;
+            u = $urandom % 128;
+            resets_before = core_resets;
+            if (choice < 40) begin
+                port_access(0, u, '0, data, done);
+                if (done && uniform_known[u] && data !== uniform_shadow[u])
+                    fail($sformatf("uniform %0d reads %08h under traffic, expected %08h", u, data,
+                                   uniform_shadow[u]));
+            end else if (choice < 65) begin
+                data = uniform_used[u] && uniform_known[u] ? uniform_shadow[u] : $urandom;
+                if (!uniform_used[u] || uniform_known[u])
+                    port_access(1, u, data, data, done);
+            end else if (choice < 78) begin
+                port_access(0, STATUS, '0, data, done);
+                if (done && resets_before == core_resets && last_ready_high < u_requester.request_cycle
+                        && last_not_live < u_requester.request_cycle && data[1] !== 1'b1)
+                    fail($sformatf("status busy is 0 with the queue full (%08h)", data));
+            end else if (choice < 86) begin
+                port_access(0, CONTROL, '0, data, done);
+                if (done && resets_before == core_resets && data !== {31'b0, count_enable})
+                    fail($sformatf("control reads %08h under traffic", data));
+            end else if (choice < 93) begin
+                port_access(0, 132 + $urandom % 124, '0, data, done);
+                if (done && data !== '0)
+                    fail($sformatf("unused address reads %08h", data));
+            end else begin
+                port_access(0, CYCLES, '0, data, done);
+                if (done && resets_before == core_resets && count_enable && data < previous_cycles)
+                    fail($sformatf("cycle counter went back from %0d to %0d", previous_cycles, data));
+                if (done)
+                    previous_cycles = data;
+            end
+            traffic_accesses++;
+        end
+        traffic_running = 0;
+    endtask
+
+    task automatic traffic_start();
+        traffic_on = 1;
+        fork
+            port_traffic();
+        join_none
+    endtask
+
+    task automatic traffic_stop();
+        traffic_on = 0;
+        while (traffic_running)
+            @(posedge clk_reg);
+    endtask
+
+    // ========================================================================
+    // Programs
+    // ========================================================================
+
+    string       program_name = "";
+
+    // Programs under the resets and under register-port traffic, which a
+    // plusarg can replace to narrow down a failure
+    string       case_folder = "tests/cases/";
+    string       reset_case = "loads";
+    string       uniform_case = "workload";
+    logic [31:0] program_counts [4];
+    logic [31:0] program_uniform [128];
+    int          pair_fmas [DEPTH];
+    int          first_store_pair = 0;
+    bit          program_illegal = 0;
+
+    function automatic bit readable(string path);
+        int file;
+        file = $fopen(path, "r");
+        if (file == 0) begin
+            fail($sformatf("cannot open %s", path));
+            return 0;
+        end
+        $fclose(file);
+        return 1;
+    endfunction
+
+    // Reads a case into the scheduler, the load-store unit and the store checker
+    function automatic bit prepare(string name);
+        string base;
+        int pairs;
+        int loads;
+        int stores;
+        int fmas;
+        base = {case_folder, name};
+        program_name = name;
+        foreach (program_counts[i])
+            program_counts[i] = '1;
+        for (int i = 0; i < DEPTH; i++) begin
+            u_scheduler.pairs[i] = '1;
+            u_lsu.returns[i] = '1;
+            u_stores.expected[i] = '1;
+        end
+        if (!(readable({base, ".count.hex"}) && readable({base, ".prog.hex"}) &&
+              readable({base, ".load.hex"}) && readable({base, ".store.hex"}) &&
+              readable({base, ".uniform.hex"})))
+            return 0;
+        $readmemh({base, ".count.hex"}, program_counts);
+        $readmemh({base, ".prog.hex"}, u_scheduler.pairs);
+        $readmemh({base, ".load.hex"}, u_lsu.returns);
+        $readmemh({base, ".store.hex"}, u_stores.expected);
+        $readmemh({base, ".uniform.hex"}, program_uniform);
+        if ($isunknown(program_counts[3]) || program_counts[3] === '1 || program_counts[0] >= DEPTH
+                || program_counts[1] >= DEPTH || program_counts[2] >= DEPTH) begin
+            fail($sformatf("%s.count.hex does not hold four numbers below %0d", base, DEPTH));
+            return 0;
+        end
+
+        // LDW tags, uniforms read, lane-FMAs, STW and illegal opcodes
+        loads = 0;
+        stores = 0;
+        fmas = 0;
+        program_illegal = 0;
+        first_store_pair = -1;
+        foreach (uniform_used[u])
+            uniform_used[u] = 0;
+        for (int i = 0; i < program_counts[0]; i++) begin
+            pair_fmas[i] = 0;
+            for (int slot = 0; slot < 2; slot++) begin
+                logic [45:0] operation;
+                logic [2:0] opcode;
+                operation = u_scheduler.pairs[i][46 * slot +: 46];
+                opcode = operation[45:43];
+                if ((opcode == 3'd1 || opcode == 3'd2) && operation[5])
+                    uniform_used[{operation[4], operation[20:15]}] = 1;
+                if (opcode >= 3'd1 && opcode <= 3'd3)
+                    pair_fmas[i] += $countones(operation[3:0]);
+                if (opcode == 3'd5 && loads < DEPTH) begin
+                    u_lsu.load_pair[loads] = i;
+                    u_lsu.load_warp[loads] = operation[36:33];
+                    u_lsu.load_register[loads] = operation[32:27];
+                    loads++;
+                end
+                if (opcode == 3'd6) begin
+                    if (stores == 0)
+                        first_store_pair = i;
+                    stores++;
+                end
+                if (opcode == 3'd7)
+                    program_illegal = 1;
+            end
+            fmas += pair_fmas[i];
+        end
+
+        pairs = program_counts[0];
+        if (pairs == 0 || u_scheduler.pairs[pairs - 1] === '1 || u_scheduler.pairs[pairs] !== '1)
+            fail($sformatf("%s.prog.hex does not hold %0d pairs", base, pairs));
+        if (loads != program_counts[1] || (loads > 0 && u_lsu.returns[loads - 1] === '1)
+                || u_lsu.returns[loads] !== '1)
+            fail($sformatf("%s holds %0d LDW, its count file %0d, with returns to match", base, loads,
+                           program_counts[1]));
+        if (stores != program_counts[2] || u_stores.expected[stores] !== '1)
+            fail($sformatf("%s holds %0d STW, its count file %0d, with stores to match", base, stores,
+                           program_counts[2]));
+        if (fmas != program_counts[3])
+            fail($sformatf("%s holds %0d lane-FMAs, its count file %0d", base, fmas, program_counts[3]));
+        u_scheduler.load(pairs);
+        u_lsu.load(loads);
+        u_stores.load(stores);
+        return 1;
+    endfunction
+
+    task automatic preload_uniforms();
+        for (int u = 0; u < 128; u++)
+            if (uniform_used[u] && !(uniform_known[u] && uniform_shadow[u] === program_uniform[u]))
+                port_write(u, program_uniform[u]);
+    endtask
+
+    // Load returns: pairs ahead of the LDW at most, delay range in cycles and
+    // the chance of a gap in percent
+    task automatic returns(string timing);
+        case (timing)
+            "prompt": u_lsu.set_loads(0, 0, 2, 0);
+            "early":  u_lsu.set_loads(100000, 0, 0, 0);
+            "late":   u_lsu.set_loads(0, 12, 40, 0);
+            default:  u_lsu.set_loads(6, 0, 30, 30);
+        endcase
+    endtask
+
+    // Starts on a falling edge, so that the first pair is offered at the next edge
+    task automatic launch(int offer_percent);
+        @(negedge clk);
+        u_lsu.start();
+        u_stores.start();
+        u_scheduler.start(offer_percent);
+    endtask
+
+    // Waits until every pair is taken, every store seen and every load written
+    task automatic settle();
+        longint progress_cycle;
+        int seen;
+        int last_seen;
+        progress_cycle = cycle;
+        last_seen = -1;
+        forever begin
+            @(posedge clk);
+            seen = pairs_taken + u_stores.received + u_lsu.credits_back + u_lsu.returns_sent;
+            if (seen != last_seen) begin
+                last_seen = seen;
+                progress_cycle = cycle;
+            end
+            if (u_scheduler.done() && u_stores.complete() && u_lsu.settled())
+                break;
+            if (cycle - progress_cycle > 5000) begin
+                fail($sformatf("%s hangs: %0d of %0d pairs taken, %0d of %0d stores, %0d of %0d loads sent, %0d credits back",
+                               program_name, pairs_taken, program_counts[0], u_stores.received,
+                               program_counts[2], u_lsu.next_load, program_counts[1], u_lsu.credits_back));
+                finish_run();
+            end
+        end
+        repeat (40)
+            @(posedge clk);
+        if (program_illegal)
+            illegal_expected = 1;
+    endtask
+
+    // One program from its vector files, with its checks. A case that acts
+    // while the program runs calls the two halves itself.
+    task automatic begin_program(string name, output bit ready, input int offer_percent = 100,
+                                 input bit traffic = 0);
+        ready = prepare(name);
+        if (!ready)
+            return;
+        preload_uniforms();
+        enable_counters();
+        if (traffic)
+            traffic_start();
+        launch(offer_percent);
+    endtask
+
+    task automatic end_program();
+        settle();
+        traffic_stop();
+        check_idle_registers(program_counts[3]);
+    endtask
+
+    task automatic run_program(string name, int offer_percent = 100, bit traffic = 0);
+        bit ready;
+        begin_program(name, ready, offer_percent, traffic);
+        if (ready)
+            end_program();
+    endtask
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+
+    task automatic power_up();
+        u_scheduler.garbage = 1;
+        u_lsu.garbage = 1;
+        rst_n = 1'b0;
+        rst_reg_n = 1'b0;
+        #(20.0 * clk_period + 6.0 * clk_reg_period());
+        #($urandom % 100 * 0.01 * clk_period);
+        rst_reg_n = 1'b1;
+        #($urandom % 100 * 0.02 * clk_period);
+        rst_n = 1'b1;
+        wait_live();
+        count_enable = 0;
+        illegal_expected = 0;
+        check_reset_values();
+    endtask
+
+    task automatic wait_live();
+        while (!core_live)
+            @(posedge clk);
+        while (!reg_live)
+            @(posedge clk_reg);
+    endtask
+
+    task automatic check_reset_values();
+        port_check(CONTROL, 32'h0, "control after reset");
+        port_check(STATUS, 32'h0, "status after reset");
+        port_check(CYCLES, 32'h0, "cycle counter after reset");
+        port_check(FMA_COUNT, 32'h0, "lane-FMA counter after reset");
+    endtask
+
+    // Resets are asserted away from a clk edge and held for their minimum length.
+    // The scheduler and the load-store unit drive noise while the block is in reset.
+    function automatic real off_edge();
+        return ($urandom % 80 + 10) * 0.01 * clk_period;
+    endfunction
+
+    task automatic core_reset_pulse();
+        rst_n = 1'b0;
+        u_stores.armed = 0;
+        #(core_reset_length());
+        rst_n = 1'b1;
+        count_enable = 0;
+        illegal_expected = 0;
+    endtask
+
+    task automatic reg_reset_pulse();
+        rst_reg_n = 1'b0;
+        #(reg_reset_length());
+        rst_reg_n = 1'b1;
+    endtask
+
+    // Edge k after release of rst_n, as a falling edge before it
+    task automatic to_release_edge(int k);
+        while (!(rst_n && core_release_edges == k - 1))
+            @(negedge clk);
+    endtask
+
+    // ========================================================================
+    // Figures
+    // ========================================================================
+
+    // Rate over whole warps (32 pairs) of arithmetic pairs taken once every
+    // load is written and the queue has filled
+    task automatic measure_rate(string figure, longint loads_done, longint full_cycle);
+        int first;
+        int last;
+        int warps;
+        int fmas;
+        longint cycles;
+        real rate;
+        first = -1;
+        last = -1;
+        for (int i = 0; i < program_counts[0]; i++)
+            if (pair_fmas[i] > 0) begin
+                if (first < 0 && u_scheduler.taken_cycle[i] > full_cycle && full_cycle > loads_done)
+                    first = i;
+                last = i;
+            end
+        warps = first < 0 ? 0 : (last - first) / 32;
+        if (warps < 2) begin
+            fail($sformatf("%s: no window of two warps once loads were done and the queue full", figure));
+            $display("FIGURE %s 0", figure);
+            return;
+        end
+        last = first + 32 * warps;
+        fmas = 0;
+        for (int i = first + 1; i <= last; i++)
+            fmas += pair_fmas[i];
+        cycles = u_scheduler.taken_cycle[last] - u_scheduler.taken_cycle[first];
+        rate = real'(fmas) / real'(cycles);
+        $display("window: pairs %0d to %0d, %0d lane-FMAs in %0d cycles", first, last, fmas, cycles);
+        $display("FIGURE %s %0.3f", figure, rate);
+        $display("FIGURE %s_start_ns %0.1f", figure, (u_scheduler.taken_cycle[first] + 0.5) * clk_period);
+        $display("FIGURE %s_end_ns %0.1f", figure, (u_scheduler.taken_cycle[last] + 0.5) * clk_period);
+    endtask
+
+    // Runs a program with loads as early as the credits allow and notes when
+    // the last load was written and when the queue first filled after that
+    task automatic run_measured(string name, string figure);
+        bit ready;
+        longint loads_done;
+        longint full_cycle;
+        returns("early");
+        u_lsu.set_stores(1, 3);
+        begin_program(name, ready);
+        if (!ready)
+            return;
+        loads_done = 0;
+        full_cycle = 0;
+        fork
+            settle();
+            while (!u_scheduler.done()) begin
+                @(posedge clk);
+                if (loads_done == 0 && u_lsu.settled())
+                    loads_done = cycle;
+                if (loads_done != 0 && full_cycle == 0 && sched_valid && !sched_ready)
+                    full_cycle = cycle;
+            end
+        join
+        end_program();
+        measure_rate(figure, loads_done, full_cycle);
+    endtask
+
+    // ========================================================================
+    // Runs
+    // ========================================================================
+
+    // Sustained workload for the throughput figure and full-load power
+    task automatic test_workload();
+        power_up();
+        run_measured("workload", "fma_per_cycle");
+    endtask
+
+    // One busy pipe per lane for partial-load power
+    task automatic test_onepipe();
+        power_up();
+        run_measured("onepipe", "onepipe_fma_per_cycle");
+    endtask
+
+    // Long stretch with no traffic for idle power, then the block must still work
+    task automatic test_idle();
+        int latency;
+        power_up();
+        returns("prompt");
+        run_program("directed_idle_a");
+        $display("FIGURE idle_start_ns %0.1f", $realtime);
+        repeat (3000) begin
+            @(posedge clk);
+            if (st_valid !== 1'b0 || ld_credit !== 1'b0 || sched_ready !== 1'b1)
+                fail("activity at the ports of an idle block");
+        end
+        $display("FIGURE idle_end_ns %0.1f", $realtime);
+
+        // A store of a loaded register, alone in an idle block, leaves 8 edges after acceptance
+        case_begin("store_latency");
+        run_program("directed_idle_b");
+        latency = int'(u_stores.first_store_cycle - u_scheduler.taken_cycle[first_store_pair]);
+        if (latency != 8)
+            fail($sformatf("first store %0d edges after its STW was taken, expected 8", latency));
+        case_end();
+
+        returns("random");
+        run_program("directed_r4");
+    endtask
+
+    // FMA special values and rounding
+    task automatic test_arith();
+        power_up();
+        returns("prompt");
+        u_lsu.set_stores(1, 4);
+        run_program("arith");
+    endtask
+
+    // Hazards, bank conflicts and the design review's cases
+    task automatic test_hazards();
+        power_up();
+        case_begin("hazards");
+        returns("random");
+        u_lsu.set_stores(1, 6);
+        run_program("hazards", 90);
+        case_end();
+
+        case_begin("r2_same_word_read");
+        returns("prompt");
+        run_program("directed_r2");
+        returns("late");
+        run_program("directed_r2_load");
+        returns("random");
+        run_program("directed_r2_load");
+        case_end();
+
+        case_begin("r3_ldw_in_slot1");
+        returns("early");
+        run_program("directed_r3");
+        returns("late");
+        run_program("directed_r3");
+        case_end();
+
+        case_begin("r4_load_after_fma");
+        returns("early");
+        run_program("directed_r4");
+        returns("late");
+        run_program("directed_r4");
+        returns("prompt");
+        run_program("directed_r4");
+        case_end();
+
+        case_begin("r5_uniform_reuse_alias");
+        run_program("directed_r5");
+        case_end();
+
+        case_begin("r6_port_under_uniform_traffic");
+        run_program("directed_r6", 100, 1);
+        case_end();
+
+        case_begin("extra1_partial_mask_bypass");
+        run_program("directed_extra1");
+        case_end();
+
+        case_begin("extra2_own_destination_reuse");
+        run_program("directed_extra2");
+        case_end();
+
+        case_begin("bank_conflicts");
+        returns("random");
+        run_program("directed_conflicts", 80);
+        case_end();
+    endtask
+
+    // Loads and stores under credit back-pressure
+    task automatic test_loads();
+        bit ready;
+        power_up();
+
+        case_begin("loads_random");
+        returns("random");
+        u_lsu.set_stores(0, 40);
+        run_program("loads", 85);
+        case_end();
+
+        case_begin("loads_early_slow_stores");
+        returns("early");
+        u_lsu.set_stores(20, 60);
+        run_program("loads");
+        case_end();
+
+        case_begin("loads_late");
+        returns("late");
+        u_lsu.set_stores(0, 2);
+        run_program("loads");
+        case_end();
+
+        // Returns into an idle block, before the LDW is offered
+        case_begin("r7_return_into_idle_block");
+        returns("early");
+        begin_program("directed_r7", ready);
+        if (ready) begin
+            u_scheduler.hold = 1;
+            repeat (60)
+                @(posedge clk);
+            if (u_lsu.next_load == 0)
+                fail("no load returned ahead of its LDW");
+            u_scheduler.hold = 0;
+            end_program();
+        end
+        case_end();
+
+        // A return that arrives while its LDW waits behind credit-starved stores
+        case_begin("r7_return_behind_starved_store");
+        u_lsu.set_stores(1, 2);
+        u_lsu.hold_credits = 1;
+        begin_program("directed_r7_store", ready);
+        if (ready) begin
+            repeat (150)
+                @(posedge clk);
+            u_lsu.hold_credits = 0;
+            end_program();
+        end
+        u_lsu.hold_credits = 0;
+        case_end();
+
+        // Late loads behind a run of pipe writes to their banks
+        case_begin("r14_late_load_bound");
+        u_lsu.set_loads(0, 10, 10, 0);
+        u_lsu.start_bound();
+        run_program("directed_r14");
+        u_lsu.bound_active = 0;
+        case_end();
+    endtask
+
+    // Register port across clock ratios and under uniform traffic
+    task automatic test_regport();
+        logic [31:0] data;
+        real periods [5] = '{10.0, 3.3, 1.1, 0.85, 27.0};
+        power_up();
+
+        // Every register after reset, then every uniform written and read back
+        case_begin("register_map");
+        for (int u = 0; u < 128; u++)
+            port_write(u, $urandom);
+        for (int u = 0; u < 128; u++)
+            port_check(u, uniform_shadow[u], "uniform");
+        for (int a = 132; a < 256; a += 13) begin
+            port_write(a, $urandom);
+            port_check(a, 32'h0, "unused address");
+        end
+        port_write(CYCLES, 32'hFFFF_FFFF);
+        port_write(FMA_COUNT, 32'hFFFF_FFFF);
+        port_check(CYCLES, 32'h0, "cycle counter written while stopped");
+        port_check(FMA_COUNT, 32'h0, "lane-FMA counter written");
+        port_write(STATUS, 32'hFFFF_FFFF);
+        port_check(STATUS, 32'h0, "status after a write of ones");
+        case_end();
+
+        // Counters run, stop and clear
+        case_begin("counters");
+        enable_counters();
+        repeat (200)
+            @(posedge clk);
+        check_cycle_counter();
+        port_write(CONTROL, 32'h0);
+        port_read(CYCLES, data);
+        repeat (50)
+            @(posedge clk);
+        port_check(CYCLES, data, "cycle counter while stopped");
+        port_write(CONTROL, 32'h2);
+        port_check(CONTROL, 32'h0, "control after clearing");
+        port_check(CYCLES, 32'h0, "cycle counter after clearing");
+        port_check(FMA_COUNT, 32'h0, "lane-FMA counter after clearing");
+        case_end();
+
+        // Full uniform traffic from the workload with the port busy throughout
+        case_begin("r6_port_under_workload");
+        returns("prompt");
+        run_program(uniform_case, 100, 1);
+        case_end();
+
+        // Other clock ratios, changed between accesses
+        for (int p = 1; p < 5; p++) begin
+            case_begin($sformatf("clk_reg_%0.2f_ns", periods[p]));
+            @(posedge clk_reg);
+            #(($urandom % 100) * 0.01 * periods[p]);
+            reg_half = periods[p] / 2.0;
+            for (int i = 0; i < 12; i++) begin
+                int u;
+                u = $urandom % 128;
+                port_write(u, $urandom);
+                port_check(u, uniform_shadow[u], "uniform");
+            end
+            if (p == 2)
+                run_program("directed_r6", 100, 1);
+            enable_counters();
+            repeat (100)
+                @(posedge clk);
+            check_cycle_counter();
+            port_check(STATUS, {31'b0, illegal_expected}, "status");
+            case_end();
+        end
+
+        reg_half = periods[0] / 2.0;
+        for (int u = 0; u < 128; u++)
+            port_check(u, uniform_shadow[u], "uniform at the end");
+    endtask
+
+    // Resets alone and together, mid-traffic and across register-port transfers
+    task automatic test_resets();
+        bit ready;
+        power_up();
+
+        // Sticky state for the first core reset to clear
+        returns("prompt");
+        begin_program("directed_illegal", ready);
+        if (ready)
+            settle();
+
+        case_begin("core_reset_mid_traffic");
+        for (int n = 0; n < 3; n++)
+            reset_mid_traffic(1, 0, 150 + n * 211);
+        case_end();
+
+        case_begin("port_reset_mid_traffic");
+        for (int n = 0; n < 2; n++)
+            reset_mid_traffic(0, 1, 100 + n * 173);
+        case_end();
+
+        case_begin("both_resets_mid_traffic");
+        for (int n = 0; n < 2; n++)
+            reset_mid_traffic(1, 1, 120 + n * 190);
+        case_end();
+
+        case_begin("extra3_core_reset_during_read");
+        sweep_core_reset(0);
+        case_end();
+
+        case_begin("core_reset_during_write");
+        sweep_core_reset(1);
+        case_end();
+
+        case_begin("port_reset_during_transfer");
+        sweep_port_reset();
+        case_end();
+
+        case_begin("after_resets");
+        returns("random");
+        run_program("directed_r4");
+        case_end();
+    endtask
+
+    // A program cut by a reset is run again from its start: nothing from
+    // before the reset may issue or be stored afterwards
+
+    task automatic reset_mid_traffic(bit core, bit port, int cycles_before);
+        bit ready;
+        int first_edge;
+        returns("random");
+        u_lsu.set_stores(2, 30);
+        begin_program(reset_case, ready, 95, 1);
+        if (!ready)
+            return;
+        repeat (cycles_before)
+            @(posedge clk);
+
+        // Credits held back before a core reset, so that the block owes some
+        if (core) begin
+            u_lsu.hold_credits = 1;
+            repeat (100)
+                @(posedge clk);
+        end
+
+        // Both resets start together and each lasts its minimum length
+        #(off_edge());
+        fork
+            if (core)
+                core_reset_pulse();
+            if (port)
+                reg_reset_pulse();
+            if (core)
+                begin
+                    // The same program again, offered at the fourth edge with a load return
+                    while (rst_n)
+                        @(negedge clk);
+                    void'(prepare(reset_case));
+                    returns("early");
+                    u_lsu.hold_credits = 1;
+                    to_release_edge(3);
+                    u_lsu.start();
+                    u_stores.start();
+                    u_scheduler.start(100);
+                end
+        join
+
+        if (core) begin
+            while (pairs_taken == 0 && core_release_edges < 20)
+                @(posedge clk);
+            first_edge = u_scheduler.taken_cycle[0] - (cycle - core_release_edges) + 1;
+            if (pairs_taken == 0 || first_edge != 4)
+                fail($sformatf("first pair after reset taken at edge %0d after release, expected 4",
+                               pairs_taken == 0 ? -1 : first_edge));
+
+            // Store credits held back: the block may send only its four stores
+            fork
+                begin
+                    while (u_lsu.stores_seen < 4 && !u_scheduler.done())
+                        @(posedge clk);
+                    repeat (60)
+                        @(posedge clk);
+                    u_lsu.hold_credits = 0;
+                end
+            join_none
+        end
+
+        settle();
+        traffic_stop();
+        u_lsu.hold_credits = 0;
+        if (core) begin
+            // Counters stopped and cleared, status cleared
+            port_check(CONTROL, 32'h0, "control after core reset");
+            port_check(FMA_COUNT, 32'h0, "lane-FMA counter after core reset");
+            port_check(CYCLES, 32'h0, "cycle counter after core reset");
+            port_check(STATUS, {31'b0, program_illegal}, "status after core reset");
+            if (program_illegal) begin
+                port_write(STATUS, 32'h1);
+                illegal_expected = 0;
+            end
+        end else begin
+            check_idle_registers(program_counts[3]);
+        end
+    endtask
+
+    // Core reset at each clk cycle of a register-port transfer
+    task automatic sweep_core_reset(bit write);
+        logic [31:0] value;
+        logic [31:0] data;
+        real start_ns;
+        int steps;
+        u_requester.response_edges = write ? 0 : 2;
+        port_write(7, 32'h3F80_0000);
+        start_ns = $realtime;
+        port_read(7, data);
+        steps = int'(($realtime - start_ns) / clk_period) + 4;
+        for (int d = 0; d < steps; d++) begin
+            int errors_before;
+            errors_before = errors;
+            value = {$urandom} | 32'h1;
+            fork
+                if (write)
+                    port_write(7, value);
+                else
+                    port_read(7, data);
+                begin
+                    wait (reg_req === 1'b1);
+                    #(d * clk_period + off_edge());
+                    core_reset_pulse();
+                end
+            join
+            if (!write && data !== uniform_shadow[7])
+                fail($sformatf("read across core reset at cycle %0d returned %08h, expected %08h", d,
+                               data, uniform_shadow[7]));
+            wait_live();
+            if (write)
+                port_check(7, value, "uniform written across core reset");
+            if (errors != errors_before)
+                $display("failed with rst_n asserted %0d clk cycles after reg_req rose", d);
+        end
+        u_requester.response_edges = -1;
+    endtask
+
+    // Register-port reset at each clk cycle of a transfer; the cut write is
+    // made again from the earliest edge
+    task automatic sweep_port_reset();
+        logic [31:0] value;
+        logic [31:0] data;
+        bit done;
+        real start_ns;
+        int steps;
+        start_ns = $realtime;
+        port_read(9, data);
+        steps = int'(($realtime - start_ns) / clk_period) + 4;
+        for (int d = 0; d < steps; d++) begin
+            int errors_before;
+            errors_before = errors;
+            value = $urandom;
+            u_requester.drop_on_edge = d % 2;
+            fork
+                port_access(1, 9, value, data, done);
+                begin
+                    wait (reg_req === 1'b1);
+                    #(d * clk_period + off_edge());
+                    reg_reset_pulse();
+                end
+            join
+            if (!done)
+                port_write(9, value);
+            port_check(9, value, "uniform written across register-port reset");
+            port_check(CONTROL, {31'b0, count_enable}, "control across register-port reset");
+            if (errors != errors_before)
+                $display("failed with rst_reg_n asserted %0d clk cycles after reg_req rose", d);
+        end
+        u_requester.drop_on_edge = 0;
+    endtask
+
+    // One case named by +case=NAME, with loads as +returns=TIMING says
+    task automatic test_case();
+        string name;
+        string timing;
+        if (!$value$plusargs("case=%s", name))
+            name = "directed_r4";
+        if (!$value$plusargs("returns=%s", timing))
+            timing = "prompt";
+        power_up();
+        returns(timing);
+        run_program(name);
+    endtask
+
+    // ========================================================================
+    // Sequence
+    // ========================================================================
+
+    initial begin
+        $timeformat(-9, 1, "", 0);
+        verbose = $test$plusargs("verbose");
+        void'($value$plusargs("cases=%s", case_folder));
+        void'($value$plusargs("reset_case=%s", reset_case));
+        void'($value$plusargs("uniform_case=%s", uniform_case));
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        $display("run %s, seed %0d, clk %0.3f ns, clk_reg %0.3f ns", test_name, seed, clk_period,
+                 clk_reg_period());
+        case (test_name)
+            "workload": test_workload();
+            "idle":     test_idle();
+            "onepipe":  test_onepipe();
+            "arith":    test_arith();
+            "hazards":  test_hazards();
+            "loads":    test_loads();
+            "regport":  test_regport();
+            "resets":   test_resets();
+            "case":     test_case();
+            default:    fail($sformatf("no run named %s", test_name));
+        endcase
+        finish_run();
+    end
+
+endmodule
