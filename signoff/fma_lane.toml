@@ -33,3 +33,12 @@ model = ["macros/fakeregfile_128x64.sv"]
 hold   = { scan_enable = 0 }
 ports  = ["scan_in*", "scan_out*"]
 reason = "scan flops are swapped in at the floorplan and stitched by location"
+
+# The top's macros, which the lane's bench simulates around it
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
