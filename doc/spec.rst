@@ -29,7 +29,7 @@ Figure                              Value
 Core clock ``clk``                  1.176 ns (850 MHz) at SS
 Register port clock ``clk_reg``     10 ns, asynchronous to ``clk``
 Peak rate                           8 lane-FMAs per cycle (2 pipes x 4 lanes)
-Sustained rate (section 9)          7.11 lane-FMAs per cycle with 2 reuse entries
+Sustained rate (section 9)          7.11 lane-FMAs per cycle with 2 to 4 reuse entries
 Latency, acceptance to bank write   12 cycles without conflict (limit 14)
 Dependent issue distance            6 cycles
 Registers                           16 warps x 64 x 32 bits per lane, 4 banks
@@ -220,7 +220,7 @@ accesses can block a read.
 ---------------
 
 Each of the six operand slots (a, b and c of slots 0 and 1) has ``REUSE_ENTRIES`` entries (1 to 4, chosen
-2). The tags (warp, register, valid and the use order) are at the top and the values in every lane. An
+4). The tags (warp, register, valid and the use order) are at the top and the values in every lane. An
 operand hits when a valid entry of its own slot has its warp and register. An operand with a reuse mark that
 missed is entered into its slot's cache when it is captured, into an invalid entry or else the least recently
 used one. A hit or an entry makes the entry the most recently used.
@@ -445,7 +445,12 @@ Rate         5.82                 6.40                 7.11
 With two entries both vectors of a vector pair stay cached between their jj = 0 and jj = 2 pairs. With one
 entry, the second vector evicts the first. The rate is 8 x 32 / cycles lane-FMAs per cycle. Two entries meet
 the limit of 7.0, and one entry gives 6.4, near the customer's estimate of six. Three and four entries give
-the same as two on this loop. ``REUSE_ENTRIES`` is therefore 2.
+the same as two on this loop.
+
+The setting is the one, of those that meet 7.0, whose lane comes nearest the estimate of 22,000 cells.
+The first synthesis of each setting gave the lane 15,749, 16,421, 16,793 and 17,183 cells for 1 to 4
+entries (run R01), so ``REUSE_ENTRIES`` is 4. The extra entries serve loops whose operands are reused at a
+distance of three or four pairs in a slot.
 
 The testbench measures the rate on the accepted pairs once the queue is full, when acceptance follows
 issue, and prints ``FIGURE fma_per_cycle``.

@@ -4,6 +4,6 @@
 
 package flufftail_pkg;
 
-    localparam int REUSE_ENTRIES = 2;
+    localparam int REUSE_ENTRIES = 4;
 
 endpackage
