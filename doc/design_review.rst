@@ -102,5 +102,5 @@ otherwise.
    * - S3
      - A core reset of about six cycles drops the acknowledge. The core repeats the read, and its second acknowledge is taken as the next request's
      - serious
-     - The minimum core reset covers the acknowledge synchronizer, the requester's response (two clk_reg edges, stated in the interface) and the request synchronizer
+     - A core reset keeps an acknowledge already given until the request falls, and makes again only an access not yet acknowledged. A first fix that lengthened the minimum reset still failed at that length, because the port registers the request once more on clk_reg before its synchronizer
      - Bench run resets, case reset_during_regport_read

@@ -154,8 +154,9 @@ Register-port uniform read against a pair's    the register port takes the read 
 uniform read
 Two STW in one pair                            the pair is split
 STW without a store credit                     the pair waits
-Core reset during a register-port access       the access is made again after reset if ``reg_req`` is
-                                               still high; the requester sees one acknowledge
+Core reset during a register-port access       an access not yet acknowledged is made again after reset,
+                                               and a given acknowledge is kept until ``reg_req`` falls, so
+                                               the requester sees one acknowledge
 Register-port reset during an access           the core finishes the access and drops its acknowledge
                                                when ``reg_req`` is low
 Credits around a reset                         none owed: both counters restart full

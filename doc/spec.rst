@@ -265,8 +265,8 @@ LDW's destination pending until its load is written.
 ================
 
 The register port runs on ``clk_reg`` with a four-phase handshake. The requester holds ``reg_addr``,
-``reg_we`` and ``reg_wdata`` stable while ``reg_req`` is high. The request is synchronized into ``clk`` by two
-flip-flops, the access is made, and the core's acknowledge is synchronized back by two flip-flops. A
+``reg_we`` and ``reg_wdata`` stable while ``reg_req`` is high. The request, address and data are registered on
+``clk_reg``, the request is synchronized into ``clk`` by two flip-flops, the access is made, and the core's acknowledge is synchronized back by two flip-flops. A
 ``clk_reg`` register then loads the read data into ``reg_rdata`` and raises ``reg_ack`` at the same edge. The
 core clears its acknowledge when it sees ``reg_req`` low, and ``reg_ack`` falls after the same
 synchronization.
@@ -318,19 +318,18 @@ stage that a reset must clear.
 ============ ======================================= =================================================
 Reset        Minimum low time                        Terms
 ============ ======================================= =================================================
-rst_n        8 clk periods and                        synchronizer, distribution registers, lane enable,
-             5 clk_reg + 3 clk periods                gate latch; acknowledge synchronizer and
-                                                      ``reg_ack`` register, the requester's response,
-                                                      request synchronizer
-rst_reg_n    2 clk_reg + 4 clk periods                requester drops ``reg_req``, request synchronizer,
-                                                      core acknowledge cleared
+rst_n        8 clk periods                           synchronizer, distribution registers, lane enable,
+                                                     gate latch, with margin
+rst_reg_n    2 clk_reg + 4 clk periods               requester drops ``reg_req``, request synchronizer,
+                                                     core acknowledge cleared
 ============ ======================================= =================================================
 
 A reset of one domain alone has these effects. ``rst_n`` empties the queues, the issue stage and the load
 buffer, clears the scoreboard, the reuse tags and the status bits, stops every pipe and sets both credit
 counters full. Bank and uniform contents are kept, except the results of operations still in flight, which
-may or may not be written. A register-port access in progress is made again after the reset if
-``reg_req`` is still high. ``rst_reg_n`` clears only the ``clk_reg`` side. An access in progress in the core
+may or may not be written. A register-port access that was not yet acknowledged is made again after the
+reset if ``reg_req`` is still high. An acknowledge already given is kept through the reset until ``reg_req``
+falls, so that the requester sees exactly one acknowledge for each request whatever the reset's length. ``rst_reg_n`` clears only the ``clk_reg`` side. An access in progress in the core
 finishes, and its acknowledge is dropped when the core sees ``reg_req`` low.
 
 7.3 Scan

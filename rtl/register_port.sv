@@ -151,6 +151,11 @@ module register_port (
     assign control_hit = access_address[6:2] == 5'd0;
     assign finish = control_access | (pending & regport_grant & access_write) | fetching;
 
+    // A core reset keeps an acknowledge already given until the request falls.
+    // Cleared at once, it would reach the requester as a short pulse, and the
+    // access made again after reset would raise a second acknowledge that the
+    // requester takes for its next request's.
+    //
     // A request withdrawn by a clk_reg reset still has its access finished,
     // but it is not acknowledged. A late uniform grant would otherwise raise
     // an acknowledge that the next request takes for its own.
@@ -160,7 +165,7 @@ module register_port (
             pending <= 1'b0;
             fetching <= 1'b0;
             withdrawn <= 1'b0;
-            acknowledge <= 1'b0;
+            acknowledge <= acknowledge & request_seen;
         end else begin
             active <= start | (active & ~finish);
             pending <= (start & ~port_address[7]) | (pending & ~regport_grant);
