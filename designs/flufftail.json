@@ -71,6 +71,7 @@
       "tb/load_store_unit.sv",
       "tb/store_checker.sv",
       "tb/register_requester.sv",
+      "tb/reset_window.sv",
       "tb/flufftail_tb.sv"
     ],
     "inc": [],

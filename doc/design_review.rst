@@ -8,7 +8,8 @@ Flufftail-FMA Design Review
 The plan was reviewed against the requirements before design work, each case worked through step by step.
 A second reading added cases S1 to S3. The findings are listed in the following table. Severity is fatal when
 a requirement could not be met as planned, serious when a test, target or sign-off would fail, and minor
-otherwise.
+otherwise. Every bench case named below passes on the design as it stands. None has yet been run against a
+copy of the design with the behaviour from before the fix, so that each case is seen to fail on it.
 
 .. list-table::
    :header-rows: 1
@@ -28,42 +29,42 @@ otherwise.
      - A reader of r5 samples word {0,0} of bank 2 on the edge that the producer of r4 writes it, and W holds only r4
      - serious
      - A read is never sampled on an edge that writes its word, and the read moves to a later collection cycle
-     - Bench run hazards, case same_word_other_half, with the bank model corrupting such reads
+     - Bench run hazards, case r2_same_word_read, with the bank model corrupting such reads
    * - R3
      - Pair {FFMA r10 = r1*r2+r3, LDW r1} with r1's return already buffered: the load lands before slot 0 reads r1
      - serious
      - Slot 1 may not write a register that slot 0 reads, and a load is written no earlier than its LDW's slot T+8
-     - Bench run hazards, case ldw_slot1_overwrites_source, return before and after the LDW
+     - Bench run hazards, case r3_ldw_in_slot1, return before and after the LDW
    * - R4
      - FFMA r5, then LDW r5 six cycles later whose buffered load is written before the FFMA's result overwrites it
      - serious
      - LDW owns write slot T+8, after every older write and read
-     - Bench run hazards, case ffma_stw_ldw_same_register
+     - Bench run hazards, case r4_load_after_fma
    * - R5
      - A reuse entry filled from uniform U3 hits a later read of r3. U67 aliases it, and a port write never invalidates it
      - serious
      - Reuse marks on uniform operands are ignored
-     - Bench run hazards, case uniform_reuse_alias
+     - Bench run hazards, case r5_uniform_reuse_alias
    * - R6
      - A register-port uniform access and a pair's uniform read meet on the single read port, or a write meets a read of its word
      - serious
      - Register-port accesses take the uniform read port for one cycle through the issue stage, and the pair's read moves
-     - Bench run regport under b_uniform traffic
+     - Bench run regport, cases r6_port_under_uniform_traffic and r6_port_under_workload
    * - R7
      - A load return arrives while the lane clock gate is closed and is lost
      - serious
      - Load entries sit ahead of the block gate on gates enabled by the lane's ld_valid input
-     - Bench run loads, case return_into_idle_block, and bench run resets, return in the first cycle
+     - Bench run loads, cases r7_return_into_idle_block and r7_return_behind_starved_store, and bench run resets, case after_resets
    * - R8
      - A synchronous reset never reaches gated flops, so stale queue entries issue after reset and pending bits stay
      - serious
      - The reset opens every gate of a group with a reset, and the lane enable is held at 1 in reset
-     - Bench run resets, mid-traffic and minimum length, and the four-state reset simulation
+     - Bench run resets, cases core_reset_mid_traffic, port_reset_mid_traffic and both_resets_mid_traffic at the minimum length, and the four-state reset simulation (not yet written)
    * - R9
      - Store credits pulsed around reset release are dropped, and the first STW never issues
      - serious
      - Both credit counters restart full, so no credit is owed at reset
-     - Bench run resets, credits in every cycle around release
+     - Bench run resets, case after_resets, with a store and a load in the first cycle after release
    * - R10
      - A kernel that reloads its operands by LDW tops out near 6.2 lane-FMAs per cycle
      - serious
@@ -88,19 +89,19 @@ otherwise.
      - Four loads behind a run of writebacks, written from the head only, take 10 cycles for the last
      - minor
      - Any waiting entry may write when its bank is free, and the bound grows by one per earlier load waiting on the same bank
-     - Bench run loads, ld_credit timing
+     - Bench run loads, case r14_late_load_bound, from ld_credit timing
    * - S1
      - An FFMA with lane_mask 0001 writes r4. A consumer 6 or 7 cycles later takes R or W in all lanes, so lanes 1 to 3 see a value that they never wrote
      - serious
      - A result with a partial lane mask is never bypassed, and its destination stays pending until the bank write (T+8)
-     - Bench run hazards, case partial_mask_bypass
+     - Bench run hazards, case extra1_partial_mask_bypass
    * - S2
      - FFMA r4 = r4*r5+r6 with a reuse mark on a enters the old r4 into the cache after its own invalidation, and a later reader hits the stale value
      - serious
      - No reuse entry is made for a register that either operation of the pair writes
-     - Bench run hazards, case reuse_own_destination
+     - Bench run hazards, case extra2_own_destination_reuse
    * - S3
      - A core reset of about six cycles drops the acknowledge. The core repeats the read, and its second acknowledge is taken as the next request's
      - serious
      - A core reset keeps an acknowledge already given until the request falls, and makes again only an access not yet acknowledged. A first fix that lengthened the minimum reset still failed at that length, because the port registers the request once more on clk_reg before its synchronizer
-     - Bench run resets, case reset_during_regport_read
+     - Bench run resets, case extra3_core_reset_during_read

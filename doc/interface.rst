@@ -84,7 +84,8 @@ bits when ``ld_mask`` bit i is set.
 
 A store is delivered at a rising edge at which ``st_valid`` is high, one for each STW in program order. The
 block starts with 4 store credits after reset, spends one for each STW and regains one for each cycle in
-which ``st_credit`` is high. ``st_data`` holds the STW's operand c of every lane, whatever its lane mask.
+which ``st_credit`` is high. ``st_data`` holds the STW's operand c of every lane, whatever its lane mask, and keeps it until the next
+store.
 
 4. Register port
 ================

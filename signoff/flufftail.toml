@@ -83,6 +83,6 @@ model = ["macros/fakeregfile_64x64.sv"]
 
 # Scan enable and scan inputs are wired by the flow, after synthesis
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
-reason = "scan flops are swapped in at the floorplan and stitched by location"
+reason = "scan flops are swapped in at the floorplan and stitched by location, and test_mode is 0 in functional use"

@@ -30,9 +30,9 @@ model = ["macros/fakeregfile_128x64.sv"]
 
 # Scan enable and scan inputs are wired by the flow, after synthesis
 [[inserted]]
-hold   = { scan_enable = 0 }
+hold   = { scan_enable = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
-reason = "scan flops are swapped in at the floorplan and stitched by location"
+reason = "scan flops are swapped in at the floorplan and stitched by location, and test_mode is 0 in functional use"
 
 # The top's macros, which the lane's bench simulates around it
 [[macro]]
