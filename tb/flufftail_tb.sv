@@ -1155,7 +1155,7 @@ module flufftail_tb;
         end
     endtask
 
-    // Core reset at each clk cycle of a register-port transfer
+    // Core reset at each third of a clk cycle across a register-port transfer
     task automatic sweep_core_reset(bit write);
         logic [31:0] value;
         logic [31:0] data;
@@ -1165,7 +1165,7 @@ module flufftail_tb;
         port_write(7, 32'h3F80_0000);
         start_ns = $realtime;
         port_read(7, data);
-        steps = int'(($realtime - start_ns) / clk_period) + 4;
+        steps = 3 * (int'(($realtime - start_ns) / clk_period) + 4);
         for (int d = 0; d < steps; d++) begin
             int errors_before;
             errors_before = errors;
@@ -1177,18 +1177,18 @@ module flufftail_tb;
                     port_read(7, data);
                 begin
                     wait (reg_req === 1'b1);
-                    #(d * clk_period + off_edge());
+                    #((d + 0.5) * clk_period / 3.0);
                     core_reset_pulse();
                 end
             join
             if (!write && data !== uniform_shadow[7])
-                fail($sformatf("read across core reset at cycle %0d returned %08h, expected %08h", d,
+                fail($sformatf("read across core reset at step %0d returned %08h, expected %08h", d,
                                data, uniform_shadow[7]));
             wait_live();
             if (write)
                 port_check(7, value, "uniform written across core reset");
             if (errors != errors_before)
-                $display("failed with rst_n asserted %0d clk cycles after reg_req rose", d);
+                $display("failed with rst_n asserted %0.1f clk cycles after reg_req rose", (d + 0.5) / 3.0);
         end
         u_requester.response_edges = -1;
     endtask

@@ -18,6 +18,8 @@ module store_checker (
     int           store_count = 0;
     int           received = 0;
     bit           armed = 0;
+    bit           stored = 0;
+    logic [127:0] last_data;
     longint       first_store_cycle = 0;
 
     function automatic void load(int count);
@@ -36,6 +38,16 @@ module store_checker (
         return received >= store_count;
     endfunction
 
+    // Store data holds between stores
+    always @(posedge clk) begin
+        if (live && st_valid === 1'b0 && stored && st_data !== last_data)
+            flufftail_tb.fail($sformatf("st_data changed to %032h with no store, last store %032h", st_data, last_data));
+        if (live && st_valid === 1'b1) begin
+            stored = 1;
+            last_data = st_data;
+        end
+    end
+
     always @(posedge clk) begin
         if (flufftail_tb.verbose && live && st_valid)
             $display("%0t cycle %0d: store %032h", $realtime, cycle, st_data);
@@ -50,7 +62,7 @@ module store_checker (
                 if (received == 0)
                     first_store_cycle = cycle;
                 if (st_data !== expected[received])
-                    flufftail_tb.fail($sformatf("store %0d is %032h, expected %032h", received, st_data,
+                    flufftail_tb.fail($sformatf("%s store %0d is %032h, expected %032h", flufftail_tb.program_name, received, st_data,
                                    expected[received]));
                 received++;
             end

@@ -20,14 +20,13 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(HERE)), "model")
 
 from flufftail import LANES, UNIFORMS                                # noqa: E402
 from generate_vectors import ffma, fmov, moderate, moderate_lanes    # noqa: E402
-from operation import (FADD, FMUL, ILLEGAL, LDW, NOP, REUSE_A, REUSE_B,  # noqa: E402
-                       REUSE_C, STW, Operation)
+from operation import (FADD, FMUL, ILLEGAL, NOP, REUSE_A, REUSE_B, REUSE_C,  # noqa: E402
+                       STW, Operation)
 from program import Program, load, store, write_case                # noqa: E402
 
 SEED = 0x44_49_52
 ONE = 0x3F800000
 TWO = 0x40000000
-FIVE = 0x40A00000
 REUSE = {"a": REUSE_A, "b": REUSE_B, "c": REUSE_C}
 
 
