@@ -65,7 +65,10 @@ class Program:
 
 
 class StorePipeline:
-    """Issues each result with the store of the result made STORE_LAG operations earlier."""
+    """Issues each result with the store of the result made STORE_LAG operations earlier.
+
+    Results alternate between slot 0 and slot 1, so that both pipes see every case.
+    """
 
     def __init__(self, program):
         self.program = program
@@ -75,10 +78,13 @@ class StorePipeline:
     def push(self, operation):
         operation.dst = RESULT_BASE + self.count % (2 * STORE_LAG)
         self.count += 1
-        slot1 = None
+        stored = None
         if len(self.pending) == STORE_LAG:
-            slot1 = store(*self.pending.popleft())
-        self.program.pair(operation, slot1)
+            stored = store(*self.pending.popleft())
+        if self.count % 2:
+            self.program.pair(operation, stored)
+        else:
+            self.program.pair(stored if stored is not None else Operation(), operation)
         self.pending.append((operation.warp, operation.dst))
 
     def drain(self, operations=()):

@@ -19,6 +19,7 @@ R02    top, reuse 2              placement    0 (+139.6) 0          +12.3      n
 R03    bench, reuse 2            RTL          -          -          -          -            -          -
 R04    lane, reuse 4             placement    0 (+144.2) 0          -10.7      not run      not run    2,594
 R04    top, reuse 4              placement    -0.6       -0.6       +11.9      not run      not run    2,654
+R05    bench and mutants         RTL          -          -          -          -            -          -
 ====== ========================= ============ ========== ========== ========== ============ ========== ============
 
 A WNS of 0 is given with the worst setup slack in parentheses. The hold figures are before clock tree

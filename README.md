@@ -18,7 +18,9 @@ The figures below come from the runs named in the last column (records in `runs/
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained rate | at least 7.0 lane-FMAs per cycle | 7.111 (bench run workload) | R03 |
+| Sustained rate | at least 7.0 lane-FMAs per cycle | 7.111 (bench run workload) | R05 |
+| Testbench | every run passes | 8 of 8 runs at both levels | R05 |
+| Mutants | 85% of 30, 70% of 20 in control | top passes both bars, 9 survivors listed | R05 |
 | Latency, acceptance to bank write | at most 14 cycles | 12 (specification, section 4.1) | design |
 | Lane cells | estimate 22,000 | 17,183 after synthesis (4 reuse entries) | R01 |
 | Top cells | estimate 11,500 | 16,907 after synthesis, the scoreboard about 5,500 | R01 |
@@ -53,7 +55,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout 
 
 - Clock trees, scan stitching, routing, GDS, hand-off views and the whole sign-off run are not built yet
   (`signoff/pending`).
-- Coverage, mutants, gate-level simulation, power, IR drop, clock insertion and skew, and the project's
+- Coverage, gate-level simulation, power, IR drop, clock insertion and skew, and the project's
   scan-shift and four-state reset simulations have not been run.
 - The top is 35% to 47% over its cell estimate, because the scoreboard alone takes about 5,500 cells.
 - Figures that touch the fakeregfile macros rest on their typical-only timing views and are estimates.
