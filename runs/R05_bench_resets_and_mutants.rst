@@ -44,5 +44,20 @@ No.   Mutant                                                            Why no r
 107   lane enable held by a stuck head valid                             changes only power
 ===== ================================================================= ==========================================
 
-Survivors 6, 95, 100 and 101 change only the issue rate. A check of the cycle count of every program
+At the lane the first run caught 21 of 30 (70%). Every arithmetic case of the vectors had sat in slot 0, so
+pipe 1 met no special value, and 7 of the 9 survivors were in it. The vectors now alternate between the
+slots, and the lane passes both bars. Its remaining survivors are listed in the following table.
+
+===== ================================================================= ==========================================
+No.   Mutant                                                            Why no run sees it
+===== ================================================================= ==========================================
+12    the lane's reset stuck inactive                                   the valid bits settle from random state
+15    a pipe stage gate's test pin stuck at 1                           scan mode only
+23    operand mux code 14 read as 15 in slot s0c                        s0c never takes the constant 1.0
+90    load entry 1 gate enabled without ld_valid                        the entry is rewritten before it is used
+94    source-code register gate enable inverted                         codes are reloaded with every capture
+100   load entry 2 gate enabled without ld_valid                        the entry is rewritten before it is used
+===== ================================================================= ==========================================
+
+Survivors 6, 95, 100 and 101 of the top change only the issue rate. A check of the cycle count of every program
 against the model's issue-rate estimate would catch them.

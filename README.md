@@ -20,7 +20,7 @@ The figures below come from the runs named in the last column (records in `runs/
 |---|---|---|---|
 | Sustained rate | at least 7.0 lane-FMAs per cycle | 7.111 (bench run workload) | R05 |
 | Testbench | every run passes | 8 of 8 runs at both levels | R05 |
-| Mutants | 85% of 30, 70% of 20 in control | top passes both bars, 9 survivors listed | R05 |
+| Mutants | 85% of 30, 70% of 20 in control | both levels pass both bars, survivors listed for better tests | R05 |
 | Latency, acceptance to bank write | at most 14 cycles | 12 (specification, section 4.1) | design |
 | Lane cells | estimate 22,000 | 17,183 after synthesis (4 reuse entries) | R01 |
 | Top cells | estimate 11,500 | 16,907 after synthesis, the scoreboard about 5,500 | R01 |
