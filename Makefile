@@ -19,7 +19,8 @@ ABSTRACT_STAGE ?= 3_place
         $(foreach stage,$(STAGES) check image,$(addprefix $(stage)-,$(BLOCKS)))
 FORCE:
 
-# Every stage product is kept, though pattern rules chain them
+# Stage databases are kept, though pattern rules chain them
+# A stage is redone when the hash of its inputs in build/BLOCK/stamps/STAGE changes.
 .SECONDARY:
 
 # Inputs of every OpenROAD stage
