@@ -494,6 +494,10 @@ Utilization is standard-cell area, scan flops and clock gates included, plus mac
 is reported for a lane, for the strip (the top's own cells and macros over the strip) and for the whole die.
 A lane and the strip are sized for 53% at their first placement with scan.
 
+The lane is 56.16 x 125.28 um. The planned strip of 16 um came to 70.8% with the top's real cell count, so the
+strip was made 21.6 um tall and the die 240.192 x 150.12 um (run R02). With four reuse entries the lane stands
+at 54.4% and the strip at 57.7% (run R04), and both outlines are set for 53% at RTL freeze.
+
 11. Budgets
 ===========
 
