@@ -673,8 +673,10 @@ module flufftail_tb;
         rst_reg_n = 1'b0;
         #(20.0 * clk_period + 6.0 * clk_reg_period());
         #($urandom % 100 * 0.01 * clk_period);
+        clear_of_edges();
         rst_reg_n = 1'b1;
         #($urandom % 100 * 0.02 * clk_period);
+        clear_of_edges();
         rst_n = 1'b1;
         wait_live();
         count_enable = 0;
@@ -699,21 +701,51 @@ module flufftail_tb;
     // Resets are asserted away from a clk edge and held for their minimum length.
     // The scheduler and the load-store unit drive noise while the block is in reset.
     function automatic real off_edge();
-        return ($urandom % 80 + 10) * 0.01 * clk_period;
+        int percent;
+        percent = 15 + $urandom % 50;
+        return (percent < 40 ? percent : percent + 20) * 0.01 * clk_period;
     endfunction
 
+    // A reset edge at the time of a clock edge would make the outcome depend on
+    // the simulator's order of events, so it is moved 0.1 ns away
+    realtime clk_edge_time = 0.0;
+    realtime reg_edge_time = 0.0;
+
+    always @(clk)
+        clk_edge_time = $realtime;
+
+    always @(clk_reg)
+        reg_edge_time = $realtime;
+
+    function automatic bit near_edge(realtime last, real half_period);
+        realtime since;
+        since = $realtime - last;
+        while (since >= half_period)
+            since -= half_period;
+        return since < 0.05 || half_period - since < 0.05;
+    endfunction
+
+    task automatic clear_of_edges();
+        while (near_edge(clk_edge_time, clk_period / 2.0) || near_edge(reg_edge_time, reg_half))
+            #0.1;
+    endtask
+
     task automatic core_reset_pulse();
+        clear_of_edges();
         rst_n = 1'b0;
         u_stores.armed = 0;
         #(core_reset_length());
+        clear_of_edges();
         rst_n = 1'b1;
         count_enable = 0;
         illegal_expected = 0;
     endtask
 
     task automatic reg_reset_pulse();
+        clear_of_edges();
         rst_reg_n = 1'b0;
         #(reg_reset_length());
+        clear_of_edges();
         rst_reg_n = 1'b1;
     endtask
 
@@ -1096,6 +1128,7 @@ module flufftail_tb;
         end
 
         // Both resets start together and each lasts its minimum length
+        @(posedge clk);
         #(off_edge());
         fork
             if (core)
@@ -1155,8 +1188,10 @@ module flufftail_tb;
         end
     endtask
 
-    // Core reset at each third of a clk cycle across a register-port transfer
+    // Core reset in each third of each clk cycle across a register-port
+    // transfer, away from both clk edges
     task automatic sweep_core_reset(bit write);
+        real thirds [3] = '{0.2, 0.4, 0.75};
         logic [31:0] value;
         logic [31:0] data;
         real start_ns;
@@ -1177,7 +1212,10 @@ module flufftail_tb;
                     port_read(7, data);
                 begin
                     wait (reg_req === 1'b1);
-                    #((d + 0.5) * clk_period / 3.0);
+                    repeat (d / 3)
+                        @(posedge clk);
+                    @(posedge clk);
+                    #(thirds[d % 3] * clk_period);
                     core_reset_pulse();
                 end
             join
@@ -1188,7 +1226,8 @@ module flufftail_tb;
             if (write)
                 port_check(7, value, "uniform written across core reset");
             if (errors != errors_before)
-                $display("failed with rst_n asserted %0.1f clk cycles after reg_req rose", (d + 0.5) / 3.0);
+                $display("failed with rst_n asserted in third %0d of clk cycle %0d after reg_req rose", d % 3,
+                         d / 3);
         end
         u_requester.response_edges = -1;
     endtask
@@ -1213,7 +1252,9 @@ module flufftail_tb;
                 port_access(1, 9, value, data, done);
                 begin
                     wait (reg_req === 1'b1);
-                    #(d * clk_period + off_edge());
+                    repeat (d + 1)
+                        @(posedge clk);
+                    #(off_edge());
                     reg_reset_pulse();
                 end
             join
