@@ -6,7 +6,7 @@
 
 module flufftail_tb;
 
-    localparam int    DEPTH      = 4096;
+    localparam int    DEPTH      = 8192;
     localparam int    CONTROL    = 128;
     localparam int    STATUS     = 129;
     localparam int    CYCLES     = 130;
@@ -254,7 +254,7 @@ module flufftail_tb;
     endfunction
 
     // Overall watchdog
-    real watchdog_ns = 400000.0;
+    real watchdog_ns = 600000.0;
 
     initial begin
         real limit;
@@ -761,7 +761,7 @@ module flufftail_tb;
 
     // Rate over whole warps (32 pairs) of arithmetic pairs taken once every
     // load is written and the queue has filled
-    task automatic measure_rate(string figure, longint loads_done, longint full_cycle);
+    task automatic measure_rate(string figure, longint loads_done, longint full_cycle, int warp_cycles);
         int first;
         int last;
         int warps;
@@ -789,6 +789,9 @@ module flufftail_tb;
         cycles = u_scheduler.taken_cycle[last] - u_scheduler.taken_cycle[first];
         rate = real'(fmas) / real'(cycles);
         $display("window: pairs %0d to %0d, %0d lane-FMAs in %0d cycles", first, last, fmas, cycles);
+        if (warp_cycles > 0 && cycles != warp_cycles * warps)
+            fail($sformatf("%s: %0d cycles for %0d warps, the specification counts %0d a warp", figure, cycles,
+                           warps, warp_cycles));
         $display("FIGURE %s %0.3f", figure, rate);
         $display("FIGURE %s_start_ns %0.1f", figure, (u_scheduler.taken_cycle[first] + 0.5) * clk_period);
         $display("FIGURE %s_end_ns %0.1f", figure, (u_scheduler.taken_cycle[last] + 0.5) * clk_period);
@@ -796,7 +799,7 @@ module flufftail_tb;
 
     // Runs a program with loads as early as the credits allow and notes when
     // the last load was written and when the queue first filled after that
-    task automatic run_measured(string name, string figure);
+    task automatic run_measured(string name, string figure, int warp_cycles);
         bit ready;
         longint loads_done;
         longint full_cycle;
@@ -818,7 +821,7 @@ module flufftail_tb;
             end
         join
         end_program();
-        measure_rate(figure, loads_done, full_cycle);
+        measure_rate(figure, loads_done, full_cycle, warp_cycles);
     endtask
 
     // ========================================================================
@@ -828,13 +831,14 @@ module flufftail_tb;
     // Sustained workload for the throughput figure and full-load power
     task automatic test_workload();
         power_up();
-        run_measured("workload", "fma_per_cycle");
+        // 36 cycles a warp with two reuse entries, as the specification derives
+        run_measured("workload", "fma_per_cycle", 36);
     endtask
 
     // One busy pipe per lane for partial-load power
     task automatic test_onepipe();
         power_up();
-        run_measured("onepipe", "onepipe_fma_per_cycle");
+        run_measured("onepipe", "onepipe_fma_per_cycle", 0);
     endtask
 
     // Long stretch with no traffic for idle power, then the block must still work
@@ -924,6 +928,11 @@ module flufftail_tb;
         case_begin("bank_conflicts");
         returns("random");
         run_program("directed_conflicts", 80);
+        case_end();
+
+        case_begin("scoreboard_every_register");
+        returns("prompt");
+        run_program("directed_scoreboard");
         case_end();
     endtask
 

@@ -21,7 +21,7 @@ module load_store_unit (
     output logic         st_credit
 );
 
-    localparam int DEPTH   = 4096;
+    localparam int DEPTH   = 8192;
     localparam int CREDITS = 4;
 
     // Returns in LDW order
@@ -59,7 +59,6 @@ module load_store_unit (
     int           credits_back = 0;
     int           stores_seen = 0;
     int           stores_owed = 0;
-    longint       last_event_cycle = 0;
 
     // Write bound of late loads
     bit           bound_active = 0;
@@ -135,7 +134,6 @@ module load_store_unit (
             if (st_valid === 1'b1) begin
                 stores_seen++;
                 stores_owed++;
-                last_event_cycle = cycle;
                 if (stores_owed > CREDITS)
                     flufftail_tb.fail($sformatf("store %0d delivered with no store credit left", stores_seen));
                 credit_due.push_back(cycle + draw(store_delay_min, store_delay_max));
@@ -149,6 +147,7 @@ module load_store_unit (
                 for (int i = 0; i < bound_loads; i++)
                     if (bound_bank[i] == ld_reg[2:1])
                         earlier++;
+                // ld_credit follows the bank write by up to two edges
                 bound_bank[bound_loads] = ld_reg[2:1];
                 bound_deadline[bound_loads] = cycle + 11 + earlier + 2;
                 bound_loads++;
@@ -157,7 +156,6 @@ module load_store_unit (
             if (ld_credit === 1'b1) begin
                 load_credits++;
                 credits_back++;
-                last_event_cycle = cycle;
                 if (bound_active)
                     bound_credits++;
                 if (load_credits > CREDITS)
@@ -178,7 +176,8 @@ module load_store_unit (
         end
 
         if (!rst_n) begin
-            // The load-store unit shares rst_n: nothing is owed afterwards
+            // The load-store unit shares rst_n: its program ends and nothing is owed
+            running = 0;
             load_credits = CREDITS;
             stores_owed = 0;
             credit_due.delete();
@@ -210,7 +209,6 @@ module load_store_unit (
             ld_reg   <= load_register[next_load];
             load_credits--;
             returns_sent++;
-            last_event_cycle = cycle;
             next_load++;
             head_drawn = 0;
         end else begin

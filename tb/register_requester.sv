@@ -149,10 +149,10 @@ module register_requester (
     always @(posedge clk_reg) begin
         if (live) begin
             if (reg_ack === 1'b1 && ack_before !== 1'b1) begin
-                if (!requesting || !reg_req)
-                    flufftail_tb.fail($sformatf("reg_ack rose with no request (requesting %0d, reg_req %b)", requesting,
-                                   reg_req));
-                else if (++acks_this_request > 1)
+                acks_this_request++;
+                if (!requesting)
+                    flufftail_tb.fail("reg_ack rose with no request");
+                else if (!reg_req || acks_this_request > 1)
                     flufftail_tb.fail("second acknowledge for one request");
                 if (read_pending) begin
                     rdata_before = reg_rdata;
@@ -160,6 +160,8 @@ module register_requester (
                     read_pending = 0;
                 end
             end
+            if (reg_ack === 1'b0 && ack_before === 1'b1 && reg_req)
+                flufftail_tb.fail("reg_ack fell while reg_req was high");
             if (rdata_defined && reg_rdata !== rdata_before)
                 flufftail_tb.fail($sformatf("reg_rdata changed to %08h outside a read acknowledge", reg_rdata));
             ack_before = reg_ack;

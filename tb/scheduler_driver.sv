@@ -16,7 +16,7 @@ module scheduler_driver (
     output int          taken
 );
 
-    localparam int DEPTH = 4096;
+    localparam int DEPTH = 8192;
 
     logic [91:0] pairs [DEPTH];
     longint      taken_cycle [DEPTH];
@@ -28,8 +28,6 @@ module scheduler_driver (
     bit          hold = 0;
     bit          garbage = 0;
     int          offer_percent = 100;
-
-    longint      last_taken_cycle = 0;
 
     // ------------------------------------------------------------------------
     // Program, read into pairs by the testbench
@@ -65,7 +63,6 @@ module scheduler_driver (
                 taken_cycle[next_pair] = cycle;
                 if (flufftail_tb.verbose)
                     $display("%0t cycle %0d: pair %0d taken %023h", $realtime, cycle, next_pair, sched_op);
-                last_taken_cycle = cycle;
                 next_pair++;
             end else begin
                 flufftail_tb.fail("a pair was taken that the scheduler did not offer");

@@ -12,7 +12,7 @@ module store_checker (
     input  logic [127:0] st_data
 );
 
-    localparam int DEPTH = 4096;
+    localparam int DEPTH = 8192;
 
     logic [127:0] expected [DEPTH];
     int           store_count = 0;

@@ -3,12 +3,9 @@
 # make_directed.py    Directed testbench programs from the reference model
 # ============================================================================
 
-"""Writes tests/cases/directed_*.hex, the named cases of the testbench.
-
-The files are generated: run this script after a change to it or to the model.
-Each program loads every register that it reads before the first read, and
-stores every register that it writes, so that each runs alone from any state.
-"""
+"""Writes the testbench's named cases as tests/cases/directed_*.hex, which are
+generated files. Each program loads the registers that it reads and stores those
+that it writes, so that it runs alone from any state."""
 
 import argparse
 import os
@@ -219,11 +216,10 @@ def uniform_traffic(rng):
         pair = []
         for slot in (0, 1):
             index = rng.randrange(96)
-            opcode = FMUL if step % 5 == 0 else None
             operation = ffma(warp, 32 + 2 * (step % 8) + slot, 2 * rng.randrange(16) + 1, index & 0x3F,
                              2 * rng.randrange(16) + 1, b_uniform=1, ub_hi=index >> 6)
-            if opcode is not None:
-                operation = operation.with_fields(opcode=opcode, src_c=0)
+            if step % 5 == 0:
+                operation = operation.with_fields(opcode=FMUL, src_c=0)
             pair.append(operation)
         case.pair(*pair)
     return case.build(), uniforms
@@ -272,6 +268,24 @@ def own_destination_reuse(rng):
         case.gap(gap)
         case.pair(ffma(warp, 8, 4, 7, 9))
         case.store_results()
+    return case.build(), [moderate(rng) for _ in range(UNIFORMS)]
+
+
+def load_then_store(rng):
+    """Every register of every warp loaded, and stored as soon as the scoreboard allows.
+
+    A second LDW of the warp follows the first, so that its pending bit is
+    written while the first load is still outstanding. Each register comes
+    first once."""
+    case = Directed(rng)
+    for first_half in (0, 1):
+        for warp in range(16):
+            for word in range(32):
+                first, second = 2 * word + first_half, 2 * word + 1 - first_half
+                case.pair(load(warp, first, moderate_lanes(rng)))
+                case.pair(load(warp, second, moderate_lanes(rng)))
+                case.in_slot(word % 2, store(warp, first))
+                case.in_slot(1 - word % 2, store(warp, second))
     return case.build(), [moderate(rng) for _ in range(UNIFORMS)]
 
 
@@ -374,6 +388,7 @@ CASES = {
     "directed_extra1": partial_mask_bypass,
     "directed_extra2": own_destination_reuse,
     "directed_conflicts": bank_conflicts,
+    "directed_scoreboard": load_then_store,
     "directed_r7": return_into_idle,
     "directed_r7_store": return_behind_store,
     "directed_r14": late_load_bound,
