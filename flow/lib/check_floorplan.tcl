@@ -229,6 +229,59 @@ verdict [expr {$scan > 0 && $plain == 0 && $open_enable == 0 && $exempt == $rese
     "$scan scan flops with SE connected, $plain flops left unswapped, $exempt reset synchronizer flops (expected $reset_sync_flops)"
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Each chain is followed from its scan_in port through the flops' SI and QN to
+# its scan_out port, across any buffers that repair put on the way. Every scan
+# flop lies on exactly one chain.
+proc scan_successor {net depth} {
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [[$term getMTerm] getName] eq "SI"} { return $term }
+    }
+    foreach term [$net getBTerms] {
+        if {[$term getIoType] eq "OUTPUT"} { return $term }
+    }
+    if {$depth == 0} { return "" }
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {![$term isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { continue }
+        set found [scan_successor [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+        if {$found ne ""} { return $found }
+    }
+    return ""
+}
+
+set chains 0
+set chained 0
+set chain_faults {}
+foreach port [$chip getBTerms] {
+    if {![regexp "^${scan_in_port}\\\[(\[0-9\]+)\\\]\$" [$port getName] -> bit]} { continue }
+    set net [$port getNet]
+    set length 0
+    set end ""
+    while {$net ne "NULL" && $length <= $scan} {
+        set next [scan_successor $net 8]
+        if {$next eq ""} { break }
+        if {[string match "*dbBTerm*" $next]} {
+            set end [$next getName]
+            break
+        }
+        incr length
+        set net [[[$next getInst] findITerm QN] getNet]
+    }
+    incr chains
+    incr chained $length
+    if {$end ne "${scan_out_port}\[$bit\]"} {
+        lappend chain_faults "chain from [$port getName] ends at '$end' after $length flops"
+    }
+}
+set expected_chains 0
+foreach {clock bits} $scan_chains { incr expected_chains [llength $bits] }
+verdict [expr {$chains == $expected_chains && $chained == $scan && [llength $chain_faults] == 0}] \
+    "$chains scan chains (expected $expected_chains) through $chained of $scan scan flops, each ending at its own scan_out"
+foreach fault [lrange $chain_faults 0 10] { puts "    $fault" }
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 # The flow's layer range and every signal pin stay within the specification's

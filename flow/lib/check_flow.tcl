@@ -64,35 +64,19 @@ proc read_report {file} {
     return $text
 }
 
-# Scan inputs stay open until the chains are stitched, so an open SI pin of a
-# scan flop is an expected unconstrained endpoint, and so is a scan_out port
-# that a lane's model gives no arc before its chains exist.
 set report $out/reports/check_setup
 check_setup -verbose -no_clock -no_input_delay -no_output_delay -multiple_clock -loops \
     -generated_clocks > $report.rpt
 check_setup -verbose -unconstrained_endpoints > $report.endpoints.rpt
 set findings [split [read_report $report.rpt] \n]
-set open_scan_inputs 0
-set open_scan_outputs 0
 foreach line [split [read_report $report.endpoints.rpt] \n] {
     set pin_name [string trim $line]
     if {[string match "Warning:*" $pin_name] || $pin_name eq ""} { continue }
-    set slash [string last / $pin_name]
-    # odb keeps the brackets of a flattened name escaped
-    set inst_name [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]
-    set inst [[ord::get_db_block] findInst $inst_name]
-    set pin [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
-    if {$pin ne "NULL" && [[$pin getMTerm] getName] eq "SI" && [$pin getNet] eq "NULL"} {
-        incr open_scan_inputs
-    } elseif {$block eq "flufftail" && [string match "scan_out\\\[*" $pin_name]} {
-        incr open_scan_outputs
-    } else {
-        lappend findings "unconstrained endpoint $pin_name"
-    }
+    lappend findings "unconstrained endpoint $pin_name"
 }
 set findings [lsearch -all -inline -not $findings {}]
 verdict [expr {[llength $findings] == 0}] \
-    "no unconstrained endpoint, unclocked register or port without delay (left for stitching: $open_scan_inputs scan inputs, $open_scan_outputs scan outputs)"
+    "no unconstrained endpoint, unclocked register or port without delay"
 foreach line [lrange $findings 0 20] { puts "    $line" }
 
 # ----------------------------------------------------------------------------

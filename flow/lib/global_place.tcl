@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/lib/session.tcl
+source flow/lib/scan.tcl
 load_stage $out/2_floorplan.odb SS func
 apply_dont_use
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
@@ -13,6 +14,9 @@ buffer_ports
 # The cells start again from the centre: from the pin-placement positions the
 # timing-driven passes never trigger.
 global_placement -density $place_density -timing_driven -routability_driven -force_center_initial_place
+
+# Scan chains by location
+stitch_scan_chains
 
 # Cells added by repair join the supplies
 global_connect
