@@ -10,12 +10,12 @@ THREADS     ?= 6
 OPENROAD    ?= openroad -threads $(THREADS) -exit -no_init
 DESIGNS     ?= designs
 BLOCKS      := fma_lane flufftail
-STAGES      := synth floorplan global place
+STAGES      := synth floorplan global place cts groute route finish gds abstract views
 
 # Database the lane's abstract is written from
-ABSTRACT_STAGE ?= 3_place
+ABSTRACT_STAGE ?= 6_finish
 
-.PHONY: FORCE kit abstract-fma_lane \
+.PHONY: FORCE kit scan-shift-fma_lane scan-shift-flufftail \
         $(foreach stage,$(STAGES) check image,$(addprefix $(stage)-,$(BLOCKS)))
 FORCE:
 
@@ -71,7 +71,7 @@ build/%/2_floorplan.odb: build/%/stamps/floorplan
 	$(call run,floorplan,$*,BLOCK=$* $(OPENROAD) flow/lib/floorplan.tcl)
 
 build/%/stamps/global: FORCE build/%/2_floorplan.odb
-	@$(PYTHON) scripts/stamp.py $@ flow/lib/global_place.tcl $(call session,$*) build/$*/2_floorplan.odb
+	@$(PYTHON) scripts/stamp.py $@ flow/lib/global_place.tcl flow/lib/scan.tcl $(call session,$*) build/$*/2_floorplan.odb
 
 build/%/3_1_global.odb: build/%/stamps/global
 	$(call run,global,$*,BLOCK=$* $(OPENROAD) flow/lib/global_place.tcl)
@@ -83,25 +83,102 @@ build/%/3_place.odb: build/%/stamps/place
 	$(call run,place,$*,BLOCK=$* $(OPENROAD) flow/lib/place.tcl)
 	$(call run,place_shift,$*,BLOCK=$* STAGE=3_place MODE=shift $(OPENROAD) flow/lib/report_mode.tcl)
 
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ----------------------------------------------------------------------------
+build/%/stamps/cts: FORCE build/%/3_place.odb
+	@$(PYTHON) scripts/stamp.py $@ flow/lib/cts.tcl $(call session,$*) build/$*/3_place.odb
+
+build/%/4_cts.odb: build/%/stamps/cts
+	$(call run,cts,$*,BLOCK=$* $(OPENROAD) flow/lib/cts.tcl)
+
+build/%/stamps/groute: FORCE build/%/4_cts.odb
+	@$(PYTHON) scripts/stamp.py $@ flow/lib/global_route.tcl $(call session,$*) build/$*/4_cts.odb
+
+build/%/5_1_global_route.odb: build/%/stamps/groute
+	$(call run,global_route,$*,BLOCK=$* $(OPENROAD) flow/lib/global_route.tcl)
+
+build/%/stamps/route: FORCE build/%/5_1_global_route.odb
+	@$(PYTHON) scripts/stamp.py $@ flow/lib/route.tcl $(call session,$*) build/$*/5_1_global_route.odb
+
+build/%/5_2_route.odb: build/%/stamps/route
+	$(call run,route,$*,BLOCK=$* $(OPENROAD) flow/lib/route.tcl)
+
+build/%/stamps/finish: FORCE build/%/5_2_route.odb
+	@$(PYTHON) scripts/stamp.py $@ flow/lib/finish.tcl $(call session,$*) build/$*/5_2_route.odb
+
+build/%/6_finish.odb: build/%/stamps/finish
+	$(call run,finish,$*,BLOCK=$* $(OPENROAD) flow/lib/finish.tcl)
+	$(call run,finish_shift,$*,BLOCK=$* STAGE=6_finish MODE=shift $(OPENROAD) flow/lib/report_mode.tcl)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# KLayout reads the DEF with the LEFs named in a technology file written for
+# each block; the banks have no layout of their own.
+KLAYOUT    ?= klayout
+CELL_GDS    = $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_[LRS]*_220121a.gds)
+block_lefs  = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+              $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_[LRS]*_1x_220121a.lef) \
+              $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_*.lef \
+              $(if $(filter flufftail,$(1)),build/fma_lane/abstract/fma_lane.lef)
+
+build/%/6_finish.gds: build/%/6_finish.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --output build/$*/klayout.lyt --reference-dir build/$* --lef-files $(call block_lefs,$*)
+	$(call run,gds,$*,GDS_ALLOW_EMPTY='fakeregfile_.*' $(KLAYOUT) -zz -rd design_name=$* \
+	    -rd in_def=build/$*/6_finish.def -rd in_files="$(CELL_GDS) $(if $(filter flufftail,$*),build/fma_lane/6_finish.gds)" \
+	    -rd seal_file= -rd out_file=$@ -rd tech_file=build/$*/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py)
+
+build/flufftail/6_finish.gds: build/fma_lane/6_finish.gds
+
 # The top reads the lane's abstract from its floorplan on
 build/flufftail/stamps/floorplan: build/fma_lane/abstract/ready
 
 # ----------------------------------------------------------------------------
-# Lane abstract
+# Abstracts and hand-off views
 # ----------------------------------------------------------------------------
 # One OpenROAD session for each corner's timing model, because a session with
 # several corners gives the fast model the slow clock-to-output.
-abstract-fma_lane: build/fma_lane/abstract/ready
+build/%/stamps/abstract: FORCE build/%/$(ABSTRACT_STAGE).odb
+	@$(PYTHON) scripts/stamp.py $@ flow/lib/abstract.tcl $(call session,$*) \
+	    build/$*/$(ABSTRACT_STAGE).odb $(wildcard build/$*/$(ABSTRACT_STAGE).spef)
 
-build/fma_lane/stamps/abstract: FORCE build/fma_lane/$(ABSTRACT_STAGE).odb
-	@$(PYTHON) scripts/stamp.py $@ flow/lib/abstract.tcl $(call session,fma_lane) \
-	    build/fma_lane/$(ABSTRACT_STAGE).odb
-
-build/fma_lane/abstract/ready: build/fma_lane/stamps/abstract
-	$(call run,abstract_SS,fma_lane,BLOCK=fma_lane STAGE=$(ABSTRACT_STAGE) CORNER=SS $(OPENROAD) flow/lib/abstract.tcl)
-	$(call run,abstract_FF,fma_lane,BLOCK=fma_lane STAGE=$(ABSTRACT_STAGE) CORNER=FF $(OPENROAD) flow/lib/abstract.tcl)
-	$(call run,abstract_TT,fma_lane,BLOCK=fma_lane STAGE=$(ABSTRACT_STAGE) CORNER=TT $(OPENROAD) flow/lib/abstract.tcl)
+build/%/abstract/ready: build/%/stamps/abstract
+	$(call run,abstract_SS,$*,BLOCK=$* STAGE=$(ABSTRACT_STAGE) CORNER=SS $(OPENROAD) flow/lib/abstract.tcl)
+	$(call run,abstract_FF,$*,BLOCK=$* STAGE=$(ABSTRACT_STAGE) CORNER=FF $(OPENROAD) flow/lib/abstract.tcl)
+	$(call run,abstract_TT,$*,BLOCK=$* STAGE=$(ABSTRACT_STAGE) CORNER=TT $(OPENROAD) flow/lib/abstract.tcl)
 	cp $< $@
+
+# GDS, LEF, Liberty by corner, netlist, SPEF, the constraints by mode and the
+# pin order, for the level above
+build/%/views/ready: build/%/6_finish.gds build/%/abstract/ready
+	rm -rf build/$*/views && mkdir -p build/$*/views
+	cp build/$*/6_finish.gds build/$*/views/$*.gds
+	cp build/$*/6_finish.v build/$*/views/$*.v
+	cp build/$*/6_finish.spef build/$*/views/$*.spef
+	cp build/$*/abstract/$*.lef build/$*/abstract/$*_*.lib build/$*/abstract/$*.pins build/$*/views/
+	for mode in func shift; do \
+	    cat constraints/$*_$$mode.sdc constraints/$*_interface.sdc > build/$*/views/$*_$$mode.sdc; done
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+# Shifts a pattern through every chain of the final netlist; the top runs with
+# the lane's netlist in each lane instance.
+SCAN_STAGE ?= 6_finish
+
+scan-shift-fma_lane: build/fma_lane/$(SCAN_STAGE).odb build/kit/lib/ready
+	$(PYTHON) scripts/scan_shift.py --block fma_lane --netlist $< \
+	    --chains build/fma_lane/reports/scan_chains.txt --work build/fma_lane/scan_shift
+
+scan-shift-flufftail: build/flufftail/$(SCAN_STAGE).odb build/fma_lane/$(SCAN_STAGE).odb build/kit/lib/ready
+	$(PYTHON) scripts/scan_shift.py --block flufftail --netlist $< \
+	    --chains build/flufftail/reports/scan_chains.txt \
+	    --lane-netlist build/fma_lane/$(SCAN_STAGE).odb --lane-chains build/fma_lane/reports/scan_chains.txt \
+	    --work build/flufftail/scan_shift
 
 # ----------------------------------------------------------------------------
 # Layout pictures
@@ -120,6 +197,13 @@ $(addprefix synth-,$(BLOCKS)): synth-%: build/%/1_synth.v
 $(addprefix floorplan-,$(BLOCKS)): floorplan-%: build/%/2_floorplan.odb
 $(addprefix global-,$(BLOCKS)): global-%: build/%/3_1_global.odb
 $(addprefix place-,$(BLOCKS)): place-%: build/%/3_place.odb
+$(addprefix cts-,$(BLOCKS)): cts-%: build/%/4_cts.odb
+$(addprefix groute-,$(BLOCKS)): groute-%: build/%/5_1_global_route.odb
+$(addprefix route-,$(BLOCKS)): route-%: build/%/5_2_route.odb
+$(addprefix finish-,$(BLOCKS)): finish-%: build/%/6_finish.odb
+$(addprefix gds-,$(BLOCKS)): gds-%: build/%/6_finish.gds
+$(addprefix abstract-,$(BLOCKS)): abstract-%: build/%/abstract/ready
+$(addprefix views-,$(BLOCKS)): views-%: build/%/views/ready
 
 # ----------------------------------------------------------------------------
 # Checks: constraints, macros and supplies, then floorplan and scan targets

@@ -59,7 +59,41 @@ set lane_strap_offset   [expr {1.08 + 0.513}]
 set strap_pitch         5.4
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+# Chains of each clock port, by bit of the scan ports. Bits 15 to 0 are the
+# lanes' chains, stitched inside the lanes.
+set scan_chains         {clk {16 17 18} clk_reg {19}}
+set scan_port_buffer    BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set flow_dont_use       {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_*}
 set place_density       0.62
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+set cts_root_buffer     BUFx12f_ASAP7_75t_SL
+set cts_buffers         {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_cluster_size    20
+set cts_cluster_diameter 40
+set cts_gate            ICGx2_ASAP7_75t_SL
+set cts_macro_gate      ICGx4_ASAP7_75t_SL
+set setup_margin        10
+set hold_margin         15
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+set route_adjustment    0.25
+# Rows take the implant of their neighbours, so fill comes in every flavour
+set fill_cells          {}
+foreach flavour {L R SL} {
+    foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${fill}_ASAP7_75t_$flavour
+    }
+}

@@ -54,9 +54,12 @@ tapcell -distance $tap_distance \
 # ----------------------------------------------------------------------------
 # The clock enters at the centre of the north edge, the load return and store
 # data at the south edge next to pipe 1, every control from the top at north.
+# The clock pin sits on an M5 track (0.012 um offset, 0.048 um pitch), or the
+# router finds no access point for it at the top.
 set pin_depth 0.4
+set clock_x   [expr {[snap [expr {$centre_x - 0.012}] 0.048] + 0.012}]
 place_pin -pin_name clk -layer $pin_layer_vertical -pin_size [list 0.024 $pin_depth] \
-    -location [list [snap $centre_x 0.048] [expr {$die_height - $pin_depth / 2.0}]]
+    -location [list $clock_x [expr {$die_height - $pin_depth / 2.0}]]
 
 set south_pins {}
 set north_pins {}

@@ -17,14 +17,22 @@ proc read_lefs {} {
     foreach child $blocks { read_lef build/$child/abstract/$child.lef }
 }
 
-# Timing views of one corner. Standard cells come first, so that the SDC is
-# read in their units (ps and fF), not in the macros' ns and pF.
-proc read_libraries {corner} {
+# Timing views of one corner, or of several for repair. Standard cells come
+# first, so that the SDC is read in their units (ps and fF), not in the macros'
+# ns and pF.
+proc read_libraries {corners} {
     global macros blocks kit_dir
     source $kit_dir/liberty_suppressions.tcl
-    foreach lib [cell_libs $corner {LVT RVT SLVT}] { read_liberty $lib }
-    foreach macro $macros { read_liberty [macro_lib $macro] }
-    foreach child $blocks { read_liberty build/$child/abstract/${child}_$corner.lib }
+    set flag {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        if {[llength $corners] > 1} { set flag [list -corner $corner] }
+        foreach lib [cell_libs $corner {LVT RVT SLVT}] { read_liberty {*}$flag $lib }
+        foreach macro $macros { read_liberty {*}$flag [macro_lib $macro] }
+        foreach child $blocks { read_liberty {*}$flag build/$child/abstract/${child}_$corner.lib }
+    }
 }
 
 # A stage that goes on from the previous stage's database

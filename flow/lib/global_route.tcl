@@ -1,0 +1,42 @@
+# ============================================================================
+# global_route.tcl    Global route and repair on its parasitics
+# ============================================================================
+
+source flow/lib/session.tcl
+set ::clock_tree_built 1
+load_stage $out/4_cts.odb {SS FF} func
+apply_dont_use
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
+set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Repair on routed parasitics
+# ----------------------------------------------------------------------------
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_timing.rpt
+
+# Antennas on the global route, ahead of detailed routing
+repair_antennas -iterations 5 -ratio_margin 20
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage 5_1_global_route
+write_db $out/5_1_global_route.odb
