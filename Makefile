@@ -15,7 +15,8 @@ STAGES      := synth floorplan global place cts groute route finish gds abstract
 # Database the lane's abstract is written from
 ABSTRACT_STAGE ?= 6_finish
 
-.PHONY: FORCE kit scan-shift-fma_lane scan-shift-flufftail \
+.PHONY: FORCE kit scan-shift-fma_lane scan-shift-flufftail bank-enables \
+        $(foreach check,gating vt utilization reset-sim,$(addprefix $(check)-,$(BLOCKS))) \
         $(foreach stage,$(STAGES) check image,$(addprefix $(stage)-,$(BLOCKS)))
 FORCE:
 
@@ -179,6 +180,42 @@ scan-shift-flufftail: build/flufftail/$(SCAN_STAGE).odb build/fma_lane/$(SCAN_ST
 	    --chains build/flufftail/reports/scan_chains.txt \
 	    --lane-netlist build/fma_lane/$(SCAN_STAGE).odb --lane-chains build/fma_lane/reports/scan_chains.txt \
 	    --work build/flufftail/scan_shift
+
+# ----------------------------------------------------------------------------
+# Own checks: gating, threshold mix, utilization, reset and bank enables
+# ----------------------------------------------------------------------------
+# The netlist checks take the final netlists; NETLIST_STAGE=1_synth runs them
+# on synthesis.
+NETLIST_STAGE ?= 6_finish
+UTIL_STAGE    ?= 6_finish
+
+gating-fma_lane: build/fma_lane/$(NETLIST_STAGE).v
+	$(PYTHON) scripts/gating_coverage.py $<
+
+gating-flufftail: build/flufftail/$(NETLIST_STAGE).v build/fma_lane/$(NETLIST_STAGE).v
+	$(PYTHON) scripts/gating_coverage.py $^
+
+vt-fma_lane: build/fma_lane/$(NETLIST_STAGE).v
+	$(PYTHON) scripts/vt_share.py $^
+
+vt-flufftail: build/flufftail/$(NETLIST_STAGE).v build/fma_lane/$(NETLIST_STAGE).v
+	$(PYTHON) scripts/vt_share.py $^
+
+utilization-fma_lane: build/fma_lane/$(UTIL_STAGE).odb
+	BLOCK=fma_lane STAGE=$(UTIL_STAGE) $(OPENROAD) flow/lib/utilization.tcl
+
+utilization-flufftail: build/flufftail/$(UTIL_STAGE).odb build/fma_lane/$(UTIL_STAGE).odb
+	BLOCK=flufftail STAGE=$(UTIL_STAGE) $(OPENROAD) flow/lib/utilization.tcl
+
+reset-sim-fma_lane: build/fma_lane/$(NETLIST_STAGE).v
+	$(PYTHON) scripts/reset_simulation.py fma_lane $<
+
+reset-sim-flufftail: build/flufftail/$(NETLIST_STAGE).v build/fma_lane/$(NETLIST_STAGE).v
+	$(PYTHON) scripts/reset_simulation.py flufftail $^
+
+# Takes about ten minutes, most of it the simulator build
+bank-enables:
+	$(PYTHON) scripts/bank_enables.py
 
 # ----------------------------------------------------------------------------
 # Layout pictures
