@@ -86,3 +86,32 @@ model = ["macros/fakeregfile_64x64.sv"]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 reason = "scan flops are swapped in at the floorplan and stitched by location, and test_mode is 0 in functional use"
+
+# Bumps at a 50 um pitch, VDD and VSS alternating in both directions, with
+# columns on the M9 straps (x 8.2, 58.2, 108.2, 158.2, 208.2) and rows at y 25,
+# 75 and 125. Each 16 um pad feeds the one strap of its net beneath it, at
+# three points across the pad. Power is that of the sustained workload's
+# measured window.
+[power]
+workload = "test=workload"
+from_ns  = "fma_per_cycle_start_ns"
+to_ns    = "fma_per_cycle_end_ns"
+sources.VDD = [
+    ["M9", 8.2, 19], ["M9", 8.2, 25], ["M9", 8.2, 31],
+    ["M9", 108.2, 19], ["M9", 108.2, 25], ["M9", 108.2, 31],
+    ["M9", 208.2, 19], ["M9", 208.2, 25], ["M9", 208.2, 31],
+    ["M9", 58.2, 69], ["M9", 58.2, 75], ["M9", 58.2, 81],
+    ["M9", 158.2, 69], ["M9", 158.2, 75], ["M9", 158.2, 81],
+    ["M9", 8.2, 119], ["M9", 8.2, 125], ["M9", 8.2, 131],
+    ["M9", 108.2, 119], ["M9", 108.2, 125], ["M9", 108.2, 131],
+    ["M9", 208.2, 119], ["M9", 208.2, 125], ["M9", 208.2, 131],
+]
+sources.VSS = [
+    ["M9", 55.0, 19], ["M9", 55.0, 25], ["M9", 55.0, 31],
+    ["M9", 155.0, 19], ["M9", 155.0, 25], ["M9", 155.0, 31],
+    ["M9", 5.0, 69], ["M9", 5.0, 75], ["M9", 5.0, 81],
+    ["M9", 105.0, 69], ["M9", 105.0, 75], ["M9", 105.0, 81],
+    ["M9", 205.0, 69], ["M9", 205.0, 75], ["M9", 205.0, 81],
+    ["M9", 55.0, 119], ["M9", 55.0, 125], ["M9", 55.0, 131],
+    ["M9", 155.0, 119], ["M9", 155.0, 125], ["M9", 155.0, 131],
+]

@@ -42,3 +42,9 @@ model = ["macros/fakeregfile_32x46.sv"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
+
+# Power of the sustained workload's measured window, in lane 0
+[power]
+workload = "test=workload"
+from_ns  = "fma_per_cycle_start_ns"
+to_ns    = "fma_per_cycle_end_ns"

@@ -17,18 +17,18 @@ set synth_delay_target  900
 # ----------------------------------------------------------------------------
 set blocks              {fma_lane}
 set scan_enable_port    scan_en
-# Die of 240.192 x 150.12 um: a 3.24 um south margin for the load and store
+# Die of 240.192 x 154.44 um: a 3.24 um south margin for the load and store
 # port buffers, the lanes (56.16 x 125.28) in a row with 5.184 um channels,
-# flush with the west and east edges, and a 21.6 um strip on top. The strip
-# holds the top's 2,317 um2 of cells (15,351 after synthesis, scan included)
-# and 438 um2 of macros at 53%. Lane origins sit on the 0.432 um
-# grid that keeps their M5 pins on the top's tracks.
+# flush with the west and east edges, and a 25.92 um strip on top. At 21.6 um
+# the strip placed at 60% and global routing did not converge (R06); 25.92 um
+# puts it near 50% at placement, scan included. Lane origins sit on the
+# 0.432 um grid that keeps their M5 pins on the top's tracks.
 set lane_width          56.16
 set lane_height         125.28
 set lane_channel        5.184
 set lane_end_margin     0
 set south_margin        3.24
-set strip_height        21.6
+set strip_height        25.92
 set die_width           [expr {2 * $lane_end_margin + 4 * $lane_width + 3 * $lane_channel}]
 set die_height          [expr {$south_margin + $lane_height + $strip_height}]
 # Rows stop 0.54 um short of the north and south edges, where the rail vias
