@@ -15,7 +15,7 @@ STAGES      := synth floorplan global place cts groute route finish gds abstract
 # Database the lane's abstract is written from
 ABSTRACT_STAGE ?= 6_finish
 
-.PHONY: FORCE kit scan-shift-fma_lane scan-shift-flufftail bank-enables \
+.PHONY: FORCE kit scan-shift-fma_lane scan-shift-flufftail bank-enables flat-timing clock-insertion power-ratios \
         $(foreach check,gating vt utilization reset-sim,$(addprefix $(check)-,$(BLOCKS))) \
         $(foreach stage,$(STAGES) check image,$(addprefix $(stage)-,$(BLOCKS)))
 FORCE:
@@ -216,6 +216,31 @@ reset-sim-flufftail: build/flufftail/$(NETLIST_STAGE).v build/fma_lane/$(NETLIST
 # Takes about ten minutes, most of it the simulator build
 bank-enables:
 	$(PYTHON) scripts/bank_enables.py
+
+# ----------------------------------------------------------------------------
+# Flat timing, clock insertion and power ratios
+# ----------------------------------------------------------------------------
+# Both levels' final netlists and SPEF in one sta session, one corner each
+FLAT_VIEWS  ?= final
+STA         ?= sta -threads $(THREADS) -no_init -exit
+final_views  = build/flufftail/6_finish.v build/fma_lane/6_finish.v build/flufftail/6_finish.spef build/fma_lane/6_finish.spef
+
+flat-timing: $(final_views)
+	mkdir -p build/timing_checks
+	for mode in func shift; do for corner in SS FF; do \
+	    VIEWS=$(FLAT_VIEWS) MODE=$$mode CORNER=$$corner $(STA) flow/lib/flat_timing.tcl \
+	        > build/timing_checks/flat_$${mode}_$$corner.log 2>&1 || { tail -20 build/timing_checks/flat_$${mode}_$$corner.log; exit 1; }; \
+	    tail -1 build/timing_checks/flat_$${mode}_$$corner.log; done; done
+
+clock-insertion: $(final_views)
+	mkdir -p build/timing_checks
+	for corner in SS FF; do \
+	    VIEWS=$(FLAT_VIEWS) CORNER=$$corner $(STA) flow/lib/clock_insertion.tcl \
+	        > build/timing_checks/clock_insertion_$$corner.log 2>&1 || { tail -20 build/timing_checks/clock_insertion_$$corner.log; exit 1; }; \
+	    tail -1 build/timing_checks/clock_insertion_$$corner.log; done
+
+power-ratios: $(final_views)
+	$(PYTHON) scripts/power_ratios.py --views $(FLAT_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Layout pictures
