@@ -8,8 +8,11 @@ Flufftail-FMA Design Review
 The plan was reviewed against the requirements before design work, each case worked through step by step.
 A second reading added cases S1 to S3. The findings are listed in the following table. Severity is fatal when
 a requirement could not be met as planned, serious when a test, target or sign-off would fail, and minor
-otherwise. Every bench case named below passes on the design as it stands. None has yet been run against a
-copy of the design with the behaviour from before the fix, so that each case is seen to fail on it.
+otherwise. Every bench case named below passes on the design as it stands. Where the fix is in the RTL,
+``scripts/review_cases.py`` applies a patch from ``tests/review`` that restores the behaviour from before
+the fix to a copy of the RTL, and the case fails on that copy. It ran all 14 such cases: each failed on its
+patch and passed on the design. R4's fix has no small patch that restores the hazard, and R1, R10, R11, R12
+and R13 have no RTL fix or no bench case, so those were not run against a pre-fix copy.
 
 .. list-table::
    :header-rows: 1
@@ -24,84 +27,84 @@ copy of the design with the behaviour from before the fix, so that each case is 
      - A balanced tree clocks top registers at about 250 ps and lane flops at about 550 ps, so skew is 300 ps and every top-to-lane path misses hold
      - fatal
      - Top registers and macros hang on a branch delayed to the lane latency taken from the lane's timing model
-     - Insertion and skew script at SS and FF, flat hold timing across the hierarchy
+     - Insertion and skew script at SS and FF, flat hold timing across the hierarchy. A clock-tree fix, so no pre-fix bench run
    * - R2
      - A reader of r5 samples word {0,0} of bank 2 on the edge that the producer of r4 writes it, and W holds only r4
      - serious
      - A read is never sampled on an edge that writes its word, and the read moves to a later collection cycle
-     - Bench run hazards, case r2_same_word_read, with the bank model corrupting such reads
+     - Bench run hazards, case r2_same_word_read, with the bank model corrupting such reads. Fails on the pre-fix patch
    * - R3
      - Pair {FFMA r10 = r1*r2+r3, LDW r1} with r1's return already buffered: the load lands before slot 0 reads r1
      - serious
      - Slot 1 may not write a register that slot 0 reads, and a load is written no earlier than its LDW's slot T+8
-     - Bench run hazards, case r3_ldw_in_slot1, return before and after the LDW
+     - Bench run hazards, case r3_ldw_in_slot1, return before and after the LDW, slot 0 reading r1 up to its third collection cycle. Fails on the pre-fix patch
    * - R4
      - FFMA r5, then LDW r5 six cycles later whose buffered load is written before the FFMA's result overwrites it
      - serious
      - LDW owns write slot T+8, after every older write and read
-     - Bench run hazards, case r4_load_after_fma
+     - Bench run hazards, case r4_load_after_fma. Not run on a pre-fix patch, because a load write is decided three edges ahead and cannot land before the older result's write at T+8 in this pipeline
    * - R5
      - A reuse entry filled from uniform U3 hits a later read of r3. U67 aliases it, and a port write never invalidates it
      - serious
      - Reuse marks on uniform operands are ignored
-     - Bench run hazards, case r5_uniform_reuse_alias
+     - Bench run hazards, case r5_uniform_reuse_alias. Fails on the pre-fix patch
    * - R6
      - A register-port uniform access and a pair's uniform read meet on the single read port, or a write meets a read of its word
      - serious
      - Register-port accesses take the uniform read port for one cycle through the issue stage, and the pair's read moves
-     - Bench run regport, cases r6_port_under_uniform_traffic and r6_port_under_workload
+     - Bench run hazards, case r6_port_under_uniform_traffic, and bench run regport, case r6_port_under_workload. Both fail on the pre-fix patch
    * - R7
      - A load return arrives while the lane clock gate is closed and is lost
      - serious
      - Load entries sit ahead of the block gate on gates enabled by the lane's ld_valid input
-     - Bench run loads, cases r7_return_into_idle_block and r7_return_behind_starved_store, and bench run resets, case after_resets
+     - Bench run loads, cases r7_return_into_idle_block and r7_return_behind_starved_store, which fail on the pre-fix patch, and bench run resets, case after_resets
    * - R8
      - A synchronous reset never reaches gated flops, so stale queue entries issue after reset and pending bits stay
      - serious
      - The reset opens every gate of a group with a reset, and the lane enable is held at 1 in reset
-     - Bench run resets, cases core_reset_mid_traffic, port_reset_mid_traffic and both_resets_mid_traffic at the minimum length, and the four-state reset simulation (not yet written)
+     - Bench run resets, cases core_reset_mid_traffic and both_resets_mid_traffic at the minimum length, which fail on the pre-fix patch, and the four-state reset simulation (not yet written)
    * - R9
      - Store credits pulsed around reset release are dropped, and the first STW never issues
      - serious
      - Both credit counters restart full, so no credit is owed at reset
-     - Bench run resets, case after_resets, with a store and a load in the first cycle after release
+     - Bench run resets, case after_resets, with a pair and a load return at the fourth edge after release and a store right behind them. Fails on the pre-fix patch
    * - R10
      - A kernel that reloads its operands by LDW tops out near 6.2 lane-FMAs per cycle
      - serious
      - The sustained workload is an arithmetic loop on preloaded registers with uniform coefficients (specification, section 9)
-     - Bench run workload, FIGURE fma_per_cycle, goal bench_fma_per_cycle
+     - Bench run workload, FIGURE fma_per_cycle, goal bench_fma_per_cycle. A workload definition, so no pre-fix run
    * - R11
      - With stage gating only, one busy pipe per lane takes 66 to 70% of full-load power
      - serious
      - Every register group with a load enable has its own gate, and the top gates slot 1 when it is empty
-     - Power-ratio script on idle, one-pipe and full-load runs (not yet run)
+     - Power-ratio script on idle, one-pipe and full-load runs (not yet run). A power figure that no bench case sees, so no pre-fix run
    * - R12
      - The uniform macro at R0 sets a 32 um strip, and the die comes to 41.9% utilization
      - serious
      - Top macros at R90, a strip of about 16 um, 5 um channels and a defined utilization figure per region
-     - Floorplan check script in CI, and the die_area_um2 goal at RTL freeze (not yet set)
+     - Floorplan check script in CI, and the die_area_um2 goal at RTL freeze (not yet set). A floorplan fix, so no pre-fix run
    * - R13
      - The kit's Liberty charges 1.345 pJ per macro clock edge and sign-off adds 1.0 mW again
      - minor
      - Run-time Liberty copies without macro internal power, and 1.0 mW added for each instance
-     - Power report, 1.0 mW for each of 19 macros (not yet run)
+     - Power report, 1.0 mW for each of 19 macros (not yet run). A flow fix, so no pre-fix run
    * - R14
      - Four loads behind a run of writebacks, written from the head only, take 10 cycles for the last
      - minor
      - Any waiting entry may write when its bank is free, and the bound grows by one per earlier load waiting on the same bank
-     - Bench run loads, case r14_late_load_bound, from ld_credit timing
+     - Bench run loads, case r14_late_load_bound, from ld_credit timing, with a late load to a free bank written while an older one waits. Fails on the pre-fix patch
    * - S1
      - An FFMA with lane_mask 0001 writes r4. A consumer 6 or 7 cycles later takes R or W in all lanes, so lanes 1 to 3 see a value that they never wrote
      - serious
      - A result with a partial lane mask is never bypassed, and its destination stays pending until the bank write (T+8)
-     - Bench run hazards, case extra1_partial_mask_bypass
+     - Bench run hazards, case extra1_partial_mask_bypass. Fails on the pre-fix patch
    * - S2
      - FFMA r4 = r4*r5+r6 with a reuse mark on a enters the old r4 into the cache after its own invalidation, and a later reader hits the stale value
      - serious
      - No reuse entry is made for a register that either operation of the pair writes
-     - Bench run hazards, case extra2_own_destination_reuse
+     - Bench run hazards, case extra2_own_destination_reuse. Fails on the pre-fix patch
    * - S3
      - A core reset of about six cycles drops the acknowledge. The core repeats the read, and its second acknowledge is taken as the next request's
      - serious
      - A core reset keeps an acknowledge already given until the request falls, and makes again only an access not yet acknowledged. A first fix that lengthened the minimum reset still failed at that length, because the port registers the request once more on clk_reg before its synchronizer
-     - Bench run resets, case extra3_core_reset_during_read
+     - Bench run resets, case extra3_core_reset_during_read, rst_n of 8 clk periods in each third of each clk cycle of a read. Fails on the pre-fix patch

@@ -85,7 +85,9 @@ bits when ``ld_mask`` bit i is set.
 A store is delivered at a rising edge at which ``st_valid`` is high, one for each STW in program order. The
 block starts with 4 store credits after reset, spends one for each STW and regains one for each cycle in
 which ``st_credit`` is high. ``st_data`` holds the STW's operand c of every lane, whatever its lane mask, and keeps it until the next
-store.
+store. A core reset is the exception: a store already launched when ``rst_n`` is asserted is discarded
+without ``st_valid``, but it may still load ``st_data``, so after a core reset ``st_data`` is defined only
+from the next store.
 
 4. Register port
 ================

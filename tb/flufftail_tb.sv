@@ -93,12 +93,9 @@ module flufftail_tb;
         return 2.0 * reg_half;
     endfunction
 
+    // Minimum reset lengths of the specification
     function automatic real core_reset_length();
-        real by_core;
-        real by_port;
-        by_core = 8.0 * clk_period;
-        by_port = 5.0 * clk_reg_period() + 3.0 * clk_period;
-        return by_core > by_port ? by_core : by_port;
+        return 8.0 * clk_period;
     endfunction
 
     function automatic real reg_reset_length();
@@ -191,6 +188,7 @@ module flufftail_tb;
 
     store_checker u_stores (
         .clk         (clk),
+        .rst_n       (rst_n),
         .live        (core_live),
         .cycle       (cycle),
         .st_valid    (st_valid),
@@ -221,7 +219,7 @@ module flufftail_tb;
     function automatic void fail(string text);
         errors++;
         if (errors <= 40)
-            $display("ERROR %0t ns: %s", $realtime, text);
+            $display("ERROR %0t ns, clk cycle %0d: %s", $realtime, cycle, text);
     endfunction
 
     task automatic finish_run();
@@ -234,14 +232,18 @@ module flufftail_tb;
         $finish;
     endtask
 
-    // Named cases
+    // Named cases, all of a run or the one that +only=NAME picks
     string case_name = "";
+    string only_case = "";
     int    case_errors = 0;
 
-    function automatic void case_begin(string name);
+    function automatic bit case_begin(string name);
+        if (only_case != "" && only_case != name)
+            return 0;
         case_name = name;
         case_errors = errors;
-        $display("CASE %s start at %0t ns", name, $realtime);
+        $display("CASE %s start at %0t ns, cycle %0d", name, $realtime, cycle);
+        return 1;
     endfunction
 
     function automatic void case_end();
@@ -254,7 +256,7 @@ module flufftail_tb;
     endfunction
 
     // Overall watchdog
-    real watchdog_ns = 600000.0;
+    real watchdog_ns = 1000000.0;
 
     initial begin
         real limit;
@@ -478,6 +480,7 @@ module flufftail_tb;
     // plusarg can replace to narrow down a failure
     string       case_folder = "tests/cases/";
     string       reset_case = "loads";
+    string       inflight_case = "workload";
     string       uniform_case = "workload";
     logic [31:0] program_counts [4];
     logic [31:0] program_uniform [128];
@@ -666,18 +669,14 @@ module flufftail_tb;
     // Resets
     // ========================================================================
 
+    // Both resets from time zero, each for its minimum length
     task automatic power_up();
         u_scheduler.garbage = 1;
         u_lsu.garbage = 1;
-        rst_n = 1'b0;
-        rst_reg_n = 1'b0;
-        #(20.0 * clk_period + 6.0 * clk_reg_period());
-        #($urandom % 100 * 0.01 * clk_period);
-        clear_of_edges();
-        rst_reg_n = 1'b1;
-        #($urandom % 100 * 0.02 * clk_period);
-        clear_of_edges();
-        rst_n = 1'b1;
+        fork
+            core_reset_pulse();
+            reg_reset_pulse();
+        join
         wait_live();
         count_enable = 0;
         illegal_expected = 0;
@@ -759,9 +758,10 @@ module flufftail_tb;
     // Figures
     // ========================================================================
 
-    // Rate over whole warps (32 pairs) of arithmetic pairs taken once every
-    // load is written and the queue has filled
-    task automatic measure_rate(string figure, longint loads_done, longint full_cycle, int warp_cycles);
+    // Rate over whole warps (period pairs) of arithmetic pairs taken once every
+    // load is written and the queue has filled, printed as a figure if named
+    task automatic measure_rate(string figure, longint loads_done, longint full_cycle, int period,
+                                int warp_cycles);
         int first;
         int last;
         int warps;
@@ -772,17 +772,19 @@ module flufftail_tb;
         last = -1;
         for (int i = 0; i < program_counts[0]; i++)
             if (pair_fmas[i] > 0) begin
-                if (first < 0 && u_scheduler.taken_cycle[i] > full_cycle && full_cycle > loads_done)
+                if (first < 0 && u_scheduler.taken_cycle[i] > full_cycle && full_cycle >= loads_done && full_cycle > 0)
                     first = i;
                 last = i;
             end
-        warps = first < 0 ? 0 : (last - first) / 32;
+        warps = first < 0 ? 0 : (last - first) / period;
         if (warps < 2) begin
-            fail($sformatf("%s: no window of two warps once loads were done and the queue full", figure));
-            $display("FIGURE %s 0", figure);
+            fail($sformatf("%s: no window of two warps once loads were done (cycle %0d) and the queue full (cycle %0d)",
+                           program_name, loads_done, full_cycle));
+            if (figure != "")
+                $display("FIGURE %s 0", figure);
             return;
         end
-        last = first + 32 * warps;
+        last = first + period * warps;
         fmas = 0;
         for (int i = first + 1; i <= last; i++)
             fmas += pair_fmas[i];
@@ -790,8 +792,10 @@ module flufftail_tb;
         rate = real'(fmas) / real'(cycles);
         $display("window: pairs %0d to %0d, %0d lane-FMAs in %0d cycles", first, last, fmas, cycles);
         if (warp_cycles > 0 && cycles != warp_cycles * warps)
-            fail($sformatf("%s: %0d cycles for %0d warps, the specification counts %0d a warp", figure, cycles,
-                           warps, warp_cycles));
+            fail($sformatf("%s: %0d cycles for %0d warps, expected %0d a warp", program_name, cycles, warps,
+                           warp_cycles));
+        if (figure == "")
+            return;
         $display("FIGURE %s %0.3f", figure, rate);
         $display("FIGURE %s_start_ns %0.1f", figure, (u_scheduler.taken_cycle[first] + 0.5) * clk_period);
         $display("FIGURE %s_end_ns %0.1f", figure, (u_scheduler.taken_cycle[last] + 0.5) * clk_period);
@@ -799,7 +803,7 @@ module flufftail_tb;
 
     // Runs a program with loads as early as the credits allow and notes when
     // the last load was written and when the queue first filled after that
-    task automatic run_measured(string name, string figure, int warp_cycles);
+    task automatic run_measured(string name, string figure, int period, int warp_cycles);
         bit ready;
         longint loads_done;
         longint full_cycle;
@@ -821,7 +825,7 @@ module flufftail_tb;
             end
         join
         end_program();
-        measure_rate(figure, loads_done, full_cycle, warp_cycles);
+        measure_rate(figure, loads_done, full_cycle, period, warp_cycles);
     endtask
 
     // ========================================================================
@@ -832,13 +836,13 @@ module flufftail_tb;
     task automatic test_workload();
         power_up();
         // 36 cycles a warp with two reuse entries, as the specification derives
-        run_measured("workload", "fma_per_cycle", 36);
+        run_measured("workload", "fma_per_cycle", 32, 36);
     endtask
 
     // One busy pipe per lane for partial-load power
     task automatic test_onepipe();
         power_up();
-        run_measured("onepipe", "onepipe_fma_per_cycle", 0);
+        run_measured("onepipe", "onepipe_fma_per_cycle", 32, 0);
     endtask
 
     // Long stretch with no traffic for idle power, then the block must still work
@@ -856,12 +860,13 @@ module flufftail_tb;
         $display("FIGURE idle_end_ns %0.1f", $realtime);
 
         // A store of a loaded register, alone in an idle block, leaves 8 edges after acceptance
-        case_begin("store_latency");
-        run_program("directed_idle_b");
-        latency = int'(u_stores.first_store_cycle - u_scheduler.taken_cycle[first_store_pair]);
-        if (latency != 8)
-            fail($sformatf("first store %0d edges after its STW was taken, expected 8", latency));
-        case_end();
+        if (case_begin("store_latency")) begin
+            run_program("directed_idle_b");
+            latency = int'(u_stores.first_store_cycle - u_scheduler.taken_cycle[first_store_pair]);
+            if (latency != 8)
+                fail($sformatf("first store %0d edges after its STW was taken, expected 8", latency));
+            case_end();
+        end
 
         returns("random");
         run_program("directed_r4");
@@ -875,65 +880,101 @@ module flufftail_tb;
         run_program("arith");
     endtask
 
+    // A case of one program
+    task automatic program_case(string name, string vectors);
+        if (case_begin(name)) begin
+            run_program(vectors);
+            case_end();
+        end
+    endtask
+
     // Hazards, bank conflicts and the design review's cases
     task automatic test_hazards();
         power_up();
-        case_begin("hazards");
-        returns("random");
-        u_lsu.set_stores(1, 6);
-        run_program("hazards", 90);
-        case_end();
+        if (case_begin("hazards")) begin
+            returns("random");
+            u_lsu.set_stores(1, 6);
+            run_program("hazards", 90);
+            case_end();
+        end
 
-        case_begin("r2_same_word_read");
-        returns("prompt");
-        run_program("directed_r2");
-        returns("late");
-        run_program("directed_r2_load");
-        returns("random");
-        run_program("directed_r2_load");
-        case_end();
+        if (case_begin("r2_same_word_read")) begin
+            returns("prompt");
+            run_program("directed_r2");
+            returns("late");
+            run_program("directed_r2_load");
+            returns("random");
+            run_program("directed_r2_load");
+            case_end();
+        end
 
-        case_begin("r3_ldw_in_slot1");
-        returns("early");
-        run_program("directed_r3");
-        returns("late");
-        run_program("directed_r3");
-        case_end();
+        if (case_begin("r3_ldw_in_slot1")) begin
+            returns("early");
+            run_program("directed_r3");
+            returns("late");
+            run_program("directed_r3");
+            case_end();
+        end
 
-        case_begin("r4_load_after_fma");
-        returns("early");
-        run_program("directed_r4");
-        returns("late");
-        run_program("directed_r4");
-        returns("prompt");
-        run_program("directed_r4");
-        case_end();
+        if (case_begin("r4_load_after_fma")) begin
+            returns("early");
+            run_program("directed_r4");
+            returns("late");
+            run_program("directed_r4");
+            returns("prompt");
+            run_program("directed_r4");
+            case_end();
+        end
 
-        case_begin("r5_uniform_reuse_alias");
-        run_program("directed_r5");
-        case_end();
+        program_case("r5_uniform_reuse_alias", "directed_r5");
 
-        case_begin("r6_port_under_uniform_traffic");
-        run_program("directed_r6", 100, 1);
-        case_end();
+        // The register port at a third of its period, so that its accesses
+        // meet many of the pairs' uniform reads
+        if (case_begin("r6_port_under_uniform_traffic")) begin
+            @(posedge clk_reg);
+            reg_half = 1.65;
+            repeat (3)
+                run_program("directed_r6", 100, 1);
+            @(posedge clk_reg);
+            reg_half = 5.0;
+            case_end();
+        end
 
-        case_begin("extra1_partial_mask_bypass");
-        run_program("directed_extra1");
-        case_end();
+        program_case("extra1_partial_mask_bypass", "directed_extra1");
+        program_case("extra2_own_destination_reuse", "directed_extra2");
 
-        case_begin("extra2_own_destination_reuse");
-        run_program("directed_extra2");
-        case_end();
+        // Reuse hits in every operand slot, seen in the issue rate. The pairs
+        // and cycles of each warp come from the model's estimate.
+        if (case_begin("reuse_order")) begin
+            logic [31:0] timing [2];
+            timing = '{32, 0};
+            if (readable({case_folder, "directed_reuse_order.cycles.hex"}))
+                $readmemh({case_folder, "directed_reuse_order.cycles.hex"}, timing);
+            run_measured("directed_reuse_order", "", timing[0], timing[1]);
+            case_end();
+        end
 
-        case_begin("bank_conflicts");
-        returns("random");
-        run_program("directed_conflicts", 80);
-        case_end();
+        if (case_begin("bank_conflicts")) begin
+            returns("random");
+            run_program("directed_conflicts", 80);
+            case_end();
+        end
 
-        case_begin("scoreboard_every_register");
-        returns("prompt");
-        run_program("directed_scoreboard");
-        case_end();
+        if (case_begin("scoreboard_every_register")) begin
+            returns("prompt");
+            run_program("directed_scoreboard");
+            case_end();
+        end
+    endtask
+
+    // The loads program with one load timing and store credit delays
+    task automatic loads_case(string name, string timing, int shortest, int longest, int offer_percent);
+        if (case_begin(name)) begin
+            returns(timing);
+            u_lsu.set_stores(shortest, longest);
+            run_program("loads", offer_percent);
+            case_end();
+        end
     endtask
 
     // Loads and stores under credit back-pressure
@@ -941,60 +982,68 @@ module flufftail_tb;
         bit ready;
         power_up();
 
-        case_begin("loads_random");
-        returns("random");
-        u_lsu.set_stores(0, 40);
-        run_program("loads", 85);
-        case_end();
-
-        case_begin("loads_early_slow_stores");
-        returns("early");
-        u_lsu.set_stores(20, 60);
-        run_program("loads");
-        case_end();
-
-        case_begin("loads_late");
-        returns("late");
-        u_lsu.set_stores(0, 2);
-        run_program("loads");
-        case_end();
+        loads_case("loads_random", "random", 0, 40, 85);
+        loads_case("loads_early_slow_stores", "early", 20, 60, 100);
+        loads_case("loads_late", "late", 0, 2, 100);
 
         // Returns into an idle block, before the LDW is offered
-        case_begin("r7_return_into_idle_block");
-        returns("early");
-        begin_program("directed_r7", ready);
-        if (ready) begin
-            u_scheduler.hold = 1;
-            repeat (60)
-                @(posedge clk);
-            if (u_lsu.next_load == 0)
-                fail("no load returned ahead of its LDW");
-            u_scheduler.hold = 0;
-            end_program();
+        if (case_begin("r7_return_into_idle_block")) begin
+            returns("early");
+            begin_program("directed_r7", ready);
+            if (ready) begin
+                u_scheduler.hold = 1;
+                repeat (60)
+                    @(posedge clk);
+                if (u_lsu.next_load == 0)
+                    fail("no load returned ahead of its LDW");
+                u_scheduler.hold = 0;
+                end_program();
+            end
+            case_end();
         end
-        case_end();
 
         // A return that arrives while its LDW waits behind credit-starved stores
-        case_begin("r7_return_behind_starved_store");
-        u_lsu.set_stores(1, 2);
-        u_lsu.hold_credits = 1;
-        begin_program("directed_r7_store", ready);
-        if (ready) begin
-            repeat (150)
-                @(posedge clk);
+        if (case_begin("r7_return_behind_starved_store")) begin
+            u_lsu.set_stores(1, 2);
+            u_lsu.hold_credits = 1;
+            begin_program("directed_r7_store", ready);
+            if (ready) begin
+                repeat (150)
+                    @(posedge clk);
+                u_lsu.hold_credits = 0;
+                end_program();
+            end
             u_lsu.hold_credits = 0;
-            end_program();
+            case_end();
         end
-        u_lsu.hold_credits = 0;
-        case_end();
 
         // Late loads behind a run of pipe writes to their banks
-        case_begin("r14_late_load_bound");
-        u_lsu.set_loads(0, 10, 10, 0);
-        u_lsu.start_bound();
-        run_program("directed_r14");
-        u_lsu.bound_active = 0;
-        case_end();
+        if (case_begin("r14_late_load_bound")) begin
+            u_lsu.set_loads(0, 10, 10, 0);
+            u_lsu.start_bound();
+            run_program("directed_r14");
+            u_lsu.bound_active = 0;
+
+            // The younger late load's bank has no pipe write, so it is written
+            // three edges after its arrival while the older one waits
+            u_lsu.set_loads(0, 12, 12, 0);
+            begin_program("directed_r14_free", ready);
+            if (ready) begin
+                int credits;
+                longint arrival;
+                while (u_lsu.next_load < u_lsu.load_count)
+                    @(posedge clk);
+                arrival = u_lsu.last_return_edge;
+                credits = u_lsu.credits_back;
+                while (u_lsu.credits_back == credits)
+                    @(posedge clk);
+                if (u_lsu.last_credit_edge - arrival > 5)
+                    fail($sformatf("first ld_credit %0d edges after a late load to a free bank, expected 5 at most",
+                                   u_lsu.last_credit_edge - arrival));
+                end_program();
+            end
+            case_end();
+        end
     endtask
 
     // Register port across clock ratios and under uniform traffic
@@ -1004,66 +1053,70 @@ module flufftail_tb;
         power_up();
 
         // Every register after reset, then every uniform written and read back
-        case_begin("register_map");
-        for (int u = 0; u < 128; u++)
-            port_write(u, $urandom);
-        for (int u = 0; u < 128; u++)
-            port_check(u, uniform_shadow[u], "uniform");
-        for (int a = 132; a < 256; a += 13) begin
-            port_write(a, $urandom);
-            port_check(a, 32'h0, "unused address");
+        if (case_begin("register_map")) begin
+            for (int u = 0; u < 128; u++)
+                port_write(u, $urandom);
+            for (int u = 0; u < 128; u++)
+                port_check(u, uniform_shadow[u], "uniform");
+            for (int a = 132; a < 256; a += 13) begin
+                port_write(a, $urandom);
+                port_check(a, 32'h0, "unused address");
+            end
+            port_write(CYCLES, 32'hFFFF_FFFF);
+            port_write(FMA_COUNT, 32'hFFFF_FFFF);
+            port_check(CYCLES, 32'h0, "cycle counter written while stopped");
+            port_check(FMA_COUNT, 32'h0, "lane-FMA counter written");
+            port_write(STATUS, 32'hFFFF_FFFF);
+            port_check(STATUS, 32'h0, "status after a write of ones");
+            case_end();
         end
-        port_write(CYCLES, 32'hFFFF_FFFF);
-        port_write(FMA_COUNT, 32'hFFFF_FFFF);
-        port_check(CYCLES, 32'h0, "cycle counter written while stopped");
-        port_check(FMA_COUNT, 32'h0, "lane-FMA counter written");
-        port_write(STATUS, 32'hFFFF_FFFF);
-        port_check(STATUS, 32'h0, "status after a write of ones");
-        case_end();
 
         // Counters run, stop and clear
-        case_begin("counters");
-        enable_counters();
-        repeat (200)
-            @(posedge clk);
-        check_cycle_counter();
-        port_write(CONTROL, 32'h0);
-        port_read(CYCLES, data);
-        repeat (50)
-            @(posedge clk);
-        port_check(CYCLES, data, "cycle counter while stopped");
-        port_write(CONTROL, 32'h2);
-        port_check(CONTROL, 32'h0, "control after clearing");
-        port_check(CYCLES, 32'h0, "cycle counter after clearing");
-        port_check(FMA_COUNT, 32'h0, "lane-FMA counter after clearing");
-        case_end();
+        if (case_begin("counters")) begin
+            enable_counters();
+            repeat (200)
+                @(posedge clk);
+            check_cycle_counter();
+            port_write(CONTROL, 32'h0);
+            port_read(CYCLES, data);
+            repeat (50)
+                @(posedge clk);
+            port_check(CYCLES, data, "cycle counter while stopped");
+            port_write(CONTROL, 32'h2);
+            port_check(CONTROL, 32'h0, "control after clearing");
+            port_check(CYCLES, 32'h0, "cycle counter after clearing");
+            port_check(FMA_COUNT, 32'h0, "lane-FMA counter after clearing");
+            case_end();
+        end
 
         // Full uniform traffic from the workload with the port busy throughout
-        case_begin("r6_port_under_workload");
-        returns("prompt");
-        run_program(uniform_case, 100, 1);
-        case_end();
+        if (case_begin("r6_port_under_workload")) begin
+            returns("prompt");
+            run_program(uniform_case, 100, 1);
+            case_end();
+        end
 
         // Other clock ratios, changed between accesses
         for (int p = 1; p < 5; p++) begin
-            case_begin($sformatf("clk_reg_%0.2f_ns", periods[p]));
-            @(posedge clk_reg);
-            #(($urandom % 100) * 0.01 * periods[p]);
-            reg_half = periods[p] / 2.0;
-            for (int i = 0; i < 12; i++) begin
-                int u;
-                u = $urandom % 128;
-                port_write(u, $urandom);
-                port_check(u, uniform_shadow[u], "uniform");
+            if (case_begin($sformatf("clk_reg_%0.2f_ns", periods[p]))) begin
+                @(posedge clk_reg);
+                #(($urandom % 100) * 0.01 * periods[p]);
+                reg_half = periods[p] / 2.0;
+                for (int i = 0; i < 12; i++) begin
+                    int u;
+                    u = $urandom % 128;
+                    port_write(u, $urandom);
+                    port_check(u, uniform_shadow[u], "uniform");
+                end
+                if (p == 2)
+                    run_program("directed_r6", 100, 1);
+                enable_counters();
+                repeat (100)
+                    @(posedge clk);
+                check_cycle_counter();
+                port_check(STATUS, {31'b0, illegal_expected}, "status");
+                case_end();
             end
-            if (p == 2)
-                run_program("directed_r6", 100, 1);
-            enable_counters();
-            repeat (100)
-                @(posedge clk);
-            check_cycle_counter();
-            port_check(STATUS, {31'b0, illegal_expected}, "status");
-            case_end();
         end
 
         reg_half = periods[0] / 2.0;
@@ -1071,66 +1124,128 @@ module flufftail_tb;
             port_check(u, uniform_shadow[u], "uniform at the end");
     endtask
 
-    // Resets alone and together, mid-traffic and across register-port transfers
+    // Resets alone and together, mid-traffic, across register-port transfers
+    // and around stores
     task automatic test_resets();
+        string sweep_cases [6] = '{"extra3_core_reset_during_read", "core_reset_during_write",
+                                   "port_reset_during_read", "port_reset_during_write",
+                                   "both_resets_during_read", "both_resets_during_write"};
         bit ready;
         power_up();
 
-        // Sticky state for the first core reset to clear
-        returns("prompt");
-        begin_program("directed_illegal", ready);
-        if (ready)
-            settle();
+        // Sticky state for the first core reset to clear, then resets with
+        // credits owed and resets with loads and arithmetic in flight
+        if (case_begin("core_reset_mid_traffic")) begin
+            returns("prompt");
+            begin_program("directed_illegal", ready);
+            if (ready)
+                settle();
+            reset_mid_traffic(1, 0, 1, reset_case);
+            reset_mid_traffic(1, 0, 0, reset_case);
+            reset_mid_traffic(1, 0, 0, reset_case);
+            case_end();
+        end
 
-        case_begin("core_reset_mid_traffic");
-        for (int n = 0; n < 3; n++)
-            reset_mid_traffic(1, 0, 150 + n * 211);
-        case_end();
+        if (case_begin("port_reset_mid_traffic")) begin
+            repeat (2)
+                reset_mid_traffic(0, 1, 0, reset_case);
+            case_end();
+        end
 
-        case_begin("port_reset_mid_traffic");
-        for (int n = 0; n < 2; n++)
-            reset_mid_traffic(0, 1, 100 + n * 173);
-        case_end();
+        if (case_begin("both_resets_mid_traffic")) begin
+            reset_mid_traffic(1, 1, 1, reset_case);
+            reset_mid_traffic(1, 1, 0, reset_case);
+            case_end();
+        end
 
-        case_begin("both_resets_mid_traffic");
-        for (int n = 0; n < 2; n++)
-            reset_mid_traffic(1, 1, 120 + n * 190);
-        case_end();
+        // rst_n, rst_reg_n and both across a register-port read and a write
+        foreach (sweep_cases[kind])
+            if (case_begin(sweep_cases[kind])) begin
+                sweep_resets(kind < 2 || kind > 3, kind > 1, kind % 2);
+                case_end();
+            end
 
-        case_begin("extra3_core_reset_during_read");
-        sweep_core_reset(0);
-        case_end();
+        if (case_begin("core_reset_during_stores")) begin
+            sweep_core_reset_stores();
+            case_end();
+        end
 
-        case_begin("core_reset_during_write");
-        sweep_core_reset(1);
-        case_end();
-
-        case_begin("port_reset_during_transfer");
-        sweep_port_reset();
-        case_end();
-
-        case_begin("after_resets");
-        returns("random");
-        run_program("directed_r4");
-        case_end();
+        // Each reset alone and both together, each followed by a pair, a load
+        // return and a register-port request at the first edge that takes them
+        if (case_begin("after_resets")) begin
+            reset_mid_traffic(1, 0, 1, "directed_after_reset");
+            reset_mid_traffic(0, 1, 0, "directed_after_reset");
+            reset_mid_traffic(1, 1, 1, "directed_after_reset");
+            case_end();
+        end
     endtask
 
-    // A program cut by a reset is run again from its start: nothing from
-    // before the reset may issue or be stored afterwards
+    // First transfers after each release, as the edge that took them
+    int  first_pair_edge = 0;
+    int  first_return_edge = 0;
+    int  first_request_edge = 0;
 
-    task automatic reset_mid_traffic(bit core, bit port, int cycles_before);
+    always @(negedge rst_n) begin
+        first_pair_edge = 0;
+        first_return_edge = 0;
+    end
+
+    always @(negedge rst_reg_n)
+        first_request_edge = 0;
+
+    always @(posedge clk) begin
+        if (rst_n && first_pair_edge == 0 && sched_valid === 1'b1 && sched_ready === 1'b1)
+            first_pair_edge = core_release_edges + 1;
+        if (rst_n && first_return_edge == 0 && ld_valid === 1'b1 && u_lsu.returning)
+            first_return_edge = core_release_edges + 1;
+    end
+
+    always @(posedge clk_reg)
+        if (rst_reg_n && first_request_edge == 0 && reg_req === 1'b1)
+            first_request_edge = reg_release_edges + 1;
+
+    task automatic check_first_edge(string what, int edge_seen, int expected);
+        if (edge_seen != expected)
+            fail($sformatf("first %s after release at edge %0d, expected %0d", what, edge_seen, expected));
+    endtask
+
+    function automatic string reset_names(bit core, bit port);
+        if (core && port)
+            return "rst_n and rst_reg_n";
+        return core ? "rst_n" : "rst_reg_n";
+    endfunction
+
+    // The cycle and phase of a reset are drawn from the seed, so that a failure
+    // is repeated by its seed
+    function automatic void report_reset(int errors_before, string what);
+        if (errors != errors_before)
+            $display("failed with %s (seed %0d)", what, seed);
+    endfunction
+
+    // A program cut by a core reset is run again from its start: nothing from
+    // before the reset may issue or be stored afterwards. After a register-port
+    // reset alone the program goes on.
+    //
+    // With owed set, store credits are held back for 100 cycles before the
+    // reset, so that the block owes some and no store is in flight. Otherwise
+    // the reset meets the loads and arithmetic of a program whose stores come
+    // last. Stores in flight are core_reset_during_stores.
+    task automatic reset_mid_traffic(bit core, bit port, bit owed, string restart);
         bit ready;
-        int first_edge;
+        int cycles_before;
+        int errors_before;
+        longint reset_cycle;
+        errors_before = errors;
         returns("random");
         u_lsu.set_stores(2, 30);
-        begin_program(reset_case, ready, 95, 1);
+        begin_program(core && !owed ? inflight_case : reset_case, ready, 95, 1);
         if (!ready)
             return;
+        cycles_before = 20 + $urandom % 400;
         repeat (cycles_before)
             @(posedge clk);
 
-        // Credits held back before a core reset, so that the block owes some
-        if (core) begin
+        if (owed) begin
             u_lsu.hold_credits = 1;
             repeat (100)
                 @(posedge clk);
@@ -1139,6 +1254,7 @@ module flufftail_tb;
         // Both resets start together and each lasts its minimum length
         @(posedge clk);
         #(off_edge());
+        reset_cycle = cycle;
         fork
             if (core)
                 core_reset_pulse();
@@ -1146,12 +1262,12 @@ module flufftail_tb;
                 reg_reset_pulse();
             if (core)
                 begin
-                    // The same program again, offered at the fourth edge with a load return
+                    // The restart program, offered at the fourth edge with a load return
                     while (rst_n)
                         @(negedge clk);
-                    void'(prepare(reset_case));
+                    void'(prepare(restart));
                     returns("early");
-                    u_lsu.hold_credits = 1;
+                    u_lsu.hold_credits = owed;
                     to_release_edge(3);
                     u_lsu.start();
                     u_stores.start();
@@ -1159,24 +1275,31 @@ module flufftail_tb;
                 end
         join
 
+        // Register-port traffic goes on, so its next request comes at the third edge
+        if (port) begin
+            while (reg_release_edges < 4)
+                @(posedge clk_reg);
+            check_first_edge("register-port request", first_request_edge, 3);
+        end
+
         if (core) begin
-            while (pairs_taken == 0 && core_release_edges < 20)
+            while (core_release_edges < 6)
                 @(posedge clk);
-            first_edge = u_scheduler.taken_cycle[0] - (cycle - core_release_edges) + 1;
-            if (pairs_taken == 0 || first_edge != 4)
-                fail($sformatf("first pair after reset taken at edge %0d after release, expected 4",
-                               pairs_taken == 0 ? -1 : first_edge));
+            check_first_edge("pair", first_pair_edge, 4);
+            if (u_lsu.load_count > 0)
+                check_first_edge("load return", first_return_edge, 4);
 
             // Store credits held back: the block may send only its four stores
-            fork
-                begin
-                    while (u_lsu.stores_seen < 4 && !u_scheduler.done())
-                        @(posedge clk);
-                    repeat (60)
-                        @(posedge clk);
-                    u_lsu.hold_credits = 0;
-                end
-            join_none
+            if (owed)
+                fork
+                    begin
+                        while (u_lsu.stores_seen < 4 && !u_scheduler.done())
+                            @(posedge clk);
+                        repeat (60)
+                            @(posedge clk);
+                        u_lsu.hold_credits = 0;
+                    end
+                join_none
         end
 
         settle();
@@ -1195,86 +1318,90 @@ module flufftail_tb;
         end else begin
             check_idle_registers(program_counts[3]);
         end
+        report_reset(errors_before, $sformatf("%s asserted at clk cycle %0d of a %s program", reset_names(core, port),
+                                              reset_cycle, core && !owed ? inflight_case : reset_case));
     endtask
 
-    // Core reset in each third of each clk cycle across a register-port
-    // transfer, away from both clk edges
-    task automatic sweep_core_reset(bit write);
+    // Resets at each clk cycle of a register-port access, and at each third of
+    // the cycle for rst_n alone, away from both clk edges. An access that
+    // rst_reg_n cut short is made again from the first edge that takes it.
+    task automatic sweep_resets(bit core, bit port, bit write);
         real thirds [3] = '{0.2, 0.4, 0.75};
-        logic [31:0] value;
-        logic [31:0] data;
-        real start_ns;
-        int steps;
-        u_requester.response_edges = write ? 0 : 2;
-        port_write(7, 32'h3F80_0000);
-        start_ns = $realtime;
-        port_read(7, data);
-        steps = 3 * (int'(($realtime - start_ns) / clk_period) + 4);
-        for (int d = 0; d < steps; d++) begin
-            int errors_before;
-            errors_before = errors;
-            value = {$urandom} | 32'h1;
-            fork
-                if (write)
-                    port_write(7, value);
-                else
-                    port_read(7, data);
-                begin
-                    wait (reg_req === 1'b1);
-                    repeat (d / 3)
-                        @(posedge clk);
-                    @(posedge clk);
-                    #(thirds[d % 3] * clk_period);
-                    core_reset_pulse();
-                end
-            join
-            if (!write && data !== uniform_shadow[7])
-                fail($sformatf("read across core reset at step %0d returned %08h, expected %08h", d,
-                               data, uniform_shadow[7]));
-            wait_live();
-            if (write)
-                port_check(7, value, "uniform written across core reset");
-            if (errors != errors_before)
-                $display("failed with rst_n asserted in third %0d of clk cycle %0d after reg_req rose", d % 3,
-                         d / 3);
-        end
-        u_requester.response_edges = -1;
-    endtask
-
-    // Register-port reset at each clk cycle of a transfer; the cut write is
-    // made again from the earliest edge
-    task automatic sweep_port_reset();
+        int address;
         logic [31:0] value;
         logic [31:0] data;
         bit done;
         real start_ns;
         int steps;
+        address = write ? 9 : 7;
+        u_requester.response_edges = write ? 0 : 2;
+        port_write(address, 32'h3F80_0000);
         start_ns = $realtime;
-        port_read(9, data);
-        steps = int'(($realtime - start_ns) / clk_period) + 4;
-        for (int d = 0; d < steps; d++) begin
+        port_read(address, data);
+        steps = 3 * (int'(($realtime - start_ns) / clk_period) + 4);
+        for (int d = 0; d < steps; d += port ? 3 : 1) begin
             int errors_before;
             errors_before = errors;
-            value = $urandom;
-            u_requester.drop_on_edge = d % 2;
+            value = {$urandom} | 32'h1;
+            u_requester.drop_on_edge = (d / 3) % 2;
             fork
-                port_access(1, 9, value, data, done);
+                port_access(write, address, value, data, done);
                 begin
                     wait (reg_req === 1'b1);
-                    repeat (d + 1)
+                    repeat (d / 3)
                         @(posedge clk);
-                    #(off_edge());
-                    reg_reset_pulse();
+                    @(posedge clk);
+                    #(thirds[port ? $urandom % 3 : d % 3] * clk_period);
+                    fork
+                        if (core)
+                            core_reset_pulse();
+                        if (port)
+                            reg_reset_pulse();
+                    join
                 end
             join
-            if (!done)
-                port_write(9, value);
-            port_check(9, value, "uniform written across register-port reset");
-            port_check(CONTROL, {31'b0, count_enable}, "control across register-port reset");
-            if (errors != errors_before)
-                $display("failed with rst_reg_n asserted %0d clk cycles after reg_req rose", d);
+            if (!done) begin
+                if (write)
+                    port_write(address, value);
+                else
+                    port_read(address, data);
+                check_first_edge("register-port request", first_request_edge, 3);
+            end
+            if (!write && data !== uniform_shadow[address])
+                fail($sformatf("read across a reset at step %0d returned %08h, expected %08h", d, data,
+                               uniform_shadow[address]));
+            wait_live();
+            if (write)
+                port_check(address, value, "uniform written across a reset");
+            port_check(CONTROL, {31'b0, count_enable}, "control across a reset");
+            report_reset(errors_before, $sformatf("%s asserted in third %0d of clk cycle %0d after reg_req rose",
+                                                  reset_names(core, port), d % 3, d / 3));
         end
+        u_requester.response_edges = -1;
         u_requester.drop_on_edge = 0;
+    endtask
+
+    // Core reset at each clk cycle from an STW's acceptance to its store. The
+    // store may be lost, but st_data must keep the last store's data.
+    task automatic sweep_core_reset_stores();
+        bit ready;
+        for (int d = 0; d < 14; d++) begin
+            int errors_before;
+            errors_before = errors;
+            returns("prompt");
+            begin_program("directed_reset_stores", ready);
+            if (!ready)
+                return;
+            while (pairs_taken <= first_store_pair)
+                @(posedge clk);
+            repeat (d)
+                @(posedge clk);
+            #(off_edge());
+            core_reset_pulse();
+            wait_live();
+            run_program("directed_reset_stores");
+            report_reset(errors_before, $sformatf("rst_n asserted %0d clk cycles after the first STW was taken", d));
+        end
     endtask
 
     // One case named by +case=NAME, with loads as +returns=TIMING says
@@ -1298,6 +1425,7 @@ module flufftail_tb;
         $timeformat(-9, 1, "", 0);
         verbose = $test$plusargs("verbose");
         void'($value$plusargs("cases=%s", case_folder));
+        void'($value$plusargs("only=%s", only_case));
         void'($value$plusargs("reset_case=%s", reset_case));
         void'($value$plusargs("uniform_case=%s", uniform_case));
         if (!$value$plusargs("test=%s", test_name))

@@ -54,8 +54,13 @@ module load_store_unit (
 
     bit           garbage = 0;
 
+    // A return of the program, not noise, is on the link
+    bit           returning = 0;
+
     int           load_credits = CREDITS;
     int           returns_sent = 0;
+    longint       last_return_edge = 0;
+    longint       last_credit_edge = 0;
     int           credits_back = 0;
     int           stores_seen = 0;
     int           stores_owed = 0;
@@ -156,6 +161,7 @@ module load_store_unit (
             if (ld_credit === 1'b1) begin
                 load_credits++;
                 credits_back++;
+                last_credit_edge = cycle;
                 if (bound_active)
                     bound_credits++;
                 if (load_credits > CREDITS)
@@ -201,6 +207,7 @@ module load_store_unit (
                 send = 0;
         end
 
+        returning <= send;
         if (send) begin
             ld_valid <= 1'b1;
             ld_mask  <= returns[next_load][131:128];
@@ -209,6 +216,7 @@ module load_store_unit (
             ld_reg   <= load_register[next_load];
             load_credits--;
             returns_sent++;
+            last_return_edge = cycle + 1;
             next_load++;
             head_drawn = 0;
         end else begin

@@ -43,10 +43,15 @@ module register_requester (
         reg_wdata = '0;
     end
 
-    // Asynchronous drop in reset, as the requester shares rst_reg_n
-    always @(negedge rst_reg_n)
-        if (!drop_on_edge)
-            reg_req = 1'b0;
+    // The requester shares rst_reg_n: reg_req drops at once, or as a register
+    // cleared at the first edge in reset
+    always @(negedge rst_reg_n) begin
+        if (drop_on_edge) begin
+            @(posedge clk_reg);
+            @(negedge clk_reg);
+        end
+        reg_req = 1'b0;
+    end
 
     // ------------------------------------------------------------------------
     // One access

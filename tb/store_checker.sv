@@ -6,6 +6,7 @@
 
 module store_checker (
     input  logic         clk,
+    input  logic         rst_n,
     input  logic         live,
     input  longint       cycle,
     input  logic         st_valid,
@@ -38,10 +39,17 @@ module store_checker (
         return received >= store_count;
     endfunction
 
-    // Store data holds between stores
+    // Store data holds between stores. A store already launched when a core
+    // reset begins may still load it without st_valid, so after a core reset
+    // it is judged again only from the next store. A change is reported once.
+    always @(negedge rst_n)
+        stored = 0;
+
     always @(posedge clk) begin
-        if (live && st_valid === 1'b0 && stored && st_data !== last_data)
+        if (live && st_valid === 1'b0 && stored && st_data !== last_data) begin
             flufftail_tb.fail($sformatf("st_data changed to %032h with no store, last store %032h", st_data, last_data));
+            last_data = st_data;
+        end
         if (live && st_valid === 1'b1) begin
             stored = 1;
             last_data = st_data;

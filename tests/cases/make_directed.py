@@ -17,6 +17,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(HERE)), "model")
 
 from flufftail import LANES, UNIFORMS                                # noqa: E402
 from generate_vectors import ffma, fmov, moderate, moderate_lanes    # noqa: E402
+from issue_rate import estimate                                      # noqa: E402
 from operation import (FADD, FMUL, ILLEGAL, NOP, REUSE_A, REUSE_B, REUSE_C,  # noqa: E402
                        STW, Operation)
 from program import Program, load, store, write_case                # noqa: E402
@@ -152,13 +153,19 @@ def same_word_load(rng):
 
 
 def load_in_slot1(rng):
-    """LDW in slot 1 of a pair whose slot 0 reads the loaded register."""
+    """LDW in slot 1 of a pair whose slot 0 reads the loaded register.
+
+    In the last two pairs slot 0 reads r1 as the third word of bank 0, so that
+    its read is made in the third collection cycle."""
     case = Directed(rng)
-    for number, operand in enumerate(("a", "b", "c", "move", "store", "a")):
+    late_reads = (ffma(6, 10, 33, 17, 1), ffma(7, 10, 17, 33, 1, reuse=REUSE_C))
+    slot0 = [reader(number, 10, 1, operand, reuse=number == 5)
+             for number, operand in enumerate(("a", "b", "c", "move", "store", "a"))]
+    for number, first in enumerate(slot0 + list(late_reads)):
         warp = number
-        case.pair(reader(warp, 10, 1, operand, reuse=number == 5), load(warp, 1, moderate_lanes(rng)))
+        case.pair(first, load(warp, 1, moderate_lanes(rng)))
         case.pair(reader(warp, 12, 1, "a"))
-        case.gap(number)
+        case.gap(number % 6)
         case.pair(reader(warp, 14, 1, "b"))
         case.store_results()
     return case.build(), [moderate(rng) for _ in range(UNIFORMS)]
@@ -348,6 +355,20 @@ def late_load_bound(rng):
     return case.build(), [moderate(rng) for _ in range(UNIFORMS)]
 
 
+def late_load_free_bank(rng):
+    """Two late returns, the older to bank 0 behind eight pipe writes there and
+    the younger to bank 2, which no pipe writes."""
+    case = Directed(rng)
+    case.gap(30)
+    case.pair(load(0, 0, moderate_lanes(rng)), load(0, 4, moderate_lanes(rng)))
+    for step in range(8):
+        result = 8 * (2 + step % 6)
+        case.pair(ffma(0, result, 2, 3, 6), ffma(0, result + 1, 7, 3, 2))
+    case.pair(fmov(0, 9, 0), fmov(0, 12, 4))
+    case.store_results()
+    return case.build(), [moderate(rng) for _ in range(UNIFORMS)]
+
+
 def illegal_opcode(rng):
     """An illegal opcode among arithmetic, to set the sticky status bit."""
     case = Directed(rng)
@@ -378,6 +399,79 @@ def idle_after(rng):
     return case.build(), [moderate(rng) for _ in range(UNIFORMS)]
 
 
+def after_reset(rng):
+    """A load and a store at the head of the program, then more stores than credits."""
+    case = Directed(rng)
+    case.pair(store(1, 5), load(1, 6, moderate_lanes(rng)))
+    for register in (5, 6, 5, 6, 5):
+        case.pair(store(1, register))
+    case.pair(ffma(1, 8, 5, 6, 5), fmov(1, 9, 6))
+    case.store_results()
+    return case.build(), [moderate(rng) for _ in range(UNIFORMS)]
+
+
+def reset_stores(rng):
+    """Loaded registers stored back to back once the loads are written."""
+    case = Directed(rng)
+    case.gap(24)
+    for register in range(1, 9):
+        case.pair(store(2, register))
+    return case.build(), [moderate(rng) for _ in range(UNIFORMS)]
+
+
+def reuse_order(rng):
+    """Two tags per operand slot and warp, entered, named by illegal operations'
+    destination fields, then read again beside two other words of their bank.
+
+    Every read again hits, so that a miss costs a collection cycle. The FFMA
+    beside each illegal operation opens every slot's tag gate. The two tags
+    fill alternate entries from warp to warp, and the slot that names each tag
+    changes every second warp, so that both slots name a tag in every entry.
+    Results go to bank 3, which no operation reads, and the cycles of each warp
+    come from the model's issue-rate estimate."""
+    case = Directed(rng)
+    window = []
+    first, second = 2, 3
+    others = (34, 50)
+    fillers = (0, 8)
+    for warp in range(16):
+        pairs = []
+        for slot in range(6):
+            def reader(register, crowded):
+                operands = [fillers[position % 2] for position in range(6)]
+                operands[slot] = register
+                if crowded:
+                    rest = [position for position in range(6) if position != slot]
+                    operands[rest[0]], operands[rest[1]] = others
+                marks = [0, 0]
+                marks[slot // 3] = (REUSE_A, REUSE_B, REUSE_C)[slot % 3]
+                result = 8 * (len(pairs) % 4) + 6
+                return (ffma(warp, result, *operands[:3], reuse=marks[0]),
+                        ffma(warp, result + 1, *operands[3:], reuse=marks[1]))
+            named = (first, second) if warp // 2 % 2 == 0 else (second, first)
+            pairs.append(reader(first, False))
+            pairs.append(reader(second, False))
+            pairs.append((Operation(opcode=ILLEGAL, warp=warp, dst=named[0]),
+                          ffma(warp, 8 * (len(pairs) % 4) + 7, *fillers, fillers[0])))
+            pairs.append((ffma(warp, 8 * (len(pairs) % 4) + 6, *fillers, fillers[0]),
+                          Operation(opcode=ILLEGAL, warp=warp, dst=named[1])))
+            pairs.append(reader(first, True))
+            pairs.append(reader(second, True))
+        for pair in pairs:
+            case.pair(*pair)
+        window += pairs
+    case.store_results()
+
+    # Cycles of each warp's pairs, the same for every warp and for 2 to 4 entries
+    period = len(window) // 16
+    totals = {entries: [estimate(window[:period * count], entries)[1] for count in range(1, 17)]
+              for entries in (2, 3, 4)}
+    steps = {b - a for a, b in zip([0] + totals[2], totals[2])}
+    if len(steps) != 1 or totals[3] != totals[2] or totals[4] != totals[2]:
+        raise ValueError(f"reuse_order: cycles per warp vary: {totals}")
+    return case.build(), [moderate(rng) for _ in range(UNIFORMS)], {"cycles": [f"{period:08x} {steps.pop():08x}"]}
+
+
 CASES = {
     "directed_r2": same_word_reads,
     "directed_r2_load": same_word_load,
@@ -395,6 +489,10 @@ CASES = {
     "directed_illegal": illegal_opcode,
     "directed_idle_a": idle_before,
     "directed_idle_b": idle_after,
+    "directed_after_reset": after_reset,
+    "directed_reset_stores": reset_stores,
+    "directed_reuse_order": reuse_order,
+    "directed_r14_free": late_load_free_bank,
 }
 
 
@@ -406,7 +504,7 @@ def main():
     header = "// Generated by tests/cases/make_directed.py (case {}), do not edit"
     print(f"{'case':<20} {'pairs':>6} {'LDW':>5} {'STW':>5} {'lane-FMAs':>10}")
     for number, (name, build) in enumerate(CASES.items()):
-        program, uniforms = build(random.Random(SEED + number))
+        program, uniforms, *more = build(random.Random(SEED + number))
         counts, _ = write_case(arguments.output, name, program, uniforms)
 
         # The vector writer names its own generator on the first line
@@ -417,6 +515,11 @@ def main():
             lines[0] = header.format(name)
             with open(path, "w") as handle:
                 handle.write("\n".join(lines))
+
+        # Figures that the testbench checks beside the vectors
+        for kind, lines in (more[0] if more else {}).items():
+            with open(os.path.join(arguments.output, f"{name}.{kind}.hex"), "w") as handle:
+                handle.write("\n".join([header.format(name)] + lines) + "\n")
         print(f"{name:<20} {counts[0]:6d} {counts[1]:5d} {counts[2]:5d} {counts[3]:10d}")
 
 
