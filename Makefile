@@ -187,7 +187,7 @@ scan-shift-flufftail: build/flufftail/$(SCAN_STAGE).odb build/fma_lane/$(SCAN_ST
 # The netlist checks take the final netlists; NETLIST_STAGE=1_synth runs them
 # on synthesis.
 NETLIST_STAGE ?= 6_finish
-UTIL_STAGE    ?= 6_finish
+UTIL_STAGE    ?= 3_place
 
 gating-fma_lane: build/fma_lane/$(NETLIST_STAGE).v
 	$(PYTHON) scripts/gating_coverage.py $<

@@ -463,7 +463,9 @@ issue, and prints ``FIGURE fma_per_cycle``.
 The die is a rectangle. A north strip holds the top logic, the four lanes sit below it in a row at R0 with
 channels of 5 um between them, and a south margin of about 3 um carries the load and store port buffers.
 The lanes block M1 to M6 and M7 runs vertically, so only the strip carries horizontal top routing, and the
-strip also carries the control broadcast to the lanes.
+strip also carries the control broadcast to the lanes. The channels hold no cells. A top cell placed there
+could reach the strip only by climbing the channel, and its nets to other channels would have to cross a
+lane, which has no horizontal track free (run R06).
 
 The strip is ordered from west to east by data flow. The register port, its synchronizers and the uniform
 macro are at the west end, the two queue macros under the scheduler pins at the centre, and the issue
@@ -495,8 +497,9 @@ is reported for a lane, for the strip (the top's own cells and macros over the s
 A lane and the strip are sized for 53% at their first placement with scan.
 
 The lane is 56.16 x 125.28 um. The planned strip of 16 um came to 70.8% with the top's real cell count, so the
-strip was made 21.6 um tall and the die 240.192 x 150.12 um (run R02). With four reuse entries the lane stands
-at 54.4% and the strip at 57.7% (run R04), and both outlines are set for 53% at RTL freeze.
+strip was made 21.6 um tall (run R02). With four reuse entries the lane stands at 54.4% and the strip at 57.7%
+(run R04). The first global route of the top did not converge with that strip and cells in the channels, so
+the channels were emptied and the strip made 25.92 um tall, which gives a die of 240.192 x 154.44 um (run R06).
 
 11. Budgets
 ===========

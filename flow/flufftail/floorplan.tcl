@@ -74,9 +74,52 @@ tapcell -distance $tap_distance \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ----------------------------------------------------------------------------
+# Channels
+# ----------------------------------------------------------------------------
+# The lanes leave no horizontal layer below M7, so a top cell placed in a
+# channel can reach the strip only by climbing the channel, and its nets to
+# other channels overflow across the lanes at global route (R06). The rows and
+# taps in the channels are removed, which leaves them to the grid and to
+# vertical routing.
+set strip_bottom [expr {$south_margin + $lane_height}]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set channel_boxes {}
+foreach west [lrange $lane_x 0 end-1] east [lrange $lane_x 1 end] {
+    lappend channel_boxes [list [expr {round(($west + $lane_width) * $dbu)}] [expr {round($south_margin * $dbu)}] \
+        [expr {round($east * $dbu)}] [expr {round($strip_bottom * $dbu)}]]
+}
+proc in_channel {box} {
+    foreach channel $::channel_boxes {
+        lassign $channel x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} { return 1 }
+    }
+    return 0
+}
+# A band along the lanes' north edges is kept free of cells as well. Every
+# lane input is broadcast to the four lanes, so some 250 nets run the width
+# of the die down to the lane pins, and with cells there global routing kept
+# their trunks in the obstructed row of the pins and did not converge (R06).
+lappend channel_boxes [list 0 [expr {round($strip_bottom * $dbu)}] \
+    [expr {round($die_width * $dbu)}] [expr {round(($strip_bottom + $lane_pin_band) * $dbu)}]]
+set removed_rows 0
+foreach row [[ord::get_db_block] getRows] {
+    if {[in_channel [$row getBBox]]} {
+        odb::dbRow_destroy $row
+        incr removed_rows
+    }
+}
+set removed_taps 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_R" && [in_channel [$inst getBBox]]} {
+        odb::dbInst_destroy $inst
+        incr removed_taps
+    }
+}
+puts "floorplan: $removed_rows rows and $removed_taps taps removed from the channels and the pin band"
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-set strip_bottom [expr {$south_margin + $lane_height}]
 set pin_depth 0.4
 place_pin -pin_name clk -layer $pin_layer_vertical -pin_size [list 0.032 $pin_depth] \
     -location [list [snap $centre_x 0.064] [expr {$die_height - $pin_depth / 2.0}]]

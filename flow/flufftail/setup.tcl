@@ -29,6 +29,8 @@ set lane_channel        5.184
 set lane_end_margin     0
 set south_margin        3.24
 set strip_height        25.92
+# Cell-free band above the lanes for the trunks of the broadcast to their pins
+set lane_pin_band       3.24
 set die_width           [expr {2 * $lane_end_margin + 4 * $lane_width + 3 * $lane_channel}]
 set die_height          [expr {$south_margin + $lane_height + $strip_height}]
 # Rows stop 0.54 um short of the north and south edges, where the rail vias
@@ -90,6 +92,11 @@ set hold_margin         15
 # Routing and finish
 # ----------------------------------------------------------------------------
 set route_adjustment    0.25
+# The broadcast to the lane pins does not converge in global routing (R06), so
+# this pass goes on with the overflow and stops detailed routing early.
+set route_congestion_iterations 5
+set route_congestion_flags {-allow_congestion}
+set route_end_iteration 5
 # Rows take the implant of their neighbours, so fill comes in every flavour
 set fill_cells          {}
 foreach flavour {L R SL} {

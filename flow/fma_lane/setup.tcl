@@ -73,6 +73,9 @@ set hold_margin         15
 # Routing and finish
 # ----------------------------------------------------------------------------
 set route_adjustment    0.25
+set route_congestion_iterations 50
+set route_congestion_flags {}
+set route_end_iteration 64
 # Rows take the implant of their neighbours, so fill comes in every flavour
 set fill_cells          {}
 foreach flavour {L R SL} {

@@ -14,7 +14,8 @@ set_propagated_clock [all_clocks]
 # Route
 # ----------------------------------------------------------------------------
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $out/reports/5_1_congestion.rpt -verbose
+global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $out/reports/5_1_congestion.rpt -verbose \
+    {*}$route_congestion_flags
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
@@ -23,14 +24,16 @@ estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_repair.rpt \
+    {*}$route_congestion_flags
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_timing.rpt \
+    {*}$route_congestion_flags
 
 # Antennas on the global route, ahead of detailed routing
 repair_antennas -iterations 5 -ratio_margin 20

@@ -18,7 +18,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $out/reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $out/reports/5_2_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
 # The kit's LEF has no antenna rules, so this finds nothing unless they appear
 check_antennas -report_file $out/reports/5_2_antennas.rpt
