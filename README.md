@@ -7,33 +7,45 @@ is four hardened lane partitions (`fma_lane`, instances `u_lane0` to `u_lane3`) 
 (`flufftail`) that holds the operation queues, the issue stage, the uniform register file and the
 register port. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Placed top level](runs/flufftail_place.png)
+![Routed lane](runs/fma_lane_route.png)
 
-The design is **not signed off**. It is placed at both levels with setup met at SS, and has not yet been
-through clock tree synthesis, routing or a whole sign-off run.
+The design is **not signed off**. The lane partition is routed clean and passes every check of a whole
+`signoff run` except the run record (run R06). The top level is placed with its clock tree built, but its
+global routing does not converge: the broadcast of the lane inputs from one driver to all four lanes
+overflows along the lanes' north edge (R06). The RTL is not frozen, because that finding calls for a change
+in the RTL (a register copy for each lane).
 
 ## Targets and results
 
-The figures below come from the runs named in the last column (records in `runs/`).
+The figures below come from the runs named in the last column (records in `runs/`). Lane sign-off figures
+are from the whole `signoff run signoff/fma_lane.toml` on the routed lane. Figures that touch the
+fakeregfile macros rest on their typical-only views and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Sustained rate | at least 7.0 lane-FMAs per cycle | 7.111 (bench run workload) | R05 |
-| Testbench | every run passes | 8 of 8 runs at both levels | R05 |
-| Mutants | 85% of 30, 70% of 20 in control | both levels pass both bars, survivors listed for better tests | R05 |
+| Testbench | every run passes | 8 of 8 runs at both levels, resets at their specified minimum lengths | R06 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | R06 |
+| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 15 of 20, top 28 of 30 and 17 of 20 | R06 |
+| Gate-level simulation, lane | every run passes on the synthesized and final netlists | passes | R06 |
 | Latency, acceptance to bank write | at most 14 cycles | 12 (specification, section 4.1) | design |
-| Lane cells | estimate 22,000 | 17,183 after synthesis (4 reuse entries) | R01 |
-| Top cells | estimate 11,500 | 16,907 after synthesis, the scoreboard about 5,500 | R01 |
-| Placed setup slack, lane, func at SS | 0 or better, ideal clocks | 0 (worst +144.2 ps) | R04 |
-| Placed setup slack, top, func at SS | 0 or better, ideal clocks | -0.6 ps on the issue decision, within the 5% (-59 ps) target for placement | R04 |
-| Utilization at the floorplan | 53% lane and strip | lane 54.4%, strip 57.7%, die 49.2% (to be reset to 53% at RTL freeze) | R04 |
-| SLVT share | at most 25% of cells | lane 18.2%, top 23.5% after synthesis | R01 |
-| Flops behind clock gates | at least 92% | lane 99.9%, top 98.6%, counted on synthesized netlists during RTL design, not yet by a committed script | - |
-| Core clock insertion and skew | 595 ps, 100 ps | not built yet | - |
-| Idle and one-pipe power | 15% and 60% of full load | not measured yet | - |
-| Static IR drop | 3% at 1.25 x full load | not measured yet | - |
-| Timing in func and shift | closed at SS and FF after routing | not run yet | - |
+| Lane cells | estimate 22,000 | 17,183 after synthesis, 16,407 logic cells routed | R01, R06 |
+| Top cells | estimate 11,500 | 16,737 after synthesis, the scoreboard about 5,500 | R01 |
+| Lane setup and hold, func and shift | 0 or better at SS and FF | setup +13.8 ps (func, SS), hold +10.3 ps (FF) | R06 |
+| Lane layout, DRC, LVS, antennas, equivalence | pass | pass | R06 |
+| Lane IR drop | 0.8% (lane share of 2.4%) | 0.24% at 13.27 mW | R06 |
+| Lane clock insertion and skew, lane alone | 300 ps and 40 ps budgets | 254 ps and 47 ps at SS | R06 |
+| Core clock insertion and skew, flat | 595 ps, 100 ps | not measured: the top is not routed | - |
+| Top timing, routing and sign-off | closed at SS and FF after routing | not reached | R06 |
+| Utilization at first placement | 53% lane and strip | lane 54.8%, strip 48.5% with a 25.92 um strip | R06 |
+| SLVT share | at most 25% of cells | lane 14.9% routed, top 24.6% after synthesis | R06 |
+| Flops behind clock gates | at least 92% | lane 100% (each pipe 100%) routed, top 98.7% and whole block 99.7% after synthesis | R06 |
+| Scan chains | 20 chains, shifted through | lane: 4 chains of 580 and 581 flops pass on the routed netlist; top chains stitched, not yet simulated on a routed netlist | R06 |
+| Four-state reset simulation | no control output unknown | lane passes on the routed netlist, top passes on its synthesized netlist | R06 |
+| Bank enables | none without an access | none in 8 bench runs (RTL) | R06 |
+| Idle and one-pipe power | 15% and 60% of full load | 2.5% and 59.0% on placed netlists, estimates without a clock tree | R06 |
 
+## Building
 ## Building
 
 The flow needs the installed tools only: `signoff`, OpenROAD with the ASAP7 platform of
@@ -42,20 +54,28 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout 
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command: model test, locked limits, design and bench at both levels, the lane through global placement with its floorplan and scan checks, and the early sign-off of both levels |
-| `make place-fma_lane`, `make place-flufftail` | synthesis, floorplan, global placement and placement under `build/BLOCK/` |
-| `make abstract-fma_lane` | the lane's LEF and its SS, TT and FF timing models for the top |
-| `make check-BLOCK` | constraint, macro, supply, floorplan and scan checks on the placed database |
-| `make image-BLOCK` | a picture of the placed block |
+| `bash .ci/run` | the test command: model test, locked limits, design, bench and mutants at both levels, the lane through global placement with its floorplan and scan checks, and the early sign-off of both levels |
+| `make finish-BLOCK` | synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing, and extraction under `build/BLOCK/` |
+| `make gds-BLOCK`, `make views-BLOCK` | the GDS, and the hand-off views: GDS, LEF, Liberty for SS, TT and FF (one session each), netlist, SPEF, SDC by mode and the pin order |
+| `make abstract-fma_lane` | the lane's LEF and timing models for the top, from `ABSTRACT_STAGE` (default `6_finish`) |
+| `make check-BLOCK` | constraint, macro, supply, floorplan, scan chain and layer checks on a placed database |
+| `make scan-shift-BLOCK` | shifts patterns through every chain of the final netlist |
+| `make gating-BLOCK`, `vt-BLOCK`, `utilization-BLOCK`, `reset-sim-BLOCK`, `bank-enables` | the project's own checks of gating coverage, SLVT share, utilization, the four-state reset simulation and bank enables |
+| `make flat-timing`, `clock-insertion`, `power-ratios` | flat timing of both levels, clock insertion and skew to every sink, and the power ratios, on the final netlists |
+| `make image-BLOCK` | a picture of a stage's database |
 | `python3 tests/test_model.py` | the reference model's own test |
+| `python3 scripts/review_cases.py` | each design review case against a copy of the RTL with the behaviour from before its fix |
 
 `build/` may be a link to a folder elsewhere. Stages are redone when the content of their inputs changes.
 
 ## Open items
 
-- Clock trees, scan stitching, routing, GDS, hand-off views and the whole sign-off run are not built yet
-  (`signoff/pending`).
-- Coverage, gate-level simulation, power, IR drop, clock insertion and skew, and the project's
-  scan-shift and four-state reset simulations have not been run.
-- The top is 35% to 47% over its cell estimate, because the scoreboard alone takes about 5,500 cells.
+- The top does not route: global routing leaves overflow along the lanes' north edge, where every lane
+  input is one net to four lanes (R06). A register copy for each lane in the RTL is the planned fix. Until
+  then the top has no routed database, GDS, views or sign-off run, and flat timing, clock insertion and
+  skew, the power ratios and the top's scan shift simulation have not run on final netlists.
+- RTL freeze is not declared, and the outline for 53% is not yet stated for locking, for the same reason.
+- The whole lane sign-off run needs its run record (`--record`) committed before `record` can pass.
 - Figures that touch the fakeregfile macros rest on their typical-only timing views and are estimates.
+- The lane's utilization after routing is 58.3%, above the 48 to 58% window, which the specification sets
+  for the first placement.
