@@ -35,8 +35,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_timing.rpt \
     {*}$route_congestion_flags
 
-# Antennas on the global route, ahead of detailed routing
-repair_antennas -iterations 5 -ratio_margin 20
+# The kit has no antenna rules and no diode cell, and repair_antennas drops the
+# global route here (EST-0005 after it), so no antenna repair is run.
 global_connect
 check_placement -verbose
 
