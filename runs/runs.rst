@@ -6,8 +6,9 @@ Flufftail-FMA Runs
 ============
 
 Every run that decided something is listed in the following table. Slacks are at SS in ``func`` with ideal
-clocks unless noted, and the area is standard-cell area. No run has reached global routing yet, so overflow
-and DRC counts are not available.
+clocks unless noted, and the area is standard-cell area. R06's lane row is from the whole sign-off run on the
+routed lane (setup at SS, hold at FF, DRC markers outside the rules that stock blocks break), and its top
+rows are from the flow after the clock tree, with propagated clocks.
 
 ====== ========================= ============ ========== ========== ========== ============ ========== ============
 Run    Level, setting            Stage        WNS (ps)   TNS (ps)   Hold (ps)  Overflow     DRC        Area (um2)
@@ -20,6 +21,9 @@ R03    bench, reuse 2            RTL          -          -          -          -
 R04    lane, reuse 4             placement    0 (+144.2) 0          -10.7      not run      not run    2,594
 R04    top, reuse 4              placement    -0.6       -0.6       +11.9      not run      not run    2,654
 R05    bench and mutants         RTL          -          -          -          -            -          -
+R06    lane, reuse 4             sign-off     +13.8      0          +10.3      0            0          2,764
+R06    top, strip 21.6 um        clock tree   -34.3      -1,946     +11.3      not conv.    not run    see R06
+R06    top, strip 25.92 um       clock tree   +17.4      0          +12.6      not conv.    not run    see R06
 ====== ========================= ============ ========== ========== ========== ============ ========== ============
 
 A WNS of 0 is given with the worst setup slack in parentheses. The hold figures are before clock tree

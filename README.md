@@ -9,8 +9,8 @@ register port. The specification is `doc/spec.rst`, the ports and registers are 
 
 ![Routed lane](runs/fma_lane_route.png)
 
-The design is **not signed off**. The lane partition is routed clean and passes every check of a whole
-`signoff run` except the run record (run R06). The top level is placed with its clock tree built, but its
+The design is **not signed off**. The lane partition is routed clean, and a whole
+`signoff run signoff/fma_lane.toml` on it gives SIGNOFF PASS (run R06). The top level is placed with its clock tree built, but its
 global routing does not converge: the broadcast of the lane inputs from one driver to all four lanes
 overflows along the lanes' north edge (R06). The RTL is not frozen, because that finding calls for a change
 in the RTL (a register copy for each lane).
@@ -32,7 +32,8 @@ fakeregfile macros rest on their typical-only views and are estimates.
 | Lane cells | estimate 22,000 | 17,183 after synthesis, 16,407 logic cells routed | R01, R06 |
 | Top cells | estimate 11,500 | 16,737 after synthesis, the scoreboard about 5,500 | R01 |
 | Lane setup and hold, func and shift | 0 or better at SS and FF | setup +13.8 ps (func, SS), hold +10.3 ps (FF) | R06 |
-| Lane layout, DRC, LVS, antennas, equivalence | pass | pass | R06 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | R06 |
+| Lane layout, DRC, LVS, equivalence | pass | pass (the kit has no antenna rules) | R06 |
 | Lane IR drop | 0.8% (lane share of 2.4%) | 0.24% at 13.27 mW | R06 |
 | Lane clock insertion and skew, lane alone | 300 ps and 40 ps budgets | 254 ps and 47 ps at SS | R06 |
 | Core clock insertion and skew, flat | 595 ps, 100 ps | not measured: the top is not routed | - |
@@ -75,7 +76,6 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout 
   then the top has no routed database, GDS, views or sign-off run, and flat timing, clock insertion and
   skew, the power ratios and the top's scan shift simulation have not run on final netlists.
 - RTL freeze is not declared, and the outline for 53% is not yet stated for locking, for the same reason.
-- The whole lane sign-off run needs its run record (`--record`) committed before `record` can pass.
 - Figures that touch the fakeregfile macros rest on their typical-only timing views and are estimates.
 - The lane's utilization after routing is 58.3%, above the 48 to 58% window, which the specification sets
   for the first placement.
