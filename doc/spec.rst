@@ -467,10 +467,17 @@ strip also carries the control broadcast to the lanes. The channels hold no cell
 could reach the strip only by climbing the channel, and its nets to other channels would have to cross a
 lane, which has no horizontal track free (run R06).
 
-The strip is ordered from west to east by data flow. The register port, its synchronizers and the uniform
-macro are at the west end, the two queue macros under the scheduler pins at the centre, and the issue
-stage and its broadcast registers between them, above the lanes. The three top macros are placed at R90 with
-their pins facing south. At R0 the uniform macro alone would make the strip 32 um tall.
+The register port, its synchronizers and the uniform macro are at the west end of the strip, the two queue
+macros under the scheduler pins at the east end, and the issue stage and its broadcast registers between
+them, above the lanes. The three top macros stand upright, as the lane's banks do. The uniform macro is at MY
+with its pins facing east, and the two queue macros stand back to back, the west one at R0 and the east one
+at MY, so that each faces the logic on its own side.
+
+The macros were first placed at R90 with their pins facing south, to keep the strip low, and the queues at
+the centre. At R90 a few pins of each macro had no detailed route. The turned pins all lie on one M4 line, so
+each must leave it through a via to M5. Upright at the centre, where some 780 nets
+cross the strip, the queues took half its height there and global routing did not converge. At the east end
+few nets cross the strip, and there it converged (run R07).
 
 10.2 Lane
 ---------
@@ -494,12 +501,19 @@ lanes' M6 straps. The grid is fed from bumps at a 50 um pitch on M9, VDD and VSS
 
 Utilization is standard-cell area, scan flops and clock gates included, plus macro area, over core area. It
 is reported for a lane, for the strip (the top's own cells and macros over the strip) and for the whole die.
-A lane and the strip are sized for 53% at their first placement with scan.
+A lane is sized for 53% at its first placement with scan. The strip is sized for 53% as well, unless its
+horizontal routing needs more height.
 
 The lane is 56.16 x 125.28 um. The planned strip of 16 um came to 70.8% with the top's real cell count, so the
 strip was made 21.6 um tall (run R02). With four reuse entries the lane stands at 54.4% and the strip at 57.7%
 (run R04). The first global route of the top did not converge with that strip and cells in the channels, so
-the channels were emptied and the strip made 25.92 um tall, which gives a die of 240.192 x 154.44 um (run R06).
+the channels were emptied and the strip made 25.92 um tall (run R06). Global routing still did not converge.
+The strip is the top's only horizontal routing, and at the channel between lanes 2 and 3 some 940 nets of
+the placed top cross it from west to east, about 230 of them the broadcast to the lanes. With the macros
+upright and the queues at the east end (section 10.1), global routing converged at 34.56 um in one
+placement and not in another, and at 38.88 um in 5 iterations (run R07). The strip is 38.88 um tall, so its
+height is set by its routing, not by its cells. The die is 240.192 x 167.4 um, and the strip stands at 31.0%
+and the whole die at 43.9% at the floorplan.
 
 11. Budgets
 ===========

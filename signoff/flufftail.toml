@@ -63,6 +63,7 @@ load_ff = 5
 [[macro]]
 name = "fma_lane"
 lef  = "build/fma_lane/abstract/fma_lane.lef"
+gds  = "build/fma_lane/6_finish.gds"
 lib  = { slow = "build/fma_lane/abstract/fma_lane_SS.lib", typical = "build/fma_lane/abstract/fma_lane_TT.lib", fast = "build/fma_lane/abstract/fma_lane_FF.lib" }
 
 # The lanes' banks are simulated from their model at this level too

@@ -36,35 +36,35 @@ foreach lane $lanes {
 # ----------------------------------------------------------------------------
 # Strip macros
 # ----------------------------------------------------------------------------
-# At R90 the macros' west-edge pins face south, towards the strip logic and the
-# lanes. The uniform file sits at the west end with the register port, the two
-# queues under the scheduler pins at the centre of the north edge.
-set strip_top  $die_height
-set uniform    [instances_of fakeregfile_64x64]
-set queues     [instances_of fakeregfile_32x46]
-set uniform_master [[ord::get_db] findMaster fakeregfile_64x64]
+# The macros stand upright, as in the lanes. Turned to R90 with their pins
+# facing south, a few pins of each had no detailed route (R07), and the strip
+# that routing needs holds them upright. The uniform file sits at the west end at MY,
+# its pins facing east. The two queues stand back to back at the east end, the
+# west one at R0 and the east one at MY, so that each faces the logic on its
+# own side. Upright, a queue takes half the strip's height, and at the centre,
+# where some 780 nets cross the strip, global routing then did not converge
+# (R07). Few nets cross the strip at the east end.
+set strip_top   $die_height
+set centre_x    [expr {$die_width / 2.0}]
+set uniform     [instances_of fakeregfile_64x64]
+set queues      [instances_of fakeregfile_32x46]
+set uniform_height [ord::dbu_to_microns [[[ord::get_db] findMaster fakeregfile_64x64] getHeight]]
 set queue_master   [[ord::get_db] findMaster fakeregfile_32x46]
-# At R90 a macro's height becomes its width
-set uniform_depth  [ord::dbu_to_microns [$uniform_master getWidth]]
-set queue_depth    [ord::dbu_to_microns [$queue_master getWidth]]
-set queue_span     [ord::dbu_to_microns [$queue_master getHeight]]
+set queue_width    [ord::dbu_to_microns [$queue_master getWidth]]
+set queue_height   [ord::dbu_to_microns [$queue_master getHeight]]
 
-# place_macro checks an R90 macro against the core at its R0 outline, so these
-# are placed through odb, whose location is the lower left of the turned outline.
-proc place_turned {name x y} {
-    set inst [[ord::get_db_block] findInst $name]
-    $inst setOrient R90
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $inst setPlacementStatus FIRM
+# Each macro's top edge sits below the core's, its rows of pins on the M4
+# tracks as the lane's banks are
+proc macro_y {height} {
+    global strip_top core_margin_y macro_halo
+    return [expr {floor(($strip_top - $core_margin_y - $macro_halo - $height) / 2.16) * 2.16}]
 }
 
-set uniform_y [snap [expr {$strip_top - $macro_halo - $uniform_depth}] 0.27]
-place_turned $uniform [snap $uniform_x 0.432] $uniform_y
-
-set centre_x  [expr {$die_width / 2.0}]
-set queue_y   [snap [expr {$strip_top - $macro_halo - $queue_depth}] 0.27]
-place_turned [lindex $queues 0] [snap [expr {$centre_x - $queue_gap / 2.0 - $queue_span}] 0.432] $queue_y
-place_turned [lindex $queues 1] [snap [expr {$centre_x + $queue_gap / 2.0}] 0.432] $queue_y
+place_macro -macro_name $uniform -location [list [snap $uniform_x 0.432] [macro_y $uniform_height]] -orientation MY
+place_macro -macro_name [lindex $queues 0] -orientation R0 \
+    -location [list [snap [expr {$queue_centre_x - $queue_gap / 2.0 - $queue_width}] 0.432] [macro_y $queue_height]]
+place_macro -macro_name [lindex $queues 1] -orientation MY \
+    -location [list [snap [expr {$queue_centre_x + $queue_gap / 2.0}] 0.432] [macro_y $queue_height]]
 
 # ----------------------------------------------------------------------------
 # Rows and taps
@@ -121,8 +121,15 @@ puts "floorplan: $removed_rows rows and $removed_taps taps removed from the chan
 # Pins
 # ----------------------------------------------------------------------------
 set pin_depth 0.4
+# clk lies half-way between the two M5 strap pairs nearest the centre. Next to
+# a pair, the pair's via stack to M8 left its double-spaced root wire no
+# detailed route (R07).
+lassign $m5_straps strap_width strap_spacing strap_pitch strap_offset
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+set gap_centre [expr {$strap_offset - $strap_width / 2.0 + $pair_width + ($strap_pitch - $pair_width) / 2.0}]
+set clock_x    [expr {$gap_centre + round(($centre_x - $gap_centre) / $strap_pitch) * $strap_pitch}]
 place_pin -pin_name clk -layer $pin_layer_vertical -pin_size [list 0.032 $pin_depth] \
-    -location [list [snap $centre_x 0.064] [expr {$die_height - $pin_depth / 2.0}]]
+    -location [list [snap $clock_x 0.064] [expr {$die_height - $pin_depth / 2.0}]]
 
 proc pins_matching {pattern} {
     set names {}
@@ -132,9 +139,10 @@ proc pins_matching {pattern} {
     return $names
 }
 
-# Scheduler link and core reset at the north centre, above the queues
+# Scheduler link and core reset at the east end of the north edge, above the
+# queues
 set_io_pin_constraint -pin_names [pins_matching {^(sched_|rst_n$)}] \
-    -region top:[expr {$centre_x - 30}]-[expr {$centre_x + 30}]
+    -region top:$scheduler_pin_west-[expr {$die_width - 2}]
 
 # Register port and its clock and reset on the west edge of the strip
 set_io_pin_constraint -pin_names [pins_matching {^(reg_|clk_reg$|rst_reg_n$)}] \
@@ -179,7 +187,8 @@ set strap_offset [expr {fmod($south_margin + $lane_strap_offset - $core_margin_y
 define_pdn_grid -name top -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width [lindex $m5_straps 0] -spacing [lindex $m5_straps 1] \
+    -pitch [lindex $m5_straps 2] -offset [lindex $m5_straps 3]
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch \
     -offset [expr {$strap_offset + $strap_pitch / 2}]
 add_pdn_stripe -grid top -layer M8 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $strap_offset
@@ -195,9 +204,9 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name lanes -macro -cells fma_lane -halo [list $block_halo $block_halo $block_halo $block_halo]
 add_pdn_connect -grid lanes -layers {M6 M8} -cut_pitch 0.078
 
-# Strip macros at R90: their M4 rails run north-south, so they join M6 straps
-define_pdn_grid -name strip_macros -macro -cells {fakeregfile_32x46 fakeregfile_64x64} -orient {R90} \
+# Strip macros: their M4 rails join the M5 straps that cross them
+define_pdn_grid -name strip_macros -macro -cells {fakeregfile_32x46 fakeregfile_64x64} -orient {R0 MY} \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid strip_macros -layers {M4 M6}
+add_pdn_connect -grid strip_macros -layers {M4 M5}
 
 pdngen

@@ -17,18 +17,21 @@ set synth_delay_target  900
 # ----------------------------------------------------------------------------
 set blocks              {fma_lane}
 set scan_enable_port    scan_en
-# Die of 240.192 x 154.44 um: a 3.24 um south margin for the load and store
+# Die of 240.192 x 167.4 um: a 3.24 um south margin for the load and store
 # port buffers, the lanes (56.16 x 125.28) in a row with 5.184 um channels,
-# flush with the west and east edges, and a 25.92 um strip on top. At 21.6 um
-# the strip placed at 60% and global routing did not converge (R06); 25.92 um
-# puts it near 50% at placement, scan included. Lane origins sit on the
-# 0.432 um grid that keeps their M5 pins on the top's tracks.
+# flush with the west and east edges, and a 38.88 um strip on top. The strip
+# is the top's only horizontal routing, and its height is set by that, not by
+# its cells. Some 940 nets cross it at the lane 2 to lane 3 channel. With the
+# queues at the east end, global routing converged at 34.56 um in one
+# placement and not in another, and at 38.88 um in 5 iterations (R07). Lane
+# origins sit on the 0.432 um grid that keeps their M5 pins on the top's
+# tracks.
 set lane_width          56.16
 set lane_height         125.28
 set lane_channel        5.184
 set lane_end_margin     0
 set south_margin        3.24
-set strip_height        25.92
+set strip_height        38.88
 # Cell-free band above the lanes for the trunks of the broadcast to their pins
 set lane_pin_band       3.24
 set die_width           [expr {2 * $lane_end_margin + 4 * $lane_width + 3 * $lane_channel}]
@@ -40,7 +43,11 @@ set macro_halo          0.54
 set block_halo          0.54
 # Uniform file at the west end beside the register port logic
 set uniform_x           10.8
+# Queues back to back about this x at the east end of the strip, under the
+# scheduler pins, which start at the given x
+set queue_centre_x      222.0
 set queue_gap           2.16
+set scheduler_pin_west  195
 set pin_layer_vertical  M7
 set pin_layer_horizontal M4
 set route_layers        {M2 M7}
@@ -49,6 +56,9 @@ set tap_distance        25
 
 # Floorplan targets held by check_floorplan.tcl
 set utilization_window  {48 58}
+# The strip is as tall as its horizontal routing needs (R07), so its window
+# starts lower than the lane's
+set strip_utilization_window {30 58}
 set reset_sync_flops    4
 set pin_sides           {
     {^(sched_|clk$|rst_n$)}                north
@@ -57,6 +67,8 @@ set pin_sides           {
     {^(test_mode|scan_en|scan_in|scan_out)} east
 }
 # Lane power straps, repeated by the top's M6 and M8 straps above them
+# Strip M5 straps in pairs: width, spacing, pitch and offset
+set m5_straps           {0.12 0.072 2.16 0.3}
 set lane_strap_offset   [expr {1.08 + 0.513}]
 set strap_pitch         5.4
 
@@ -92,11 +104,9 @@ set hold_margin         15
 # Routing and finish
 # ----------------------------------------------------------------------------
 set route_adjustment    0.25
-# The broadcast to the lane pins does not converge in global routing (R06), so
-# this pass goes on with the overflow and stops detailed routing early.
-set route_congestion_iterations 5
-set route_congestion_flags {-allow_congestion}
-set route_end_iteration 5
+set route_congestion_iterations 50
+set route_congestion_flags {}
+set route_end_iteration 64
 # Rows take the implant of their neighbours, so fill comes in every flavour
 set fill_cells          {}
 foreach flavour {L R SL} {

@@ -85,7 +85,7 @@ if {$block eq "fma_lane"} {
 } else {
     set strip_area [expr {[um [expr {[$core xMax] - [$core xMin]}]] * $strip_height}]
     set strip_util [expr {100.0 * ($cells + $macros) / $strip_area}]
-    verdict [in_window $strip_util $utilization_window] \
+    verdict [in_window $strip_util $strip_utilization_window] \
         [format "strip utilization %.1f%% at the floorplan (cells %.0f um2, macros %.0f um2, strip %.0f um2)" \
             $strip_util $cells $macros $strip_area]
     lassign [floorplan_areas build/fma_lane/2_floorplan.odb] lane_cells lane_macros
@@ -155,11 +155,14 @@ if {$block eq "fma_lane"} {
         set previous [centre_x $lane]
     }
     verdict $ok "lanes sit at R0 in a row, u_lane0 westmost"
-    set turned 1
-    foreach inst [concat [instances_of fakeregfile_32x46] [instances_of fakeregfile_64x64]] {
-        if {[$inst getOrient] ne "R90"} { set turned 0 }
+    # Pins face west at R0 and east at MY: the uniform macro and the east
+    # queue face east, the west queue faces west
+    set queues [instances_of fakeregfile_32x46]
+    set oriented [expr {[llength $queues] == 2 && [centre_x [lindex $queues 0]] < [centre_x [lindex $queues 1]]}]
+    foreach inst [concat [instances_of fakeregfile_64x64] $queues] expected {MY R0 MY} {
+        if {[$inst getOrient] ne $expected} { set oriented 0 }
     }
-    verdict $turned "strip macros sit at R90 with their pins facing south"
+    verdict $oriented "strip macros upright, the uniform macro and the east queue facing east, the west queue west"
 }
 
 # ----------------------------------------------------------------------------
@@ -188,8 +191,10 @@ verdict [expr {[llength $misplaced] == 0}] "every signal pin on its edge ([lleng
 foreach miss [lrange $misplaced 0 9] { puts "    $miss" }
 
 set clock_box [[lindex [[$chip findBTerm clk] getBPins] 0] getBBox]
+# The top's clk sits in the gap between strap pairs nearest the centre, which
+# lies within half the 2.16 um strap pitch of it
 set clock_offset [um [expr {abs(([$clock_box xMin] + [$clock_box xMax]) / 2 - $middle)}]]
-verdict [expr {[side_of [$chip findBTerm clk]] eq "north" && $clock_offset < 0.5}] \
+verdict [expr {[side_of [$chip findBTerm clk]] eq "north" && $clock_offset < 1.1}] \
     "clk at the centre of the north edge ($clock_offset um off)"
 
 if {$block eq "flufftail"} {
@@ -236,7 +241,11 @@ verdict [expr {$scan > 0 && $plain == 0 && $open_enable == 0 && $exempt == $rese
 # flop lies on exactly one chain.
 proc scan_successor {net depth} {
     foreach term [$net getITerms] {
-        if {[$term isInputSignal] && [[$term getMTerm] getName] eq "SI"} { return $term }
+        if {![$term isInputSignal]} { continue }
+        set pin [[$term getMTerm] getName]
+        if {$pin eq "SI" || ([[[$term getInst] getMaster] isBlock] && [string match "${::scan_in_port}\\\[*" $pin])} {
+            return $term
+        }
     }
     foreach term [$net getBTerms] {
         if {[$term getIoType] eq "OUTPUT"} { return $term }
@@ -259,15 +268,24 @@ foreach port [$chip getBTerms] {
     set net [$port getNet]
     set length 0
     set end ""
-    while {$net ne "NULL" && $length <= $scan} {
+    set hops 0
+    while {$net ne "NULL" && $length <= $scan && [incr hops] <= $scan + 100} {
         set next [scan_successor $net 8]
         if {$next eq ""} { break }
         if {[string match "*dbBTerm*" $next]} {
             set end [$next getName]
             break
         }
+        # A partition's chain is checked at its own level: go on from its
+        # scan_out of the same bit
+        set inst [$next getInst]
+        if {[[$inst getMaster] isBlock]} {
+            set pin [string map [list $scan_in_port $scan_out_port] [[$next getMTerm] getName]]
+            set net [[$inst findITerm $pin] getNet]
+            continue
+        }
         incr length
-        set net [[[$next getInst] findITerm QN] getNet]
+        set net [[$inst findITerm QN] getNet]
     }
     incr chains
     incr chained $length
@@ -277,6 +295,11 @@ foreach port [$chip getBTerms] {
 }
 set expected_chains 0
 foreach {clock bits} $scan_chains { incr expected_chains [llength $bits] }
+foreach child $blocks {
+    set master [[ord::get_db] findMaster $child]
+    set child_chains [llength [lsearch -all [lmap term [$master getMTerms] {$term getName}] "${scan_in_port}\\\[*"]]
+    incr expected_chains [expr {$child_chains * [llength [instances_of $child]]}]
+}
 verdict [expr {$chains == $expected_chains && $chained == $scan && [llength $chain_faults] == 0}] \
     "$chains scan chains (expected $expected_chains) through $chained of $scan scan flops, each ending at its own scan_out"
 foreach fault [lrange $chain_faults 0 10] { puts "    $fault" }
