@@ -81,8 +81,8 @@ and R13 have no RTL fix or no bench case, so those were not run against a pre-fi
    * - R12
      - The uniform macro at R0 sets a 32 um strip, and the die comes to 41.9% utilization
      - serious
-     - Top macros at R90, a strip of about 16 um, 5 um channels and a defined utilization figure per region
-     - Floorplan check script in CI, and the die_area_um2 goal at RTL freeze (not yet set). A floorplan fix, so no pre-fix run
+     - A defined utilization figure per region, 5 um channels and a strip no taller than its routing needs. The strip was planned at about 16 um with the macros at R90. It is 38.88 um with the macros upright, because the strip carries all horizontal top routing and the macros' pins had no detailed route at R90, so the die is at 43.9% at the floorplan (specification, section 10.4)
+     - Floorplan check script in CI for the lane and by make for the top, and the outline stated at RTL freeze for the die_area_um2 goal. A floorplan fix, so no pre-fix run
    * - R13
      - The kit's Liberty charges 1.345 pJ per macro clock edge and sign-off adds 1.0 mW again
      - minor

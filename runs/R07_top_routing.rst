@@ -61,19 +61,21 @@ The first detailed route at 34.56 um stopped in its first iteration::
 
 Three pins of the uniform macro and the ``clk`` port had no path. The macros' pins are 24 nm squares on M4
 along one edge, with M1 to M3 obstructed under the whole macro. At R90 the pins all lie on one M4 line, so
-each must leave through a via to M5, and a few found no way past their neighbours and the grid. The ``clk``
-pin stood 0.1 um from the M5 to M8 via stack of a strap column, which left no room for the root net's
-double-spaced wire. The ``clk`` pin moved 0.864 um west, half-way between two strap columns, and the uniform
-macro was turned upright at MY, its pins facing east. The next detailed route routed ``clk`` and the uniform
-macro, and stopped on three pins of a queue macro (``u_queue.u_slot1.u_macro/wclk``, ``rdata_out[19]``,
+each must leave through a via to M5, and a few found no way past their neighbours and the grid. The uniform
+macro was turned upright at MY, its pins facing east, and the ``clk`` pin was moved 0.864 um west, away from
+the via stack of a strap pair that stood 0.1 um from it (taken at first for the cause). The next detailed
+route routed the uniform macro, and stopped on three pins of a queue macro (``u_queue.u_slot1.u_macro/wclk``, ``rdata_out[19]``,
 ``wdata_in[19]``). With all three macros upright, global routing did not converge with the queues at the
 centre, at 34.56 or 38.88 um. There an upright queue takes half the strip's height where 780 nets cross it.
 At 43.2 um it converged. The east end of the strip, where about 200 nets cross, takes the queues at less
 cost, so the queues and the scheduler pins above them moved there, and global routing converged at 34.56 um.
 
-Its detailed route then stopped once more on ``clk``. Its pin had been moved to a gap in the grid of the
-first floorplan, and now stood on a strap pair of the regular grid. The pin is now placed by rule half-way
-between the two strap pairs nearest the centre (0.16 um east of it). The same floorplan placed with 10
-threads in place of 4 did not converge in global routing, so the 34.56 um strip leaves no margin, and the strip was made 38.88 um tall.
+The same floorplan placed with 10 threads in place of 4 did not converge in global routing, so the 34.56 um
+strip leaves no margin, and the strip was made 38.88 um tall.
 There global routing converged in 5 iterations, with setup at +21.2 ps and hold at +14.9 ps (SS, flow
 figures with the scan enable paths included).
+
+Detailed routing of the 34.56 and 38.88 um strips stopped on ``clk`` again, with the pin moved twice more.
+The pin stood 0.016 um off the M7 tracks (0.016 um offset, 0.064 um pitch) in every one of these floorplans,
+as it had at the start, since it was snapped to the pitch alone. That is the cause found for every ``clk``
+failure. The pin now sits on the M7 track nearest the centre, as the lane's pin sits on an M5 track.

@@ -121,15 +121,10 @@ puts "floorplan: $removed_rows rows and $removed_taps taps removed from the chan
 # Pins
 # ----------------------------------------------------------------------------
 set pin_depth 0.4
-# clk lies half-way between the two M5 strap pairs nearest the centre. Next to
-# a pair, the pair's via stack to M8 left its double-spaced root wire no
-# detailed route (R07).
-lassign $m5_straps strap_width strap_spacing strap_pitch strap_offset
-set pair_width [expr {2 * $strap_width + $strap_spacing}]
-set gap_centre [expr {$strap_offset - $strap_width / 2.0 + $pair_width + ($strap_pitch - $pair_width) / 2.0}]
-set clock_x    [expr {$gap_centre + round(($centre_x - $gap_centre) / $strap_pitch) * $strap_pitch}]
+# clk sits on the M7 track (0.016 um offset, 0.064 um pitch) nearest the
+# centre. Off the track, its pin had no detailed route (R07).
 place_pin -pin_name clk -layer $pin_layer_vertical -pin_size [list 0.032 $pin_depth] \
-    -location [list [snap $clock_x 0.064] [expr {$die_height - $pin_depth / 2.0}]]
+    -location [list [expr {[snap [expr {$centre_x - 0.016}] 0.064] + 0.016}] [expr {$die_height - $pin_depth / 2.0}]]
 
 proc pins_matching {pattern} {
     set names {}
@@ -187,8 +182,7 @@ set strap_offset [expr {fmod($south_margin + $lane_strap_offset - $core_margin_y
 define_pdn_grid -name top -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width [lindex $m5_straps 0] -spacing [lindex $m5_straps 1] \
-    -pitch [lindex $m5_straps 2] -offset [lindex $m5_straps 3]
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch \
     -offset [expr {$strap_offset + $strap_pitch / 2}]
 add_pdn_stripe -grid top -layer M8 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $strap_offset

@@ -67,8 +67,6 @@ set pin_sides           {
     {^(test_mode|scan_en|scan_in|scan_out)} east
 }
 # Lane power straps, repeated by the top's M6 and M8 straps above them
-# Strip M5 straps in pairs: width, spacing, pitch and offset
-set m5_straps           {0.12 0.072 2.16 0.3}
 set lane_strap_offset   [expr {1.08 + 0.513}]
 set strap_pitch         5.4
 

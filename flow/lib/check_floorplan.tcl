@@ -190,11 +190,32 @@ foreach port [$chip getBTerms] {
 verdict [expr {[llength $misplaced] == 0}] "every signal pin on its edge ([llength $misplaced] misplaced)"
 foreach miss [lrange $misplaced 0 9] { puts "    $miss" }
 
+# Every pin's centre line on a track of its layer, or the router can find no
+# path to it (R07)
+set off_track {}
+foreach port [$chip getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} { continue }
+    foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [$box getTechLayer]
+            set grid [$chip findTrackGrid $layer]
+            if {[$layer getDirection] eq "VERTICAL"} {
+                set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+                set tracks [$grid getGridX]
+            } else {
+                set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+                set tracks [$grid getGridY]
+            }
+            if {[lsearch -exact -integer $tracks $centre] < 0} { lappend off_track "[$port getName] on [$layer getName]" }
+        }
+    }
+}
+verdict [expr {[llength $off_track] == 0}] "every pin on a track of its layer ([llength $off_track] off)"
+foreach miss [lrange $off_track 0 9] { puts "    $miss" }
+
 set clock_box [[lindex [[$chip findBTerm clk] getBPins] 0] getBBox]
-# The top's clk sits in the gap between strap pairs nearest the centre, which
-# lies within half the 2.16 um strap pitch of it
 set clock_offset [um [expr {abs(([$clock_box xMin] + [$clock_box xMax]) / 2 - $middle)}]]
-verdict [expr {[side_of [$chip findBTerm clk]] eq "north" && $clock_offset < 1.1}] \
+verdict [expr {[side_of [$chip findBTerm clk]] eq "north" && $clock_offset < 0.5}] \
     "clk at the centre of the north edge ($clock_offset um off)"
 
 if {$block eq "flufftail"} {
