@@ -8,7 +8,9 @@ Flufftail-FMA Runs
 Every run that decided something is listed in the following table. Slacks are at SS in ``func`` with ideal
 clocks unless noted, and the area is standard-cell area. R06's lane row is from the whole sign-off run on the
 routed lane (setup at SS, hold at FF, DRC markers outside the rules that stock blocks break), and its top
-rows are from the flow after the clock tree, with propagated clocks.
+rows are from the flow after the clock tree, with propagated clocks. R07's rows are flow figures at global
+route with propagated clocks, scan enable paths included, and its last row is from the whole sign-off run
+(setup from flat timing at SS in func, hold at FF, the shift misses in R07).
 
 ====== ========================= ============ ========== ========== ========== ============ ========== ============
 Run    Level, setting            Stage        WNS (ps)   TNS (ps)   Hold (ps)  Overflow     DRC        Area (um2)
@@ -24,6 +26,13 @@ R05    bench and mutants         RTL          -          -          -          -
 R06    lane, reuse 4             sign-off     +13.8      0          +10.3      0            0          2,764
 R06    top, strip 21.6 um        clock tree   -34.3      -1,946     +11.3      not conv.    not run    see R06
 R06    top, strip 25.92 um       clock tree   +17.4      0          +12.6      not conv.    not run    see R06
+R07    top, strip 30.24 um       global route -          -          -          not conv.    not run    see R07
+R07    top, 34.56 um, R90        global route -0.1       -0.1       +4.3       0            DRT-0255   see R07
+R07    top, 34.56 um, upright    global route -          -          -          not conv.    not run    see R07
+R07    top, 43.2 um, upright     global route +15.3      0          +12.1      0            not run    see R07
+R07    top, 34.56 um, east end   global route +10.4      0          +5.8       0            DRT-0255   see R07
+R07    top, 38.88 um, east end   global route +7.6       0          +9.0       0            see R07    see R07
+R07    top, 38.88 um, routed     sign-off     +15.1      0          -6.6       0            3 shorts   2,804
 ====== ========================= ============ ========== ========== ========== ============ ========== ============
 
 A WNS of 0 is given with the worst setup slack in parentheses. The hold figures are before clock tree

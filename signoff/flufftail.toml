@@ -88,6 +88,33 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 reason = "scan flops are swapped in at the floorplan and stitched by location, and test_mode is 0 in functional use"
 
+# Crossings between clk_reg and clk, all in the register port, and the resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through the two-flop reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_port.request_held_reg", "u_register_port.acknowledge_reg"]
+reason = "request and acknowledge levels, each held until the other side's answer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.port_write_reg", "u_register_port.port_address[*]_reg", "u_register_port.port_wdata[*]_reg"]
+reason = "held from the request's capture until the next request, and taken by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.read_data[*]_reg"]
+reason = "stable while the acknowledge is high, and taken behind the gate enabled by the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode"]
+reason = "held at 0 in functional use and at 1 in test, never changed while the clocks run"
+
 # Bumps at a 50 um pitch, VDD and VSS alternating in both directions, with
 # columns on the M9 straps (x 8.2, 58.2, 108.2, 158.2, 208.2) and rows at y 25,
 # 75 and 125. Each 16 um pad feeds the one strap of its net beneath it, at

@@ -95,7 +95,7 @@ if {$block eq "flufftail"} {
             set outside [expr {$outside + [um2 [$master getWidth] [$master getHeight]]}]
         }
     }
-    figure "strip at $stage" [expr {100.0 * ($cells + $macros) / $strip_area}] $utilization_window \
+    figure "strip at $stage" [expr {100.0 * ($cells + $macros) / $strip_area}] $strip_utilization_window \
         [format "cells %.0f um2 (%.0f below the strip), macros %.0f um2, strip %.0f um2" \
             $cells $outside $macros $strip_area]
 

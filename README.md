@@ -9,11 +9,13 @@ register port. The specification is `doc/spec.rst`, the ports and registers are 
 
 ![Routed lane](runs/fma_lane_route.png)
 
+![Routed top](runs/flufftail_route.png)
+
 The design is **not signed off**. The lane partition is routed clean, and a whole
-`signoff run signoff/fma_lane.toml` on it gives SIGNOFF PASS (run R06). The top level is placed with its clock tree built, but its
-global routing does not converge: the broadcast of the lane inputs from one driver to all four lanes
-overflows along the lanes' north edge (R06). The RTL is not frozen, because that finding calls for a change
-in the RTL (a register copy for each lane).
+`signoff run signoff/fma_lane.toml` on it gives SIGNOFF PASS (run R06). The top level now routes: its strip
+was made 38.88 um tall, because it carries all the top's horizontal routing, and its macros stand upright
+with the queues at the east end, because turned to R90 their pins had no detailed route (R07). The top's
+sign-off state is given in the table below and in `signoff/pending`. The RTL is not frozen.
 
 ## Targets and results
 
@@ -36,13 +38,16 @@ fakeregfile macros rest on their typical-only views and are estimates.
 | Lane layout, DRC, LVS, equivalence | pass | pass (the kit has no antenna rules) | R06 |
 | Lane IR drop | 0.8% (lane share of 2.4%) | 0.24% at 13.27 mW | R06 |
 | Lane clock insertion and skew, lane alone | 300 ps and 40 ps budgets | 254 ps and 47 ps at SS | R06 |
-| Core clock insertion and skew, flat | 595 ps, 100 ps | not measured: the top is not routed | - |
-| Top timing, routing and sign-off | closed at SS and FF after routing | not reached | R06 |
-| Utilization at first placement | 53% lane and strip | lane 54.8%, strip 48.5% with a 25.92 um strip | R06 |
-| SLVT share | at most 25% of cells | lane 14.9% routed, top 24.6% after synthesis | R06 |
-| Flops behind clock gates | at least 92% | lane 100% (each pipe 100%) routed, top 98.7% and whole block 99.7% after synthesis | R06 |
-| Scan chains | 20 chains, shifted through | lane: 4 chains of 580 and 581 flops pass on the routed netlist; top chains stitched, not yet simulated on a routed netlist | R06 |
-| Four-state reset simulation | no control output unknown | lane passes on the routed netlist, top passes on its synthesized netlist | R06 |
+| Core clock insertion and skew, flat | 595 ps, 100 ps | 383 ps and 90 ps at SS, 246 ps and 59 ps at FF, on the final netlists (estimates: fakeregfile views) | R07 |
+| Top routing | routed, no violation | 0 router violations, 0 global route overflow with a 38.88 um strip; 3 shorts of VSS at the east edge found by sign-off | R07 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: open are crossings (1 item), routing and LVS (3 shorts), DRC, IR drop, slack, slew; every other check passes | R07 |
+| Top setup and hold | 0 or better at SS and FF | setup +15.1 ps (func SS, flat), hold -6.6 ps at FF (8 endpoints from ld_reg[5]); shift setup -1.88 ns from the clk_reg chain's ports timed against clk | R07 |
+| Top IR drop | 1.6% | VDD 2.35%, VSS 3.40% at 62.85 mW | R07 |
+| Utilization at first placement | 53% lane and strip | lane 54.8% (R06); strip 31.0% and die 43.9% at the floorplan, the strip's 38.88 um height set by its routing | R07 |
+| SLVT share | at most 25% of cells | lane 14.9% routed, whole block 15.9% routed | R06, R07 |
+| Flops behind clock gates | at least 92% | lane 100% (each pipe 100%) routed, whole block 99.7% routed | R06, R07 |
+| Scan chains | 20 chains, shifted through | 20 chains, 11,947 flops, pass on the routed netlists | R07 |
+| Four-state reset simulation | no control output unknown | passes on the routed netlists of both levels | R06, R07 |
 | Bank enables | none without an access | none in 8 bench runs (RTL) | R06 |
 | Idle and one-pipe power | 15% and 60% of full load | 2.5% and 59.0% on placed netlists, estimates without a clock tree | R06 |
 
@@ -71,11 +76,21 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout 
 
 ## Open items
 
-- The top does not route: global routing leaves overflow along the lanes' north edge, where every lane
-  input is one net to four lanes (R06). A register copy for each lane in the RTL is the planned fix. Until
-  then the top has no routed database, GDS, views or sign-off run, and flat timing, clock insertion and
-  skew, the power ratios and the top's scan shift simulation have not run on final netlists.
-- RTL freeze is not declared, and the outline for 53% is not yet stated for locking, for the same reason.
+- The top is routed, but its whole sign-off run fails (R07). Three top-level signal pins at the east edge
+  (scan_in[4], scan_out[2], scan_en) are shorted to VSS on M4, which fails routing, LVS and DRC there, and
+  64 M7 shapes are wider than the deck allows. Hold misses by up to 6.6 ps at FF on the ld_reg input and
+  140 pins miss the slew limit after extraction, the worst the unbuffered rst_n net. These call for an ECO
+  on the routed database, which has not been written.
+- The constraints time scan_in[19] and scan_out[19], the ports of the clk_reg chain, against clk. Shift
+  setup therefore misses by 1.88 ns and crossings finds one unqualified path. The fix is in the interface
+  constraints.
+- IR drop at the top is 2.35% (VDD) and 3.40% (VSS) against 1.6%, at the queues in the north-east corner.
+- Power ratios have not run on the final netlists. The placed estimates are 2.5% idle and 59.0% one pipe
+  (R06).
+- RTL freeze is not declared, and the outline is not yet stated for locking, because the top's sign-off
+  misses above may still call for floorplan changes. The die is 240.192 x 167.4 um (40,208 um2).
 - Figures that touch the fakeregfile macros rest on their typical-only timing views and are estimates.
 - The lane's utilization after routing is 58.3%, above the 48 to 58% window, which the specification sets
   for the first placement.
+- The top's stages to global route ran with 4 threads and detailed routing with 10, while make's default is
+  6, so a clean rebuild does not repeat them bit for bit. The same holds for the lane (R06).
