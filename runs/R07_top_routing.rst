@@ -133,7 +133,9 @@ The project's own scripts on the final netlists gave the following. The scan shi
 20 chains (11,947 flops). The four-state reset simulation passed. Gating coverage is 99.7% for the whole
 block, SLVT is 15.9% of 99,156 cells, and clock insertion and skew passed at SS and FF. Flat timing failed
 on hold (func SS -2.9 ps, func FF -6.3 ps, TNS -29.0 ps) and on shift setup (the chain ports above). The
-power-ratio script had not finished when this record was made.
+power-ratio script (TT, the idle, one-pipe and sustained runs on the final netlists) gave 40.51 mW of
+standard-cell power at full load, idle at 6.1% (limit 15%) and one pipe at 63.1% (limit 60%), a miss. The
+placed estimate of R06 was 59.0%, without the clock tree, which takes 8.35 mW of the one-pipe run.
 
 .. image:: flufftail_route.png
 
@@ -141,5 +143,5 @@ power-ratio script had not finished when this record was made.
 ===========
 
 No ECO has been run on the routed top. The misses above call for repair of slew and hold on the routed
-database, the chain ports' constraints, and a look at the east-edge shorts and the M7 widths. The power
-ratios on final netlists, RTL freeze and the outline for locking remain open.
+database, the chain ports' constraints, and a look at the east-edge shorts and the M7 widths. The one-pipe
+power ratio calls for an RTL change to the gating, so RTL freeze and the outline for locking remain open.

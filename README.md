@@ -49,7 +49,7 @@ fakeregfile macros rest on their typical-only views and are estimates.
 | Scan chains | 20 chains, shifted through | 20 chains, 11,947 flops, pass on the routed netlists | R07 |
 | Four-state reset simulation | no control output unknown | passes on the routed netlists of both levels | R06, R07 |
 | Bank enables | none without an access | none in 8 bench runs (RTL) | R06 |
-| Idle and one-pipe power | 15% and 60% of full load | 2.5% and 59.0% on placed netlists, estimates without a clock tree | R06 |
+| Idle and one-pipe power | 15% and 60% of full load | idle 6.1%, one pipe 63.1% (fails) of 40.51 mW standard-cell power at TT on the final netlists | R07 |
 
 ## Building
 ## Building
@@ -85,10 +85,10 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout 
   setup therefore misses by 1.88 ns and crossings finds one unqualified path. The fix is in the interface
   constraints.
 - IR drop at the top is 2.35% (VDD) and 3.40% (VSS) against 1.6%, at the queues in the north-east corner.
-- Power ratios have not run on the final netlists. The placed estimates are 2.5% idle and 59.0% one pipe
-  (R06).
-- RTL freeze is not declared, and the outline is not yet stated for locking, because the top's sign-off
-  misses above may still call for floorplan changes. The die is 240.192 x 167.4 um (40,208 um2).
+- One busy pipe takes 63.1% of full-load standard-cell power on the final netlists (limit 60%), so the
+  gating needs an RTL change (R07).
+- RTL freeze is not declared, and the outline is not yet stated for locking, because the power ratio calls
+  for an RTL change and the top's sign-off misses may still call for floorplan changes. The die is 240.192 x 167.4 um (40,208 um2).
 - Figures that touch the fakeregfile macros rest on their typical-only timing views and are estimates.
 - The lane's utilization after routing is 58.3%, above the 48 to 58% window, which the specification sets
   for the first placement.
