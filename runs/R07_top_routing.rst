@@ -115,8 +115,11 @@ under any more, so those rows were removed. Bench, coverage, mutants, design, si
 The open checks are the top's real misses, each now in ``signoff/pending`` with its figure.
 
 - routing, lvs and drc: ``scan_in[4]``, ``scan_out[2]`` and ``scan_en`` are shorted to VSS on M4 at the east
-  edge (x 240.11 um, y 131.8 to 133.9 um), and DRC marks the same places (M4.AUX.3). DRC also marks 64 M7
-  shapes wider than 640 nm in x (M7.W.2). Neither cause has been found yet.
+  edge (x 240.11 um, y 131.8 to 133.9 um), and DRC marks the same places (M4.AUX.3). The cause is the last M5
+  VSS strap of the strip's grid, which lies on the east edge (x 240.0 to 240.12 um) with its via stacks down
+  to the rails in every row, so that the M4 pins placed at that edge touch the vias' M4 pads. The grid must
+  stop short of the pin edge, or the pins keep clear of that strap. DRC also marks 64 M7 shapes wider than
+  640 nm in x (M7.W.2), whose cause has not been found yet.
 - slack: hold at FF misses by 6.6 ps on 8 endpoints from ``ld_reg[5]``. In shift, setup misses by 1.88 ns
   from ``scan_in[19]`` and to ``scan_out[19]``. Those are the ports of the clk_reg chain, which the
   interface constraints time against clk, so the clk to clk_reg crossing bound of 1,176 ps applies to them.

@@ -77,7 +77,8 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout 
 ## Open items
 
 - The top is routed, but its whole sign-off run fails (R07). Three top-level signal pins at the east edge
-  (scan_in[4], scan_out[2], scan_en) are shorted to VSS on M4, which fails routing, LVS and DRC there, and
+  (scan_in[4], scan_out[2], scan_en) are shorted to VSS on M4, where the strip's last M5 strap lies on the east edge and its via stacks touch
+  the pins. That fails routing, LVS and DRC there, and
   64 M7 shapes are wider than the deck allows. Hold misses by up to 6.6 ps at FF on the ld_reg input and
   140 pins miss the slew limit after extraction, the worst the unbuffered rst_n net. These call for an ECO
   on the routed database, which has not been written.
