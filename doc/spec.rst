@@ -505,7 +505,7 @@ M5      0.12       2.16                  strip, channels and south margin, 1 um 
 M6      0.288      5.4                   strip, channels and south margin, between the M8 pairs
 M7      0.544      10.8                  over the lanes only
 M8      1.5        5.4                   whole die
-M9      1.6        12.5                  whole die
+M9      1.8        6.0                   whole die, two or three straps of a net under each pad
 ======= ========== ===================== ===========================================================
 
 10.4 Utilization

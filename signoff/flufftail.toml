@@ -115,31 +115,51 @@ scheme = "static"
 from   = ["test_mode"]
 reason = "held at 0 in functional use and at 1 in test, never changed while the clocks run"
 
-# Bumps at a 50 um pitch, VDD and VSS alternating in both directions, with
-# columns on the M9 straps (x 8.2, 58.2, 108.2, 158.2, 208.2) and rows at y 25,
-# 75 and 125. Each 16 um pad feeds the one strap of its net beneath it, at
-# three points across the pad. Power is that of the sustained workload's
-# measured window.
+# Bumps at a 50 um pitch, VDD and VSS alternating in both directions, centred
+# at x 5, 55, 105, 155 and 205 and y 25, 75 and 125, VDD at (5, 25). Each 16 um
+# pad feeds every M9 strap of its net that lies wholly beneath it (M9 pairs
+# repeat every 6 um, VSS from x 5 and VDD from x 8), at three points across
+# the pad. Power is that of the sustained workload's measured window.
 [power]
 workload = "test=workload"
 from_ns  = "fma_per_cycle_start_ns"
 to_ns    = "fma_per_cycle_end_ns"
 sources.VDD = [
-    ["M9", 8.2, 19], ["M9", 8.2, 25], ["M9", 8.2, 31],
-    ["M9", 108.2, 19], ["M9", 108.2, 25], ["M9", 108.2, 31],
-    ["M9", 208.2, 19], ["M9", 208.2, 25], ["M9", 208.2, 31],
-    ["M9", 58.2, 69], ["M9", 58.2, 75], ["M9", 58.2, 81],
-    ["M9", 158.2, 69], ["M9", 158.2, 75], ["M9", 158.2, 81],
-    ["M9", 8.2, 119], ["M9", 8.2, 125], ["M9", 8.2, 131],
-    ["M9", 108.2, 119], ["M9", 108.2, 125], ["M9", 108.2, 131],
-    ["M9", 208.2, 119], ["M9", 208.2, 125], ["M9", 208.2, 131],
+    ["M9", 8.0, 19], ["M9", 8.0, 25], ["M9", 8.0, 31],
+    ["M9", 98.0, 19], ["M9", 98.0, 25], ["M9", 98.0, 31],
+    ["M9", 104.0, 19], ["M9", 104.0, 25], ["M9", 104.0, 31],
+    ["M9", 110.0, 19], ["M9", 110.0, 25], ["M9", 110.0, 31],
+    ["M9", 200.0, 19], ["M9", 200.0, 25], ["M9", 200.0, 31],
+    ["M9", 206.0, 19], ["M9", 206.0, 25], ["M9", 206.0, 31],
+    ["M9", 212.0, 19], ["M9", 212.0, 25], ["M9", 212.0, 31],
+    ["M9", 50.0, 69], ["M9", 50.0, 75], ["M9", 50.0, 81],
+    ["M9", 56.0, 69], ["M9", 56.0, 75], ["M9", 56.0, 81],
+    ["M9", 62.0, 69], ["M9", 62.0, 75], ["M9", 62.0, 81],
+    ["M9", 152.0, 69], ["M9", 152.0, 75], ["M9", 152.0, 81],
+    ["M9", 158.0, 69], ["M9", 158.0, 75], ["M9", 158.0, 81],
+    ["M9", 8.0, 119], ["M9", 8.0, 125], ["M9", 8.0, 131],
+    ["M9", 98.0, 119], ["M9", 98.0, 125], ["M9", 98.0, 131],
+    ["M9", 104.0, 119], ["M9", 104.0, 125], ["M9", 104.0, 131],
+    ["M9", 110.0, 119], ["M9", 110.0, 125], ["M9", 110.0, 131],
+    ["M9", 200.0, 119], ["M9", 200.0, 125], ["M9", 200.0, 131],
+    ["M9", 206.0, 119], ["M9", 206.0, 125], ["M9", 206.0, 131],
+    ["M9", 212.0, 119], ["M9", 212.0, 125], ["M9", 212.0, 131],
 ]
 sources.VSS = [
-    ["M9", 55.0, 19], ["M9", 55.0, 25], ["M9", 55.0, 31],
+    ["M9", 53.0, 19], ["M9", 53.0, 25], ["M9", 53.0, 31],
+    ["M9", 59.0, 19], ["M9", 59.0, 25], ["M9", 59.0, 31],
+    ["M9", 149.0, 19], ["M9", 149.0, 25], ["M9", 149.0, 31],
     ["M9", 155.0, 19], ["M9", 155.0, 25], ["M9", 155.0, 31],
+    ["M9", 161.0, 19], ["M9", 161.0, 25], ["M9", 161.0, 31],
     ["M9", 5.0, 69], ["M9", 5.0, 75], ["M9", 5.0, 81],
-    ["M9", 105.0, 69], ["M9", 105.0, 75], ["M9", 105.0, 81],
-    ["M9", 205.0, 69], ["M9", 205.0, 75], ["M9", 205.0, 81],
-    ["M9", 55.0, 119], ["M9", 55.0, 125], ["M9", 55.0, 131],
+    ["M9", 11.0, 69], ["M9", 11.0, 75], ["M9", 11.0, 81],
+    ["M9", 101.0, 69], ["M9", 101.0, 75], ["M9", 101.0, 81],
+    ["M9", 107.0, 69], ["M9", 107.0, 75], ["M9", 107.0, 81],
+    ["M9", 203.0, 69], ["M9", 203.0, 75], ["M9", 203.0, 81],
+    ["M9", 209.0, 69], ["M9", 209.0, 75], ["M9", 209.0, 81],
+    ["M9", 53.0, 119], ["M9", 53.0, 125], ["M9", 53.0, 131],
+    ["M9", 59.0, 119], ["M9", 59.0, 125], ["M9", 59.0, 131],
+    ["M9", 149.0, 119], ["M9", 149.0, 125], ["M9", 149.0, 131],
     ["M9", 155.0, 119], ["M9", 155.0, 125], ["M9", 155.0, 131],
+    ["M9", 161.0, 119], ["M9", 161.0, 125], ["M9", 161.0, 131],
 ]

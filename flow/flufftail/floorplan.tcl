@@ -178,10 +178,13 @@ set_voltage_domain -power VDD -ground VSS
 # there. The top's own M6 straps sit in the gaps between the M8 pairs, so that
 # the stacked vias from M5 to M8 cross no M6 strap; joined to M8 directly, the
 # short M6 pieces in the channels stop pdngen (PDN-0179). The M8 straps are
-# 1.5 um wide and the M9 pairs 12.5 um apart, for the current that crosses the
-# die to the bumps (with 0.288 um M8 straps and M9 pairs 25 um apart, R07's
-# drop was 2.35% on VDD and 3.40% on VSS). Each via stack from M5 to M8 is held
-# to six rows of cuts, so that its M6 pad stays within the deck's 640 nm.
+# 1.5 um wide, for the current that crosses the die to the bumps (with 0.288 um
+# M8 straps and M9 pairs 25 um apart, R07's drop was 2.35% on VDD and 3.40% on
+# VSS). M9 pairs repeat every 6 um at 1.8 um, under the deck's 2 um, so that
+# each 16 um bump pad lands on two or three straps of its net: with pairs
+# 12.5 um apart each pad fed one strap, and VSS dropped 2.14% at the far
+# corner from its bumps (R08). Each via stack from M5 to M8 is held to six rows
+# of cuts, so that its M6 pad stays within the deck's 640 nm.
 # Stripe offsets count from the core origin
 set m6_offset [expr {fmod($south_margin + $lane_strap_offset - $core_margin_y + $strap_pitch / 2, $strap_pitch)}]
 set m8_width   1.5
@@ -193,7 +196,7 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 1.38
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $strap_pitch -offset $m8_offset
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.8   -spacing 1.2   -pitch 6.0  -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -109,6 +109,11 @@ set eco_stage           1
 set eco_slew_margin     5
 set eco_cap_margin      5
 set eco_hold_margin     8
+# The mean over all registers came 14 ps before the top's own at SS (R08:
+# 333 against 347 ps), and flat timing missed input hold by 5.8 ps
+set eco_input_hold_clock  clk
+set eco_input_hold_offset 20
+set eco_input_hold_ports  {sched_valid sched_op[*] ld_valid ld_data[*] ld_warp[*] ld_reg[*] ld_mask[*] st_credit}
 
 # ----------------------------------------------------------------------------
 # Routing and finish

@@ -64,7 +64,18 @@ foreach inst [$block_db getInsts] {
 
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+# Flat timing counts port budgets from the mean arrival over every register of
+# the block, lanes included, which comes earlier than the mean over the top's
+# own registers. Input hold is repaired against an input that much earlier,
+# and the constraint is put back afterwards.
+if {[info exists eco_input_hold_offset]} {
+    set input_ports [get_ports $eco_input_hold_ports]
+    set_input_delay {*}[at_mean_arrival $eco_input_hold_clock] -min [expr {-$eco_input_hold_offset}] $input_ports
+}
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+if {[info exists eco_input_hold_offset]} {
+    set_input_delay {*}[at_mean_arrival $eco_input_hold_clock] -min 0 $input_ports
+}
 
 # Only new and resized cells are legalized: the rest are locked meanwhile
 set locked {}
