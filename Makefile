@@ -235,12 +235,13 @@ FLAT_VIEWS  ?= final
 STA         ?= sta -threads $(THREADS) -no_init -exit
 final_views  = build/flufftail/6_finish.v build/fma_lane/6_finish.v build/flufftail/6_finish.spef build/fma_lane/6_finish.spef
 
+# Every session runs, and the target fails at the end if any of them failed
 flat-timing: $(final_views)
 	mkdir -p build/timing_checks
-	for mode in func shift; do for corner in SS FF; do \
+	failed=0; for mode in func shift; do for corner in SS FF; do \
 	    VIEWS=$(FLAT_VIEWS) MODE=$$mode CORNER=$$corner $(STA) flow/lib/flat_timing.tcl \
-	        > build/timing_checks/flat_$${mode}_$$corner.log 2>&1 || { tail -20 build/timing_checks/flat_$${mode}_$$corner.log; exit 1; }; \
-	    tail -1 build/timing_checks/flat_$${mode}_$$corner.log; done; done
+	        > build/timing_checks/flat_$${mode}_$$corner.log 2>&1 || { grep FAIL build/timing_checks/flat_$${mode}_$$corner.log; failed=1; }; \
+	    tail -1 build/timing_checks/flat_$${mode}_$$corner.log; done; done; exit $$failed
 
 clock-insertion: $(final_views)
 	mkdir -p build/timing_checks

@@ -188,7 +188,7 @@ def main() -> None:
                             cwd=ROOT, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     (work / "power.log").write_text(result.stdout)
     print("\n".join(line for line in result.stdout.splitlines()
-                    if re.match(r"(FIGURE|NOTE|power|activity|Error)", line)))
+                    if re.match(r"(FIGURE|NOTE|power|leakage|activity|Error)", line)))
     sys.exit(result.returncode)
 
 

@@ -93,5 +93,11 @@ figure open_scan_inputs $open_scan_inputs [expr {$sign_off ? 0 : "any"}] \
 figure unclocked_register_pins [llength $unclocked] 0 [expr {[llength $unclocked] == 0}]
 figure combinational_loop_pins [llength $loop] 0 [expr {[llength $loop] == 0}]
 
+# Nets from the top into a lane are seen whole only here
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+figure max_slew_violations $slew_misses 0 [expr {$slew_misses == 0}]
+figure max_capacitance_violations $capacitance_misses 0 [expr {$capacitance_misses == 0}]
+
 puts "report: $report"
 finish "flat timing"

@@ -14,6 +14,16 @@ foreach name {workload idle onepipe} {
 # Limits of idle and one-pipe power against full load
 set limits {idle 0.15 onepipe 0.60}
 
+# The kit's leakiest cell (BUFx16f, SLVT) leaks about 0.1 uW at TT. A cell
+# ten times over that is a bad reading: in one trial, 203 cells of an
+# unchanged netlist read up to 0.39 mW each.
+set leakage_bound 1e-6
+set standard_cells {}
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
+    if {![string match fakeregfile_* [get_property $cell ref_name]]} { lappend standard_cells $cell }
+}
+set leaky_cells 0
+
 # ----------------------------------------------------------------------------
 # Power of each run
 # ----------------------------------------------------------------------------
@@ -58,6 +68,19 @@ foreach name {workload idle onepipe} {
     }
     dict set cell_power $name [expr {[dict get $power total] - [dict get $power macro] - [dict get $power pad]}]
 
+    set worst_leakage 0
+    set worst_cell ""
+    foreach cell $standard_cells {
+        set leakage [lindex [sta::instance_power $cell [sta::cmd_scene]] 2]
+        if {$leakage > $leakage_bound} { incr leaky_cells }
+        if {$leakage > $worst_leakage} {
+            set worst_leakage $leakage
+            set worst_cell [get_full_name $cell]
+        }
+    }
+    puts [format "leakage %-8s worst cell %s at %.3g W, %d cells over %.0e W so far" \
+        $name $worst_cell $worst_leakage $leaky_cells $leakage_bound]
+
     puts [format "power %-8s total %8.3f mW, standard cells %8.3f mW (sequential %.3f, combinational %.3f, clock %.3f), macros %.3f mW; activity: %d pins from the dump, %d unannotated" \
         $name [expr {1e3 * [dict get $power total]}] [expr {1e3 * [dict get $cell_power $name]}] \
         [expr {1e3 * [dict get $power sequential]}] [expr {1e3 * [dict get $power combinational]}] \
@@ -76,6 +99,7 @@ set full [dict get $cell_power workload]
 if {$full <= 0} { error "power ratios: full-load power is $full" }
 figure full_load_cell_power_mw [format %.3f [expr {1e3 * $full}]] none 1
 figure pins_without_activity $unannotated_pins 0 [expr {$unannotated_pins == 0}]
+figure cells_over_leakage_bound $leaky_cells 0 [expr {$leaky_cells == 0}]
 dict for {name limit} $limits {
     set ratio [expr {[dict get $cell_power $name] / $full}]
     figure ${name}_power_pct [format %.1f [expr {100 * $ratio}]] "<= [expr {round(100 * $limit)}]" \
