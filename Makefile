@@ -258,9 +258,11 @@ power-ratios: $(final_views)
 # ----------------------------------------------------------------------------
 IMAGE_STAGE ?= 3_place
 IMAGE_WIDTH ?= 1200
+# Layers left out of the picture, such as the top's M8 and M9 supply mesh
+IMAGE_HIDE  ?=
 
 $(addprefix image-,$(BLOCKS)): image-%: build/%/$(IMAGE_STAGE).odb
-	$(call run,image_$(IMAGE_STAGE),$*,BLOCK=$* STAGE=$(IMAGE_STAGE) WIDTH=$(IMAGE_WIDTH) $(OPENROAD) flow/lib/image.tcl)
+	$(call run,image_$(IMAGE_STAGE),$*,BLOCK=$* STAGE=$(IMAGE_STAGE) WIDTH=$(IMAGE_WIDTH) HIDE=$(IMAGE_HIDE) $(OPENROAD) flow/lib/image.tcl)
 	@echo "build/$*/$(IMAGE_STAGE).png"
 
 # ----------------------------------------------------------------------------

@@ -19,6 +19,16 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+# Supply layers named in hide, which cover the whole die at the top
+hidden = {name for name in globals().get("hide", "").split(",") if name}
+layers = view.begin_layers()
+while not layers.at_end():
+    properties = layers.current()
+    layout = view.cellview(properties.cellview()).layout()
+    if properties.layer_index() >= 0 and layout.get_info(properties.layer_index()).name.split(".")[0] in hidden:
+        properties.visible = False
+    layers.next()
+
 box = view.active_cellview().cell.dbbox()
 height = int(width * box.height() / box.width())
 view.resize(width, height)
