@@ -12,7 +12,9 @@ rows are from the flow after the clock tree, with propagated clocks. R07's rows 
 route with propagated clocks, scan enable paths included, and its last row is from the whole sign-off run
 (setup from flat timing at SS in func, hold at FF, the shift misses in R07). R08's first row is from the flow at global route,
 and its second from the whole sign-off run after the ECO stage (setup at SS, hold at FF, DRC markers). R09
-measured power ratios only.
+measured power ratios only. R10's rows follow R08's. R11's rows are flow figures of the top with 4 threads,
+before and after its RTL changes (branch ``onepipe-power``), and their clock tree rows are after setup and
+hold repair with propagated clocks.
 
 ====== ========================= ============ ========== ========== ========== ============ ========== ============
 Run    Level, setting            Stage        WNS (ps)   TNS (ps)   Hold (ps)  Overflow     DRC        Area (um2)
@@ -38,6 +40,12 @@ R07    top, 38.88 um, routed     sign-off     +15.1      0          -6.6       0
 R08    top, repaired grid        global route +14.4      0          +19.7      0            not run    see R08
 R08    top, after ECO            sign-off     +12.7      0          +6.1       0            0          2,874
 R09    lane, gating trials       clock tree   -          -          -          not run      not run    see R09
+R10    top, M9 every 6 um        global route +17.7      0          +16.4      0            not run    see R10
+R10    top, after ECO            sign-off     +21.3      0          +12.7      0            0          2,903
+R11    top, R08 RTL              placement    0 (+109.3) 0          +12.2      not run      not run    see R11
+R11    top, one-pipe gating      placement    0 (+83.3)  0          +12.1      not run      not run    see R11
+R11    top, R08 RTL              clock tree   0 (+20.8)  0          +17.6      not run      not run    see R11
+R11    top, one-pipe gating      clock tree   0 (+16.2)  0          +17.1      not run      not run    see R11
 ====== ========================= ============ ========== ========== ========== ============ ========== ============
 
 A WNS of 0 is given with the worst setup slack in parentheses. The hold figures are before clock tree

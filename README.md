@@ -13,11 +13,12 @@ register port. The specification is `doc/spec.rst`, the ports and registers are 
 
 The design is **not signed off**. The lane partition is routed clean, and a whole
 `signoff run signoff/fma_lane.toml` on it gives SIGNOFF PASS (run R06). The top level is routed clean as
-well (R08): its strip is 38.88 um tall, because it carries all the top's horizontal routing, its macros stand
+well (R10): its strip is 38.88 um tall, because it carries all the top's horizontal routing, its macros stand
 upright with the queues at the east end, and its slew and hold were repaired once more on the extracted
-routing by the ECO stage. Its whole sign-off run passes every check but the static IR drop on VSS (2.14%
-against 1.6%, R08). One busy pipe per lane also takes more than 60% of full-load power (R07, R09), so the
-RTL is not frozen. Open items are listed at the end and in `signoff/pending`.
+routing by the ECO stage. Its whole sign-off run passes every check but slew at five input buffers, which
+the ECO's own hold buffers caused (0.403 ns against 0.32 ns, R10). One busy pipe per lane also takes more
+than 60% of full-load power (R08, R10), so the RTL is not frozen. Open items are listed at the end and in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -40,20 +41,19 @@ fakeregfile macros rest on their typical-only views and are estimates.
 | Lane layout, DRC, LVS, equivalence | pass | pass (the kit has no antenna rules) | R06 |
 | Lane IR drop | 0.8% (lane share of 2.4%) | 0.24% at 13.27 mW | R06 |
 | Lane clock insertion and skew, lane alone | 300 ps and 40 ps budgets | 254 ps and 47 ps at SS | R06 |
-| Core clock insertion and skew, flat | 595 ps, 100 ps | 377 ps and 83.5 ps at SS, 242 ps and 45.4 ps at FF, on the final netlists (estimates: fakeregfile views) | R08 |
-| Top routing | routed, no violation | 0 global route overflow, 0 router violations after the route and after the ECO's new route; sign-off finds no short, DRC marker or LVS error | R08 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, the IR drop on VSS fails (2.14%) | R08 |
-| Top setup and hold | 0 or better at SS and FF | sign-off setup +12.7 ps, hold +6.1 ps, both modes; flat timing setup +13.5 ps (func SS), shift passes, hold -5.8 ps (SS) and -1.2 ps (FF) from ld_reg into the load control | R08 |
-| Top IR drop | 1.6% | VDD 1.28%, VSS 2.14% (fails) at 62.82 mW | R08 |
-| Utilization at first placement | 53% lane and strip | lane 54.8% (R06); strip 32.1% and die 44.6% at placement (36.4% and 48.0% routed), the strip's 38.88 um height set by its routing | R08 |
-| SLVT share | at most 25% of cells | lane 14.9% routed, whole block 15.8% routed | R06, R08 |
-| Flops behind clock gates | at least 92% | lane 100% (each pipe 100%) routed, whole block 99.7% routed | R06, R08 |
-| Scan chains | 20 chains, shifted through | 20 chains, 11,947 flops, pass on the routed netlists | R08 |
-| Four-state reset simulation | no control output unknown | passes on the routed netlists of both levels | R06, R08 |
+| Core clock insertion and skew, flat | 595 ps, 100 ps | 387 ps and 93.0 ps at SS, 249 ps and 52.5 ps at FF, on the final netlists (estimates: fakeregfile views) | R10 |
+| Top routing | routed, no violation | 0 global route overflow, 0 router violations after the route and after the ECO's new route; sign-off finds no short, DRC marker or LVS error | R10 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, slew at 5 input buffers (worst 0.403 ns) stands open in `signoff/pending` | R10 |
+| Top setup and hold | 0 or better at SS and FF | sign-off setup +21.3 ps, hold +12.7 ps, both modes; flat timing setup +21.3 ps (func SS), hold +16.9 ps (SS) and +10.3 ps (FF), shift passes, 5 slew misses at the same input buffers | R10 |
+| Top IR drop | 1.6% | VDD 0.84%, VSS 1.26% at 62.89 mW | R10 |
+| Utilization at first placement | 53% lane and strip | lane 54.8% (R06); strip 32.2% and die 44.6% at placement (36.7% and 48.1% routed), the strip's 38.88 um height set by its routing | R06, R10 |
+| SLVT share | at most 25% of cells | lane 14.9% routed, whole block 15.8% of 100,300 cells routed | R06, R10 |
+| Flops behind clock gates | at least 92% | lane 100% (each pipe 100%) routed, top's own flops 98.7%, whole block 99.7% routed | R06, R10 |
+| Scan chains | 20 chains, shifted through | 20 chains, 11,947 flops, pass on the routed netlists | R10 |
+| Four-state reset simulation | no control output unknown | passes on the routed netlists of both levels | R06, R10 |
 | Bank enables | none without an access | none in 8 bench runs (RTL) | R06 |
-| Idle and one-pipe power | 15% and 60% of full load | idle 6.1%, one pipe 63.1% (fails) of 40.47 mW standard-cell power at TT on the final netlists | R08 |
+| Idle and one-pipe power | 15% and 60% of full load | idle 6.1%, one pipe 63.1% (fails) of 40.53 mW standard-cell power at TT on the final netlists; about 59.7% estimated with the top RTL changes of R11, not merged | R10, R11 |
 
-## Building
 ## Building
 
 The flow needs the installed tools only: `signoff`, OpenROAD with the ASAP7 platform of
@@ -78,24 +78,23 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout 
 
 ## Open items
 
-- The top's static IR drop on VSS is 2.14% at full-load power (limit 1.6%), at the east queue in the
-  north-east corner, which lies farthest from the VSS bumps (R08). Wider M8 straps and M9 pairs at 12.5 um
-  brought it down from 3.40%, and VDD from 2.35% to 1.28%. Since M8 and M9 carry no signals, more M9
-  straps over that corner can be added without a new route, but that was not tried.
-- One busy pipe takes 63.1% of full-load standard-cell power on the final netlists (limit 60%, R07 and R08). The power
-  that both runs share sets the ratio. Gating the lane's bank write data, moving the load entries behind the
-  block gate and a cheaper lane tree reached about 61% at the lane's clock tree (R09, estimates), so a
-  structural change is needed. None of these changes was merged.
+- Slew at five of the top's input buffers reads up to 0.403 ns in sign-off (limit 0.32 ns, R10). The ECO
+  stage repairs input hold against the flat session's earlier clock reference, and its hold buffers went in
+  at the ports of `ld_reg[1]`, `ld_warp[2]`, `ld_warp[3]` and `sched_op[14]`, where a BUFx2 now drives 116
+  to 130 um of wire to the input buffers at the load control. `ld_reg[2]`'s own wire, with no hold buffer,
+  reads 0.322 ns after the ECO's new route. A second slew repair after the hold repair was tried in the ECO
+  stage: on the global routes it stopped (RSZ-0074), and on placement estimates it found no miss, so it was
+  left out. The input buffers of these ports sit 130 um from their pins, next to their loads, which is the
+  cause to remove at the next implementation of the top.
+- One busy pipe takes 63.1% of full-load standard-cell power on the final netlists (limit 60%, R08 and R10).
+  Split by level on R08's netlists, the lanes take 59.8% of their own full load and the top 81.6%. Four RTL
+  changes of the top (R11, branch `onepipe-power`, not merged) bring the estimate at the top's clock tree
+  from 62.8% to 59.7%, which leaves little margin. The top must be implemented again with them.
 - RTL freeze is not declared, and the outline is not yet stated for locking, because the power ratio still
   calls for an RTL change. The die is 240.192 x 167.4 um (40,208 um2) with lanes of 56.16 x 125.28 um.
-- Flat timing of the final netlists misses hold by 5.8 ps at SS and 1.2 ps at FF from ld_reg into the load
-  control, while the top's own sign-off passes hold at +6.1 ps. The flat session counts that port's budget
-  from a mean clock arrival of 300 ps, 82 ps before the capturing flop's clock.
-- The flat session also reads slews of up to 0.58 ns at lane input buffers (u_lane3/input204/A), on nets
-  that run from the top into a lane. Neither level's sign-off sees those nets whole, and the flat timing
-  script prints them without judging them. This was found in R08 and is not yet explained.
-- The power-ratio script does not flag a cell whose leakage is far off its library value: in one R09 trial,
-  203 cells of an unchanged netlist read up to 0.39 mW each, and the ratio read as a pass.
+- The lanes' timing models carry no slew limit on their input pins, so the top's SDC sets 320 ps on the whole
+  design. Before that, broadcast nets reached the lane pins at up to 0.57 ns in R08, unseen by either
+  level's sign-off. The lane's own constraints still assume a BUFx4 at each input.
 - Figures that touch the fakeregfile macros rest on their typical-only timing views and are estimates.
 - The lane's utilization after routing is 58.3%, above the 48 to 58% window, which the specification sets
   for the first placement.
