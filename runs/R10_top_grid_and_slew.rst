@@ -98,6 +98,11 @@ stage was left as it was in this run. The cause lies in the placement: the input
 next to their loads at the load control, 116 to 130 um from their pins, so any buffer that goes in at a pin
 drives that whole wire. The next implementation of the top is to place these buffers at their pins.
 
+A trial of that (branch ``top-r12``, with R11's RTL) moved 470 port buffers beside their pins after global
+placement and reached global route with 4 threads, with no overflow, hold at +20.0 ps and setup at -5.9 ps.
+The worst path starts at ``scan_en``, whose buffer then sits at the east pin and drives the whole enable
+tree, so ``scan_en`` is to be left out of the move or its tree repaired. That trial was not routed.
+
 6. Own checks on the final netlists
 ===================================
 

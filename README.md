@@ -85,7 +85,10 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout 
   reads 0.322 ns after the ECO's new route. A second slew repair after the hold repair was tried in the ECO
   stage: on the global routes it stopped (RSZ-0074), and on placement estimates it found no miss, so it was
   left out. The input buffers of these ports sit 130 um from their pins, next to their loads, which is the
-  cause to remove at the next implementation of the top.
+  cause to remove at the next implementation of the top. A trial on the branch `top-r12` (R11's RTL, port
+  buffers moved beside their pins after global placement) reached global route with no overflow and +20.0
+  ps of hold, but -5.9 ps of setup from `scan_en`, whose buffer then drives the whole enable tree from the
+  east pin.
 - One busy pipe takes 63.1% of full-load standard-cell power on the final netlists (limit 60%, R08 and R10).
   Split by level on R08's netlists, the lanes take 59.8% of their own full load and the top 81.6%. Four RTL
   changes of the top (R11, branch `onepipe-power`, not merged) bring the estimate at the top's clock tree
