@@ -569,6 +569,9 @@ A lane input that drives a bank address pin leaves 444 ps for the wire after the
 ps (50 ps with the 10% derate). The uniform word reaches the lanes within 647 ps of the clock, of which the
 uniform macro's read takes 240 ps.
 
+A lane's timing model gives its input pins no slew limit, so the top's constraints hold every pin of the
+design, the lane pins included, to the kit's 320 ps. The lane's own constraints take a BUFx4 at each input.
+
 11.3 Static IR drop
 -------------------
 
