@@ -71,8 +71,11 @@ module issue_write_control (
             assign pipe_half_here[0] = pipe_here[0] & (pipe_half[0] == 1'(h));
             assign pipe_half_here[1] = pipe_here[1] & (pipe_half[1] == 1'(h));
 
+            // A half that no pipe writes selects a load entry, which changes
+            // only when a load returns. The lane keeps a bank's sources until
+            // its next write, so a half left on a result would follow the pipe.
             assign source_next[b][h] = ({3{pipe_half_here[1]}} & 3'd1)
-                                     | ({3{load_write[b][h]}} & {1'b1, load_entry[b][h]});
+                                     | ({3{~|pipe_half_here}} & {1'b1, {2{load_write[b][h]}} & load_entry[b][h]});
 
             for (genvar lane = 0; lane < 4; lane++) begin : g_lane
                 assign half_next[lane][2 * b + h] = (pipe_half_here[0] & lane_mask[0][lane])
