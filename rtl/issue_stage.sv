@@ -512,12 +512,15 @@ module issue_stage
         assign wanted[j] = operand_bank_use[j] & ~reuse_hit[j] & ~bypass[j];
         assign immediate[j] = constant[j] | (operand_bank_use[j] & ~wanted[j]);
 
-        assign source_code[j] = one            ? SOURCE_ONE
-                              : zero           ? SOURCE_ZERO
-                              : uniform        ? SOURCE_UNIFORM + 5'(head_uniform_half[S])
-                              : reuse_hit[j]   ? SOURCE_REUSE + 5'(reuse_hit_entry[j])
-                              : |from_result   ? SOURCE_RESULT + 5'(from_result[1])
-                              : |from_copy     ? SOURCE_COPY + 5'(from_copy[1])
+        // An operand that is not read gets a constant, so that its lane
+        // select stays still while the banks and results change.
+        assign source_code[j] = one                  ? SOURCE_ONE
+                              : zero                 ? SOURCE_ZERO
+                              : uniform              ? SOURCE_UNIFORM + 5'(head_uniform_half[S])
+                              : ~operand_bank_use[j] ? SOURCE_ZERO
+                              : reuse_hit[j]         ? SOURCE_REUSE + 5'(reuse_hit_entry[j])
+                              : |from_result         ? SOURCE_RESULT + 5'(from_result[1])
+                              : |from_copy           ? SOURCE_COPY + 5'(from_copy[1])
                               : {2'b00, operand_bank[j], operand_register[j][0]};
     end
 
@@ -780,9 +783,11 @@ module issue_stage
         issue_uniform_same <= head_uniform_same;
     end
 
-    // Slot fields, gated per slot
+    // Slot fields, gated per slot. They load once more when an empty slot
+    // follows an operation, so that its source codes go constant.
     for (genvar s = 0; s < 2; s++) begin : g_issue_slot
         logic            slot_clock;
+        logic            occupied;
         logic            full_mask;
         logic [3:0]      warp;
         logic [5:0]      destination;
@@ -793,9 +798,19 @@ module issue_stage
         logic [2:0][6:0] word;
         logic [2:0][4:0] source;
 
+        // The flag runs on the free clock, to keep reset off the gate enable,
+        // which the issue decision reaches late in the cycle.
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                occupied <= 1'b0;
+            end else if (enter[s]) begin
+                occupied <= head_real[s];
+            end
+        end
+
         clock_gate u_gate (
             .clk         (clk),
-            .enable      (enter[s] & head_real[s]),
+            .enable      (enter[s] & (head_real[s] | occupied)),
             .test_enable (test_mode),
             .gated_clk   (slot_clock)
         );
