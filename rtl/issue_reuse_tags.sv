@@ -35,6 +35,7 @@ module issue_reuse_tags #(
         localparam int S = j / 3;
 
         logic                          slot_clock;
+        logic                          valid_clock;
         logic [ENTRIES-1:0]            valid;
         logic [ENTRIES-1:0][9:0]       tag;
         logic [ENTRIES-1:0][INDEX-1:0] rank;
@@ -131,19 +132,31 @@ module issue_reuse_tags #(
             end
         end
 
-        // Enabled from the head pair itself rather than the issue decision,
-        // because the decision arrives late in the cycle
+        // Both gates are enabled from the head pair itself rather than the
+        // issue decision, because the decision arrives late in the cycle.
+        // Tags and ranks change only on a hit or an entry, while valid bits
+        // also clear when the pair writes a cached register.
         clock_gate u_gate (
             .clk         (clk),
-            .enable      (reset | (candidate & (hit[j] | mark[j] | |destination_valid))),
+            .enable      (reset | (candidate & (hit[j] | mark[j]))),
             .test_enable (test_mode),
             .gated_clk   (slot_clock)
         );
 
+        clock_gate u_valid_gate (
+            .clk         (clk),
+            .enable      (reset | (candidate & (mark[j] | (|valid & |destination_valid)))),
+            .test_enable (test_mode),
+            .gated_clk   (valid_clock)
+        );
+
         always_ff @(posedge slot_clock) begin
-            valid <= valid_next;
             tag <= tag_next;
             rank <= rank_next;
+        end
+
+        always_ff @(posedge valid_clock) begin
+            valid <= valid_next;
         end
     end
 
