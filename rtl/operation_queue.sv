@@ -22,7 +22,10 @@ module operation_queue (
 
     logic        accept;
     logic        link_clock;
+    logic        link_second_clock;
     logic        link_valid;
+    logic [48:0] link_first;
+    logic [42:0] link_second;
     logic [91:0] link_op;
 
     assign accept = sched_valid & sched_ready;
@@ -34,6 +37,15 @@ module operation_queue (
         .gated_clk   (link_clock)
     );
 
+    // Slot 1 fields below its opcode load only with an operation in slot 1.
+    // Those of a NOP are never decoded, so they may keep an older pair's.
+    clock_gate u_link_second_gate (
+        .clk         (clk),
+        .enable      (accept & |sched_op[91:89]),
+        .test_enable (test_mode),
+        .gated_clk   (link_second_clock)
+    );
+
     always_ff @(posedge clk) begin
         if (reset) begin
             link_valid <= 1'b0;
@@ -43,8 +55,14 @@ module operation_queue (
     end
 
     always_ff @(posedge link_clock) begin
-        link_op <= sched_op;
+        link_first <= {sched_op[91:89], sched_op[45:0]};
     end
+
+    always_ff @(posedge link_second_clock) begin
+        link_second <= sched_op[88:46];
+    end
+
+    assign link_op = {link_first[48:46], link_second, link_first[45:0]};
 
     // ========================================================================
     // Pointers and occupancy
@@ -138,6 +156,9 @@ module operation_queue (
     logic        pop;
     logic        spare_load;
     logic        spare_clock;
+    logic        spare_second_clock;
+    logic [48:0] spare_first;
+    logic [42:0] spare_second;
     logic [91:0] spare_pair;
 
     assign pop = queue_ready & queue_valid;
@@ -150,9 +171,22 @@ module operation_queue (
         .gated_clk   (spare_clock)
     );
 
+    clock_gate u_spare_second_gate (
+        .clk         (clk),
+        .enable      (spare_load & |macro_pair[91:89]),
+        .test_enable (test_mode),
+        .gated_clk   (spare_second_clock)
+    );
+
     always_ff @(posedge spare_clock) begin
-        spare_pair <= macro_pair;
+        spare_first <= {macro_pair[91:89], macro_pair[45:0]};
     end
+
+    always_ff @(posedge spare_second_clock) begin
+        spare_second <= macro_pair[88:46];
+    end
+
+    assign spare_pair = {spare_first[48:46], spare_second, spare_first[45:0]};
 
     always_ff @(posedge clk) begin
         if (reset) begin
