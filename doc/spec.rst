@@ -353,6 +353,13 @@ synchronizers, reset registers, gate enables, credit counters and the cycle coun
 read and write clocks are gated by its read and write enables, which are asserted only in cycles with an
 access.
 
+With one busy pipe slot 1 is empty in every pair, so the logic that serves it must stay still. Each operand
+slot's reuse tags have two gates: the tags and ranks load on a hit or a mark, and the valid bits on a mark
+or, while the slot holds a valid entry, on a pair that writes a register. Slot 1's fields below its opcode in
+the link and spare registers of the queue load only when slot 1 holds an operation, because a NOP is never
+decoded beyond its opcode. The issue stage also keeps the lane's selects still for operands and bank halves
+that are not used (section 8).
+
 8. Lane interface
 =================
 
@@ -408,6 +415,11 @@ Code   Source
 15     constant -0.0 (0x80000000)
 16+e   reuse entry e of the same slot
 ====== ==================================
+
+An operand that is not read gets code 15, and the codes of an empty slot are sent once more when it follows
+an operation. A bank half that no pipe writes gets the code of a load entry, the one being written or else
+entry 0. The lane keeps a bank's write sources until that bank's next write, so a half left on a result
+would follow the pipe in every cycle.
 
 9. Sustained workload
 =====================
