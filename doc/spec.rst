@@ -356,8 +356,8 @@ access.
 With one busy pipe slot 1 is empty in every pair, so the logic that serves it must stay still. Each operand
 slot's reuse tags have two gates: the tags and ranks load on a hit or a mark, and the valid bits on a mark
 or, while the slot holds a valid entry, on a pair that writes a register. Slot 1's fields below its opcode in
-the link and spare registers of the queue load only when slot 1 holds an operation, because a NOP is never
-decoded beyond its opcode. The issue stage also keeps the lane's selects still for operands and bank halves
+the link and spare registers of the queue load only when slot 1 holds an operation, because no field of a
+NOP is used beyond its opcode. The issue stage also keeps the lane's selects still for operands and bank halves
 that are not used (section 8).
 
 8. Lane interface

@@ -38,7 +38,7 @@ module operation_queue (
     );
 
     // Slot 1 fields below its opcode load only with an operation in slot 1.
-    // Those of a NOP are never decoded, so they may keep an older pair's.
+    // Those of a NOP are never used, so they may keep an older pair's.
     clock_gate u_link_second_gate (
         .clk         (clk),
         .enable      (accept & |sched_op[91:89]),
