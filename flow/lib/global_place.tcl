@@ -15,6 +15,29 @@ buffer_ports
 # timing-driven passes never trigger.
 global_placement -density $place_density -timing_driven -routability_driven -force_center_initial_place
 
+# Port buffers beside their pins, where the setup asks for it. Placed by their
+# loads, the buffers of the load controls sat 130 um from their pins, and a
+# hold buffer put in at such a pin drove that whole wire (R10).
+if {[info exists port_buffers_at_pins] && $port_buffers_at_pins} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set moved 0
+    foreach port [$block getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} { continue }
+        set buffer [[lindex [$net getITerms] 0] getInst]
+        if {![string match {input*} [$buffer getName]] && ![string match {output*} [$buffer getName]]} { continue }
+        set pin [[lindex [$port getBPins] 0] getBBox]
+        set width [[$buffer getMaster] getWidth]
+        set height [[$buffer getMaster] getHeight]
+        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+        $buffer setLocation $x $y
+        incr moved
+    }
+    puts "port buffers moved beside their pins: $moved"
+}
+
 # Scan chains by location
 stitch_scan_chains
 
