@@ -86,6 +86,7 @@ set scan_port_buffer    BUFx2_ASAP7_75t_L
 set flow_dont_use       {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_*}
 set place_density       0.62
 set port_buffers_at_pins 1
+set port_buffers_stay  {scan_en test_mode}
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair

@@ -17,14 +17,18 @@ global_placement -density $place_density -timing_driven -routability_driven -for
 
 # Port buffers beside their pins, where the setup asks for it. Placed by their
 # loads, the buffers of the load controls sat 130 um from their pins, and a
-# hold buffer put in at such a pin drove that whole wire (R10).
+# hold buffer put in at such a pin drove that whole wire (R10). Ports named in
+# port_buffers_stay keep the placer's spot: the test enables drive trees across
+# the die, and scan_en's buffer at its pin cost 5.9 ps of setup (R12 trial).
 if {[info exists port_buffers_at_pins] && $port_buffers_at_pins} {
+    if {![info exists port_buffers_stay]} { set port_buffers_stay {} }
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set moved 0
     foreach port [$block getBTerms] {
         set net [$port getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} { continue }
+        if {[$port getName] in $port_buffers_stay} { continue }
         set buffer [[lindex [$net getITerms] 0] getInst]
         if {![string match {input*} [$buffer getName]] && ![string match {output*} [$buffer getName]]} { continue }
         set pin [[lindex [$port getBPins] 0] getBBox]
