@@ -101,6 +101,7 @@ set setup_margin        10
 # At 15 ps, hold missed by 6.6 ps at FF once extracted (R07). At 30 ps the
 # shift paths took more hold buffers than the repair allows.
 set hold_margin         20
+set hold_keeps_setup    1
 # Extraction read slews up to 0.44 ns where the global route's estimate had
 # met the 0.32 ns limit (R07)
 set repair_design_margins {-slew_margin 35 -cap_margin 20}

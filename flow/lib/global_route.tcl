@@ -31,7 +31,11 @@ global_route -end_incremental -congestion_report_file $out/reports/5_1_congestio
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 20
+# A block may keep hold repair from trading setup away here: on the top, a hold
+# buffer at the scan_en port delayed every scan enable and cost 32 ps of setup
+# (R12). Hold that is left is repaired again on the extracted routing.
+set hold_setup_flag [expr {[info exists hold_keeps_setup] && $hold_keeps_setup ? {} : {-allow_setup_violations}}]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_setup_flag -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_timing.rpt \
