@@ -62,7 +62,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout 
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command: model test, locked limits, design, bench and mutants at both levels, the lane through global placement with its floorplan and scan checks, and the early sign-off of both levels |
+| `bash .ci/run` | the test command: model test, locked limits, design, bench, coverage and mutants at both levels, the lane through global placement with its floorplan and scan checks, and the early sign-off of both levels |
 | `make finish-BLOCK` | synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing, and extraction under `build/BLOCK/` |
 | `make gds-BLOCK`, `make views-BLOCK` | the GDS, and the hand-off views: GDS, LEF, Liberty for SS, TT and FF (one session each), netlist, SPEF, SDC by mode and the pin order |
 | `make abstract-fma_lane` | the lane's LEF and timing models for the top, from `ABSTRACT_STAGE` (default `6_finish`) |
