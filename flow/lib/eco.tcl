@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl    Slew and hold repair on the routed database
+# eco.tcl    Slew, setup and hold repair on the routed database
 # ============================================================================
 
 source flow/lib/session.tcl
@@ -64,6 +64,11 @@ foreach inst [$block_db getInsts] {
 
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+# Setup on the extracted routing, by sizing and threshold swaps only: new
+# buffers need a tree from the global routes, which stopped in R10 (RSZ-0074).
+# Extraction read -37 ps on the issue decision's path to uniform_read_enable,
+# where the global route's estimate gave +14 ps (R12).
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffering -repair_tns 100
 # Flat timing counts port budgets from the mean arrival over every register of
 # the block, lanes included, which comes earlier than the mean over the top's
 # own registers. Input hold is repaired against an input that much earlier,
@@ -76,6 +81,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
 if {[info exists eco_input_hold_offset]} {
     set_input_delay {*}[at_mean_arrival $eco_input_hold_clock] -min 0 $input_ports
 }
+report_repair "After repair, before the new route"
 
 # Only new and resized cells are legalized: the rest are locked meanwhile
 set locked {}
