@@ -491,6 +491,12 @@ each must leave it through a via to M5. Upright at the centre, where some 780 ne
 cross the strip, the queues took half its height there and global routing did not converge. At the east end
 few nets cross the strip, and there it converged (run R07).
 
+The top's port buffers stand beside their pins, moved there after global placement. Placed next to their
+loads, the input buffers of the load ports stood up to 130 um from their pins, and the hold buffers that
+repair put in at those pins drove that whole wire at up to 0.403 ns of slew (run R10). The buffers of
+``scan_en`` and ``test_mode`` stay where the placer puts them, because each drives an enable tree across the
+die, and ``scan_en``'s buffer at its east pin cost 5.9 ps of setup in a trial (run R12).
+
 10.2 Lane
 ---------
 
