@@ -14,7 +14,8 @@ route with propagated clocks, scan enable paths included, and its last row is fr
 and its second from the whole sign-off run after the ECO stage (setup at SS, hold at FF, DRC markers). R09
 measured power ratios only. R10's rows follow R08's. R11's rows are flow figures of the top with 4 threads,
 before and after its RTL changes (branch ``onepipe-power``), and their clock tree rows are after setup and
-hold repair with propagated clocks.
+hold repair with propagated clocks. R12's lane row is from its whole sign-off run, its top rows follow
+R10's, and its third row is the ECO stage's reading of the extracted routing before repair.
 
 ====== ========================= ============ ========== ========== ========== ============ ========== ============
 Run    Level, setting            Stage        WNS (ps)   TNS (ps)   Hold (ps)  Overflow     DRC        Area (um2)
@@ -46,6 +47,10 @@ R11    top, R08 RTL              placement    0 (+109.3) 0          +12.2      n
 R11    top, one-pipe gating      placement    0 (+83.3)  0          +12.1      not run      not run    see R11
 R11    top, R08 RTL              clock tree   0 (+20.8)  0          +17.6      not run      not run    see R11
 R11    top, one-pipe gating      clock tree   0 (+16.2)  0          +17.1      not run      not run    see R11
+R12    lane, rebuilt             sign-off     +64.1      0          +2.8       0            0          2,772
+R12    top, R11 RTL, port bufs   global route +14.0      0          +20.1      0            not run    see R12
+R12    top, routed, extracted    detail route -37.0      -37.0      +5.2       0            0          see R12
+R12    top, after ECO            sign-off     +5.9       0          +17.3      0            0          2,952
 ====== ========================= ============ ========== ========== ========== ============ ========== ============
 
 A WNS of 0 is given with the worst setup slack in parentheses. The hold figures are before clock tree
