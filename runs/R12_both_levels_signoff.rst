@@ -165,8 +165,8 @@ budget; the flat limits hold.
 7. Not run or not checked
 =========================
 
-The bank-enable script (``make bank-enables``) was not run again; the bench runs of both sign-off runs
-passed. The ECO stage's setup repair was tried on this run's routed database only. The layout picture is
+The bank-enable script (``make bank-enables``) ran on the RTL bench: no read, write or port clock pulse
+without an access at any of the 19 macros in the 8 runs. It was not run on the final netlists. The ECO stage's setup repair was tried on this run's routed database only. The layout picture is
 ``flufftail_route.png``, drawn without M8, M9 and the vias to them. The top ran to global route with 4
 threads and from detailed routing on with 10, and the lane with 10, while make's default is 6, so a rebuild
 with the default does not repeat these figures bit for bit.

@@ -64,7 +64,7 @@ fakeregfile macros rest on their typical-only views and are estimates.
 | Flops behind clock gates | at least 92% | lane 100% (each pipe 100%), top's own flops 98.6%, whole block 99.7% of 11,953, routed | R12 |
 | Scan chains | 20 chains, shifted through | 20 chains, 11,949 flops, pass on the routed netlists | R12 |
 | Four-state reset simulation | no control output unknown | passes on the routed netlists of both levels | R12 |
-| Bank enables | none without an access | none in 8 bench runs (RTL) | R06 |
+| Bank enables | none without an access | none at 19 macros (16 lane banks, 2 queues, uniform) in 8 bench runs (RTL) | R12 |
 | Idle and one-pipe power | 15% and 60% of full load | idle 6.5%, one pipe 60.0% (24.207 of 40.346 mW, 59.998%) of standard-cell power at TT on the final netlists (estimates: fakeregfile views) | R12 |
 
 ## Building
