@@ -11,8 +11,10 @@ register port. The specification is `doc/spec.rst`, the ports and registers are 
 
 ![Routed top](runs/flufftail_route.png)
 
-Both levels are signed off: a whole `signoff run` gives SIGNOFF PASS on the routed lane and then on the
-routed top, in the modes `func` and `shift`, with nothing pending (run R12). The top's strip is 38.88 um tall,
+The lane is signed off at its frozen outline. The top is not signed off at the frozen outline: its die is
+40,208 um2 against the outline goal of at most 36,700 um2 in the locked limits, and that goal stands open in
+`signoff/pending`. Before the goal was locked, a whole `signoff run` gave SIGNOFF PASS on the routed lane and
+then on the routed top, in the modes `func` and `shift`, with nothing pending (run R12). The top's strip is 38.88 um tall,
 because it carries all the top's horizontal routing, its macros stand upright with the queues at the east end,
 its port buffers stand beside their pins, and its setup, slew and hold were repaired once more on the
 extracted routing by the ECO stage. Setup closes at +5.9 ps and one busy pipe per lane takes 59.998% of
