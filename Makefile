@@ -8,6 +8,15 @@ PYTHON      ?= python3
 YOSYS       ?= yosys
 THREADS     ?= 6
 OPENROAD    ?= openroad -threads $(THREADS) -exit -no_init
+
+# Build stages run at fixed thread counts, since a stage repeats exactly only
+# at the count it ran with: the lane and the top's routing with 10, the top's
+# stages to global route with 4.
+LANE_THREADS  := 10
+TOP_THREADS   := 4
+ROUTE_THREADS := 10
+stage_threads  = $(if $(filter fma_lane,$(1)),$(LANE_THREADS),$(if $(filter route eco,$(2)),$(ROUTE_THREADS),$(TOP_THREADS)))
+STAGE_TOOL     = openroad -threads $(call stage_threads,$(1),$(2)) -exit -no_init
 DESIGNS     ?= designs
 BLOCKS      := fma_lane flufftail
 STAGES      := synth floorplan global place cts groute route eco finish gds abstract views
@@ -15,7 +24,7 @@ STAGES      := synth floorplan global place cts groute route eco finish gds abst
 # Database the lane's abstract is written from
 ABSTRACT_STAGE ?= 6_finish
 
-.PHONY: FORCE kit scan-shift-fma_lane scan-shift-flufftail bank-enables flat-timing clock-insertion power-ratios \
+.PHONY: FORCE kit scan-shift-fma_lane scan-shift-flufftail bank-enables flat-timing clock-insertion lane-input-slew power-ratios \
         $(foreach check,gating vt utilization reset-sim,$(addprefix $(check)-,$(BLOCKS))) \
         $(foreach stage,$(filter-out eco,$(STAGES)) check image,$(addprefix $(stage)-,$(BLOCKS))) eco-flufftail
 FORCE:
@@ -69,20 +78,20 @@ build/%/stamps/floorplan: FORCE build/%/1_synth.v
 	    $(call session,$*) build/$*/1_synth.v
 
 build/%/2_floorplan.odb: build/%/stamps/floorplan
-	$(call run,floorplan,$*,BLOCK=$* $(OPENROAD) flow/lib/floorplan.tcl)
+	$(call run,floorplan,$*,BLOCK=$* $(call STAGE_TOOL,$*,floorplan) flow/lib/floorplan.tcl)
 
 build/%/stamps/global: FORCE build/%/2_floorplan.odb
 	@$(PYTHON) scripts/stamp.py $@ flow/lib/global_place.tcl flow/lib/scan.tcl $(call session,$*) build/$*/2_floorplan.odb
 
 build/%/3_1_global.odb: build/%/stamps/global
-	$(call run,global,$*,BLOCK=$* $(OPENROAD) flow/lib/global_place.tcl)
+	$(call run,global,$*,BLOCK=$* $(call STAGE_TOOL,$*,global) flow/lib/global_place.tcl)
 
 build/%/stamps/place: FORCE build/%/3_1_global.odb
 	@$(PYTHON) scripts/stamp.py $@ flow/lib/place.tcl flow/lib/report_mode.tcl $(call session,$*) build/$*/3_1_global.odb
 
 build/%/3_place.odb: build/%/stamps/place
-	$(call run,place,$*,BLOCK=$* $(OPENROAD) flow/lib/place.tcl)
-	$(call run,place_shift,$*,BLOCK=$* STAGE=3_place MODE=shift $(OPENROAD) flow/lib/report_mode.tcl)
+	$(call run,place,$*,BLOCK=$* $(call STAGE_TOOL,$*,place) flow/lib/place.tcl)
+	$(call run,place_shift,$*,BLOCK=$* STAGE=3_place MODE=shift $(call STAGE_TOOL,$*,place) flow/lib/report_mode.tcl)
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finish
@@ -91,26 +100,26 @@ build/%/stamps/cts: FORCE build/%/3_place.odb
 	@$(PYTHON) scripts/stamp.py $@ flow/lib/cts.tcl $(call session,$*) build/$*/3_place.odb
 
 build/%/4_cts.odb: build/%/stamps/cts
-	$(call run,cts,$*,BLOCK=$* $(OPENROAD) flow/lib/cts.tcl)
+	$(call run,cts,$*,BLOCK=$* $(call STAGE_TOOL,$*,cts) flow/lib/cts.tcl)
 
 build/%/stamps/groute: FORCE build/%/4_cts.odb
 	@$(PYTHON) scripts/stamp.py $@ flow/lib/global_route.tcl $(call session,$*) build/$*/4_cts.odb
 
 build/%/5_1_global_route.odb: build/%/stamps/groute
-	$(call run,global_route,$*,BLOCK=$* $(OPENROAD) flow/lib/global_route.tcl)
+	$(call run,global_route,$*,BLOCK=$* $(call STAGE_TOOL,$*,groute) flow/lib/global_route.tcl)
 
 build/%/stamps/route: FORCE build/%/5_1_global_route.odb
 	@$(PYTHON) scripts/stamp.py $@ flow/lib/route.tcl $(call session,$*) build/$*/5_1_global_route.odb
 
 build/%/5_2_route.odb: build/%/stamps/route
-	$(call run,route,$*,BLOCK=$* $(OPENROAD) flow/lib/route.tcl)
+	$(call run,route,$*,BLOCK=$* $(call STAGE_TOOL,$*,route) flow/lib/route.tcl)
 
 # The top's slew and hold are repaired once more on its extracted routing
 build/flufftail/stamps/eco: FORCE build/flufftail/5_2_route.odb
 	@$(PYTHON) scripts/stamp.py $@ flow/lib/eco.tcl $(call session,flufftail) build/flufftail/5_2_route.odb
 
 build/flufftail/5_3_eco.odb: build/flufftail/stamps/eco
-	$(call run,eco,flufftail,BLOCK=flufftail $(OPENROAD) flow/lib/eco.tcl)
+	$(call run,eco,flufftail,BLOCK=flufftail $(call STAGE_TOOL,flufftail,eco) flow/lib/eco.tcl)
 
 build/flufftail/stamps/finish: FORCE build/flufftail/5_3_eco.odb
 	@$(PYTHON) scripts/stamp.py $@ flow/lib/finish.tcl $(call session,flufftail) build/flufftail/5_3_eco.odb
@@ -119,8 +128,8 @@ build/%/stamps/finish: FORCE build/%/5_2_route.odb
 	@$(PYTHON) scripts/stamp.py $@ flow/lib/finish.tcl $(call session,$*) build/$*/5_2_route.odb
 
 build/%/6_finish.odb: build/%/stamps/finish
-	$(call run,finish,$*,BLOCK=$* $(OPENROAD) flow/lib/finish.tcl)
-	$(call run,finish_shift,$*,BLOCK=$* STAGE=6_finish MODE=shift $(OPENROAD) flow/lib/report_mode.tcl)
+	$(call run,finish,$*,BLOCK=$* $(call STAGE_TOOL,$*,finish) flow/lib/finish.tcl)
+	$(call run,finish_shift,$*,BLOCK=$* STAGE=6_finish MODE=shift $(call STAGE_TOOL,$*,finish) flow/lib/report_mode.tcl)
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -157,9 +166,9 @@ build/%/stamps/abstract: FORCE build/%/$(ABSTRACT_STAGE).odb
 	    build/$*/$(ABSTRACT_STAGE).odb $(wildcard build/$*/$(ABSTRACT_STAGE).spef)
 
 build/%/abstract/ready: build/%/stamps/abstract
-	$(call run,abstract_SS,$*,BLOCK=$* STAGE=$(ABSTRACT_STAGE) CORNER=SS $(OPENROAD) flow/lib/abstract.tcl)
-	$(call run,abstract_FF,$*,BLOCK=$* STAGE=$(ABSTRACT_STAGE) CORNER=FF $(OPENROAD) flow/lib/abstract.tcl)
-	$(call run,abstract_TT,$*,BLOCK=$* STAGE=$(ABSTRACT_STAGE) CORNER=TT $(OPENROAD) flow/lib/abstract.tcl)
+	$(call run,abstract_SS,$*,BLOCK=$* STAGE=$(ABSTRACT_STAGE) CORNER=SS $(call STAGE_TOOL,$*,abstract) flow/lib/abstract.tcl)
+	$(call run,abstract_FF,$*,BLOCK=$* STAGE=$(ABSTRACT_STAGE) CORNER=FF $(call STAGE_TOOL,$*,abstract) flow/lib/abstract.tcl)
+	$(call run,abstract_TT,$*,BLOCK=$* STAGE=$(ABSTRACT_STAGE) CORNER=TT $(call STAGE_TOOL,$*,abstract) flow/lib/abstract.tcl)
 	cp $< $@
 
 # GDS, LEF, Liberty by corner, netlist, SPEF, the constraints by mode and the
@@ -250,6 +259,13 @@ clock-insertion: $(final_views)
 	        > build/timing_checks/clock_insertion_$$corner.log 2>&1 || { tail -20 build/timing_checks/clock_insertion_$$corner.log; exit 1; }; \
 	    tail -1 build/timing_checks/clock_insertion_$$corner.log; done
 
+# The lane at the slew that the top guarantees at its pins, func mode
+lane-input-slew: build/fma_lane/6_finish.odb build/fma_lane/6_finish.spef
+	mkdir -p build/timing_checks
+	failed=0; for corner in SS FF; do \
+	    CORNER=$$corner $(OPENROAD) flow/lib/lane_input_slew.tcl > build/timing_checks/lane_input_slew_$$corner.log 2>&1 || failed=1; \
+	    grep -E "^FIGURE|^lane input slew|rror" build/timing_checks/lane_input_slew_$$corner.log; done; exit $$failed
+
 power-ratios: $(final_views)
 	$(PYTHON) scripts/power_ratios.py --views $(FLAT_VIEWS)
 
@@ -293,3 +309,32 @@ $(addprefix check-,$(BLOCKS)): check-%: build/%/$(CHECK_STAGE).odb
 	@grep -E "^(PASS|FAIL|INFO)|passed" build/$*/logs/check_flow_$(CHECK_STAGE).log
 	$(call run,check_floorplan_$(CHECK_STAGE),$*,BLOCK=$* STAGE=$(CHECK_STAGE) $(OPENROAD) flow/lib/check_floorplan.tcl)
 	@grep -E "^(PASS|FAIL|INFO)|passed" build/$*/logs/check_floorplan_$(CHECK_STAGE).log
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+# Both levels to GDS, the ECO stage included, then the whole sign-off of the
+# lane and of the top, then the own checks. Every check runs, and the target
+# fails at the end with the list of those that failed. The top's levels check
+# reads the lane's run in build/signoff/fma_lane.
+SIGNOFF_JOBS := 8
+OWN_CHECKS   := scan-shift-fma_lane scan-shift-flufftail reset-sim-fma_lane reset-sim-flufftail \
+                flat-timing clock-insertion lane-input-slew power-ratios gating-fma_lane gating-flufftail \
+                vt-fma_lane vt-flufftail utilization-fma_lane utilization-flufftail bank-enables
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory gds-fma_lane gds-flufftail
+	@mkdir -p build/signoff; failed=; \
+	for level in fma_lane flufftail; do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level \
+	        > build/signoff/$$level.log 2>&1; \
+	    grep -E "^(PASS|FAIL|OPEN|ERROR|SIGNOFF)" build/signoff/$$level.log; \
+	    grep -q "^SIGNOFF PASS" build/signoff/$$level.log || failed="$$failed signoff:$$level"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then echo "PASS $$check"; \
+	    else echo "FAIL $$check (build/signoff/$$check.log)"; failed="$$failed $$check"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff passed: SIGNOFF PASS at both levels, every own check passed"

@@ -16,6 +16,9 @@ set synth_delay_target  900
 # Floorplan
 # ----------------------------------------------------------------------------
 set blocks              {}
+# Slew at every lane data input: the top holds every pin of the design, the
+# lane pins included, to 320 ps
+set lane_input_slew     320
 set scan_enable_port    scan_enable
 # Die of 56.16 x 125.28 um: 1040 sites wide, 464 rows tall, both on the 2.16 um
 # grid that puts rows and the banks' M4 pins on track.

@@ -141,6 +141,28 @@ proc scan_serpentine {flops along depth edge start row_height} {
     return $order
 }
 
+# Flops of one clock gate in a run, the runs by their mean depth from the edge.
+# A shift between flops of different gates crosses their skew, and each such
+# hop took hold buffers at the top (R06).
+proc scan_gate_runs {flops along depth edge start row_height} {
+    set groups [dict create]
+    foreach flop $flops {
+        set gate [scan_driver [[[lindex $flop 1] findITerm CLK] getNet]]
+        dict lappend groups [expr {$gate eq "NULL" ? "" : [$gate getName]}] $flop
+    }
+    set keyed {}
+    dict for {gate members} $groups {
+        set sum 0
+        foreach flop $members { incr sum [expr {abs([lindex $flop 0 $depth] - $edge)}] }
+        lappend keyed [list [expr {$sum / [llength $members]}] $members]
+    }
+    set order {}
+    foreach entry [lsort -integer -index 0 $keyed] {
+        lappend order {*}[scan_serpentine [lindex $entry 1] $along $depth $edge $start $row_height]
+    }
+    return $order
+}
+
 # Buffer between a scan port and the chain, as buffer_ports gives the other
 # ports, placed at the pin and legalized with the rest
 proc scan_port_buffer {name input output point} {
@@ -165,7 +187,7 @@ proc scan_port_buffer {name input output point} {
 # runs inwards through one half of its stripe and back through the other, so
 # that it starts next to its scan_in pin and ends next to its scan_out pin.
 proc stitch_scan_chains {} {
-    global scan_chains scan_in_port scan_out_port out
+    global scan_chains scan_in_port scan_out_port out scan_by_gate
     set block [ord::get_db_block]
     set die   [$block getDieArea]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -234,9 +256,10 @@ proc stitch_scan_chains {} {
             if {$in_along > $out_along} {
                 lassign [list $second $first] first second
             }
+            set runs [expr {[info exists scan_by_gate] && $scan_by_gate ? "scan_gate_runs" : "scan_serpentine"}]
             set order [concat \
-                [scan_serpentine $first  $along $depth $edge $in_along  $row_height] \
-                [lreverse [scan_serpentine $second $along $depth $edge $out_along $row_height]]]
+                [$runs $first  $along $depth $edge $in_along  $row_height] \
+                [lreverse [$runs $second $along $depth $edge $out_along $row_height]]]
 
             # The last flop never captures a crossing
             set last [expr {[llength $order] - 1}]
