@@ -313,28 +313,34 @@ $(addprefix check-,$(BLOCKS)): check-%: build/%/$(CHECK_STAGE).odb
 # ----------------------------------------------------------------------------
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
-# Both levels to GDS, the ECO stage included, then the whole sign-off of the
-# lane and of the top, then the own checks. Every check runs, and the target
-# fails at the end with the list of those that failed. The top's levels check
-# reads the lane's run in build/signoff/fma_lane.
+# Both levels to GDS, the ECO stage included, the whole sign-off of the lane
+# and then of the top, and every own check. Each check writes its result to
+# build/signoff/status and lets the others run; the target fails at the end
+# with the list of misses. With -j, the lane's sign-off runs while the top is
+# built. The top's levels check reads the lane's run in build/signoff/fma_lane.
 SIGNOFF_JOBS := 8
 OWN_CHECKS   := scan-shift-fma_lane scan-shift-flufftail reset-sim-fma_lane reset-sim-flufftail \
                 flat-timing clock-insertion lane-input-slew power-ratios gating-fma_lane gating-flufftail \
                 vt-fma_lane vt-flufftail utilization-fma_lane utilization-flufftail bank-enables
+status_dir   := build/signoff/status
 
-.PHONY: signoff
-signoff:
-	$(MAKE) --no-print-directory gds-fma_lane gds-flufftail
-	@mkdir -p build/signoff; failed=; \
-	for level in fma_lane flufftail; do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level \
-	        > build/signoff/$$level.log 2>&1; \
-	    grep -E "^(PASS|FAIL|OPEN|ERROR|SIGNOFF)" build/signoff/$$level.log; \
-	    grep -q "^SIGNOFF PASS" build/signoff/$$level.log || failed="$$failed signoff:$$level"; \
-	done; \
-	for check in $(OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then echo "PASS $$check"; \
-	    else echo "FAIL $$check (build/signoff/$$check.log)"; failed="$$failed $$check"; fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+.PHONY: signoff $(addprefix signoff-level-,$(BLOCKS)) $(addprefix own-check-,$(OWN_CHECKS))
+
+$(addprefix signoff-level-,$(BLOCKS)): signoff-level-%: gds-%
+	@mkdir -p $(status_dir)
+	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
+	grep -E "^(PASS|FAIL|OPEN|ERROR|SIGNOFF)" build/signoff/$*.log; \
+	if grep -q "^SIGNOFF PASS" build/signoff/$*.log; then echo PASS; else echo FAIL; fi > $(status_dir)/signoff-$*
+
+signoff-level-flufftail: signoff-level-fma_lane
+
+$(addprefix own-check-,$(OWN_CHECKS)): own-check-%: gds-fma_lane gds-flufftail
+	@mkdir -p $(status_dir)
+	@if $(MAKE) --no-print-directory $* > build/signoff/$*.log 2>&1; then echo PASS; else echo FAIL; fi \
+	    | tee $(status_dir)/$* | sed "s/$$/ $*/"
+
+signoff: $(addprefix signoff-level-,$(BLOCKS)) $(addprefix own-check-,$(OWN_CHECKS))
+	@failed=; for name in $(addprefix signoff-,$(BLOCKS)) $(OWN_CHECKS); do \
+	    [ "$$(cat $(status_dir)/$$name 2>/dev/null)" = PASS ] || failed="$$failed $$name"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed (logs in build/signoff)"; exit 1; fi; \
 	echo "make signoff passed: SIGNOFF PASS at both levels, every own check passed"

@@ -79,6 +79,10 @@ set scan_out_port       scan_out
 # lanes' chains, stitched inside the lanes.
 set scan_chains         {clk {16 17 18} clk_reg {19}}
 set scan_port_buffer    BUFx2_ASAP7_75t_L
+# Each chain runs through one clock gate's flops at a time. Ordered by place
+# alone, shifts between gates took most of the 3,506 hold buffers of R12's
+# tree, against 907 in this order (R14).
+set scan_by_gate        1
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -98,9 +102,10 @@ set cts_cluster_diameter 40
 set cts_gate            ICGx2_ASAP7_75t_SL
 set cts_macro_gate      ICGx4_ASAP7_75t_SL
 set setup_margin        10
-# At 15 ps, hold missed by 6.6 ps at FF once extracted (R07). At 30 ps the
-# shift paths took more hold buffers than the repair allows.
-set hold_margin         20
+# At 15 ps, hold missed by 6.6 ps at FF once extracted before the ECO stage
+# existed (R07); that stage now repairs hold on the extracted routing. At 15 ps
+# with chains by gate, setup at global route was 14 ps worse than at 10 (R14).
+set hold_margin         10
 set hold_keeps_setup    1
 # Extraction read slews up to 0.44 ns where the global route's estimate had
 # met the 0.32 ns limit (R07)
