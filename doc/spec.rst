@@ -545,6 +545,27 @@ placement and not in another, and at 38.88 um in 5 iterations (run R07). The str
 height is set by its routing, not by its cells. The die is 240.192 x 167.4 um, and the strip stands at 31.0%
 and the whole die at 43.9% at the floorplan.
 
+10.5 Outline at RTL freeze
+--------------------------
+
+Every placement region starts at 53% utilization at its first placement, and that fixes the outline at RTL
+freeze. The outline goals are given in the following table.
+
+=========== =================== ====================================================================
+Level       Goal                Derivation
+=========== =================== ====================================================================
+Lane        at most 7,270 um2   the lane's cells, scan and banks at 53%; the lane is 7,036 um2 at 54.8%
+Die         at most 36,700 um2  the frozen lanes, channels and south margin, with the strip at 53%,
+                                which makes the strip about 23.8 um tall
+=========== =================== ====================================================================
+
+The lane meets its goal. The die does not. Three outlines within the goal were tried (run R13): the strip
+at 23.76 um, the same with half the hold buffers, and lanes of 43.2 x 164.16 um under a 27.0 um strip. In
+each the top's cells spread over the whole width of the die in a band about 20 um tall, the latest clock
+arrival rose from 433 ps to 500 to 620 ps, setup was 85 to 270 ps short, and hold repair ran out of
+buffers or global routing did not converge. The die therefore stays at 240.192 x 167.4 um, and the goal
+is open.
+
 11. Budgets
 ===========
 
@@ -552,7 +573,8 @@ and the whole die at 43.9% at the floorplan.
 ----------
 
 The core clock's insertion delay from the ``clk`` port to every flop and macro clock pin must be at most
-595 ps at SS, and its skew at most 100 ps. The budgets are split as shown in the following table.
+595 ps at SS, and its skew at most 100 ps. Arrivals are the latest rising arrivals without the OCV
+derates, as the flat clock check measures them. The budgets are split as shown in the following table.
 
 ================================================= ===========
 Term                                              Budget
@@ -561,11 +583,18 @@ Top tree, ``clk`` port to the lane clock pins      250 ps
 Lane tree, clock pin to registers, root gate in   300 ps
 Margin                                            45 ps
 Insertion limit                                   595 ps
-Skew inside a lane                                40 ps
-Skew between the four lane clock pins             30 ps
+Skew inside a lane                                50 ps
+Skew between the four lane clock pins             20 ps
 Top branch against the lanes' mean arrival        30 ps
 Skew limit                                        100 ps
 ================================================= ===========
+
+The lane's skew budget was 40 ps and the pins' 30 ps. The routed lane of run R12 measures 250.8 to 299.0 ps
+at SS (48.2 ps of skew) and 159.8 to 195.1 ps at FF from its clock pin, and its four clock pins in the die
+lie within 18.3 ps of each other (99.5 to 117.8 ps). The 202 latest registers of a lane sit under two
+leaf buffers that share a delay buffer with five others over 32 x 26 um, so their slew is 55 ps against
+their neighbours' 24. Trials with smaller sink clusters, gate groups of four and a weaker root and delay
+buffer gave the same or more skew after the tree (run R14), so the split was moved instead.
 
 11.2 Ports
 ----------
@@ -588,7 +617,10 @@ ps (50 ps with the 10% derate). The uniform word reaches the lanes within 647 ps
 uniform macro's read takes 240 ps.
 
 A lane's timing model gives its input pins no slew limit, so the top's constraints hold every pin of the
-design, the lane pins included, to the kit's 320 ps. The lane's own constraints take a BUFx4 at each input.
+design, the lane pins included, to the kit's 320 ps. That is the slew that the top guarantees at a lane
+input, and the lane's flow takes it at every data input. The lane's sign-off keeps a BUFx4 at each input,
+as the sign-off drive rule asks, and the final lane is timed once more with 320 ps at its data inputs in
+``func`` mode at SS and FF. In R12's top the lane pins saw at most 293 ps at SS (median 130 ps).
 
 11.3 Static IR drop
 -------------------
