@@ -59,16 +59,16 @@ The figures at each stage are given in the following table, with R12 for compari
 at SS in ``func``, and the clock figures are the tree builder's estimate over every sink of ``clk`` after
 the tree.
 
-============================== ============ ============ ============ ============
-Figure                         R12          1            2            3
-============================== ============ ============ ============ ============
-Setup, global placement (ps)   +119.7       -100.4       -100.0       +77.5
-Setup, placement (ps)          +56.3        -121.8       -84.5        -141.6
-Setup after the tree (ps)      +16.9        not reached  -266.8       not reached
-Hold buffers at the tree       3,506        4,113 (cap)  1,920        4,024 (cap)
-Latest clock arrival (ps)      433.1        627.2        622.8        496.8
-Global route                   0 overflow   not run      not converged not run
-============================== ============ ============ ============ ============
+============================== ============ ============ ============== ============
+Figure                         R12          1            2              3
+============================== ============ ============ ============== ============
+Setup, global placement (ps)   +119.7       -100.4       -100.0         +77.5
+Setup, placement (ps)          +56.3        -121.8       -84.5          -141.6
+Setup after the tree (ps)      +16.9        not reached  -266.8         not reached
+Hold buffers at the tree       3,506        4,113 (cap)  1,920          4,024 (cap)
+Latest clock arrival (ps)      433.1        627.2        622.8          496.8
+Global route                   0 overflow   not run      not converged  not run
+============================== ============ ============ ============== ============
 
 Attempts 1 and 3 stopped in hold repair at the buffer cap of 20% of the cells::
 
