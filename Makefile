@@ -10,11 +10,11 @@ THREADS     ?= 6
 OPENROAD    ?= openroad -threads $(THREADS) -exit -no_init
 
 # Build stages run at fixed thread counts, since a stage repeats exactly only
-# at the count it ran with: the lane and the top's routing with 10, the top's
-# stages to global route with 4.
+# at the count it ran with: the lane with 10, the top's stages to global route
+# with 4 and its routing and ECO with 14.
 LANE_THREADS  := 10
 TOP_THREADS   := 4
-ROUTE_THREADS := 10
+ROUTE_THREADS := 14
 stage_threads  = $(if $(filter fma_lane,$(1)),$(LANE_THREADS),$(if $(filter route eco,$(2)),$(ROUTE_THREADS),$(TOP_THREADS)))
 STAGE_TOOL     = openroad -threads $(call stage_threads,$(1),$(2)) -exit -no_init
 DESIGNS     ?= designs

@@ -20,9 +20,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 # The lanes' timing models carry no slew limit on their input pins, and
-# broadcast nets reached them at up to 570 ps (R08). The kit's 320 ps is set
-# on the whole design so that repair and sign-off hold those pins to it too.
-set_max_transition 320 [current_design]
+# broadcast nets reached them at up to 570 ps (R08). The whole design is held
+# to 280 ps, which the lanes' own flow assumes at their pins, so that the wire
+# inside a lane to its port buffer stays within the kit's 320 ps. OpenSTA
+# takes no pin in set_max_transition.
+set_max_transition 280 [current_design]
 
 # ----------------------------------------------------------------------------
 # Port budgets

@@ -19,10 +19,12 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # The timing model is written without a driving cell, because write_timing_model
 # would count it into every arc of the lane. The flow and the lane's input slew
 # check give every data input the slew that the top guarantees at the lane
-# pins (lane_input_slew), and sign-off keeps the BUFx4 that its drive rule asks.
+# pins (lane_input_slew) for setup, and the BUFx4's sharp edge for hold.
+# Sign-off keeps the BUFx4 on both, as its drive rule asks.
 if {[info exists ::lane_input_slew]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
-    set_input_transition $::lane_input_slew [all_inputs -no_clocks]
+    set_driving_cell -min -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+    set_input_transition -max $::lane_input_slew [all_inputs -no_clocks]
 } elseif {![info exists ::timing_model_view]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }

@@ -16,9 +16,9 @@ set synth_delay_target  900
 # Floorplan
 # ----------------------------------------------------------------------------
 set blocks              {}
-# Slew at every lane data input: the top holds every pin of the design, the
-# lane pins included, to 320 ps
-set lane_input_slew     320
+# Slew at every lane data input that the top guarantees, 40 ps under the
+# kit's 320 ps so that the wire to the port buffer keeps the limit
+set lane_input_slew     280
 set scan_enable_port    scan_enable
 # Die of 56.16 x 125.28 um: 1040 sites wide, 464 rows tall, both on the 2.16 um
 # grid that puts rows and the banks' M4 pins on track.
@@ -59,6 +59,11 @@ set scan_port_buffer    BUFx2_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 set flow_dont_use       {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_*}
 set place_density       0.62
+# Port buffers beside their pins: placed by their loads, the input buffers
+# stood up to 40 um inside the lane, and 320 ps at the pin grew to 393 ps at
+# the buffer (R14). The test enables keep the placer's spot, as at the top.
+set port_buffers_at_pins 1
+set port_buffers_stay   {scan_enable test_mode}
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair

@@ -40,6 +40,10 @@ report_checks -path_delay max -through $inputs -digits 1
 report_checks -path_delay min -through $inputs -digits 1
 puts [format "FIGURE %s %-3s inputs %4d at %3d ps  setup %7.1f ps  hold %6.1f ps" \
     $mode $corner $checked $lane_input_slew $setup $hold]
-set ok [expr {$setup >= 0 && $hold >= 0}]
+# The lane's own wires from its pins must keep the kit's slew limit too
+report_check_types -max_slew -violators -digits 1
+set slew_misses [sta::max_slew_violation_count]
+puts "FIGURE func $corner max slew misses $slew_misses"
+set ok [expr {$setup >= 0 && $hold >= 0 && $slew_misses == 0}]
 puts "lane input slew $mode $corner: [expr {$ok ? "PASS" : "FAIL"}]"
 exit [expr {$ok ? 0 : 1}]
