@@ -159,29 +159,116 @@ build/flufftail/stamps/floorplan: build/fma_lane/abstract/ready
 # ----------------------------------------------------------------------------
 # Abstracts and hand-off views
 # ----------------------------------------------------------------------------
-# One OpenROAD session for each corner's timing model, because a session with
-# several corners gives the fast model the slow clock-to-output.
+# The abstract is what the top reads of the lane: its LEF and functional
+# timing models. Each model is written in an OpenROAD session of its own,
+# because a session with several corners gives the fast model the slow delays
+# and hides its hold misses.
+#
+# A model takes setup at the largest input slew that the level above delivers,
+# the lane's lane_input_slew, and the block's at an ideal edge, since the chip
+# drives every input with a BUFx4.
+VIEW_CORNERS := SS TT FF
+abstract_run  = BLOCK=$* STAGE=$(ABSTRACT_STAGE) $(call STAGE_TOOL,$*,abstract) flow/lib/abstract.tcl
+
 build/%/stamps/abstract: FORCE build/%/$(ABSTRACT_STAGE).odb
-	@$(PYTHON) scripts/stamp.py $@ flow/lib/abstract.tcl $(call session,$*) \
+	@$(PYTHON) scripts/stamp.py $@ flow/lib/abstract.tcl flow/lib/mode_sdc.tcl $(call session,$*) \
 	    build/$*/$(ABSTRACT_STAGE).odb $(wildcard build/$*/$(ABSTRACT_STAGE).spef)
 
+# The ready file holds the hash of what the level above reads, so that a
+# change of the scripts alone that leaves the views as they were redoes
+# nothing above.
 build/%/abstract/ready: build/%/stamps/abstract
-	$(call run,abstract_SS,$*,BLOCK=$* STAGE=$(ABSTRACT_STAGE) CORNER=SS $(call STAGE_TOOL,$*,abstract) flow/lib/abstract.tcl)
-	$(call run,abstract_FF,$*,BLOCK=$* STAGE=$(ABSTRACT_STAGE) CORNER=FF $(call STAGE_TOOL,$*,abstract) flow/lib/abstract.tcl)
-	$(call run,abstract_TT,$*,BLOCK=$* STAGE=$(ABSTRACT_STAGE) CORNER=TT $(call STAGE_TOOL,$*,abstract) flow/lib/abstract.tcl)
-	cp $< $@
+	rm -rf build/$*/abstract
+	$(call run,abstract_SS,$*,CORNER=SS $(abstract_run))
+	$(call run,abstract_FF,$*,CORNER=FF $(abstract_run))
+	$(call run,abstract_TT,$*,CORNER=TT $(abstract_run))
+	$(PYTHON) scripts/stamp.py $@ build/$*/abstract/$*.lef $(foreach corner,$(VIEW_CORNERS),build/$*/abstract/$*_$(corner).lib)
 
-# GDS, LEF, Liberty by corner, netlist, SPEF, the constraints by mode and the
-# pin order, for the level above
-build/%/views/ready: build/%/6_finish.gds build/%/abstract/ready
+build/flufftail/stamps/abstract: build/fma_lane/abstract/ready
+
+# Hand-off views of the finished block: GDS, LEF, netlist, timing models by
+# corner in both modes, SPEF by corner, the SDC by mode and the pin order.
+# ASAP7 has one set of extraction rules, so the three SPEF files are one
+# extraction under each corner's name.
+build/%/stamps/views: FORCE build/%/6_finish.gds build/%/abstract/ready
+	@test "$(ABSTRACT_STAGE)" = 6_finish || { echo "views of $* need ABSTRACT_STAGE=6_finish"; exit 1; }
+	@$(PYTHON) scripts/stamp.py $@ flow/lib/abstract.tcl flow/lib/mode_sdc.tcl flow/lib/views.tcl scripts/pin_order.py \
+	    $(call session,$*) build/$*/6_finish.odb build/$*/6_finish.spef build/$*/6_finish.v \
+	    build/$*/6_finish.gds build/$*/abstract
+
+build/%/views/ready: build/%/stamps/views
 	rm -rf build/$*/views && mkdir -p build/$*/views
 	cp build/$*/6_finish.gds build/$*/views/$*.gds
 	cp build/$*/6_finish.v build/$*/views/$*.v
-	cp build/$*/6_finish.spef build/$*/views/$*.spef
-	cp build/$*/abstract/$*.lef build/$*/abstract/$*_*.lib build/$*/abstract/$*.pins build/$*/views/
-	for mode in func shift; do \
-	    cat constraints/$*_$$mode.sdc constraints/$*_interface.sdc > build/$*/views/$*_$$mode.sdc; done
-	touch $@
+	for corner in $(VIEW_CORNERS); do cp build/$*/6_finish.spef build/$*/views/$*_$$corner.spef; done
+	cp build/$*/abstract/$*.lef $(foreach corner,$(VIEW_CORNERS),build/$*/abstract/$*_$(corner).lib) build/$*/views/
+	$(call run,views_shift_SS,$*,CORNER=SS MODE=shift TARGET=build/$*/views $(abstract_run))
+	$(call run,views_shift_FF,$*,CORNER=FF MODE=shift TARGET=build/$*/views $(abstract_run))
+	$(call run,views_shift_TT,$*,CORNER=TT MODE=shift TARGET=build/$*/views $(abstract_run))
+	$(call run,views_func,$*,BLOCK=$* STAGE=6_finish MODE=func TARGET=build/$*/views $(OPENROAD) flow/lib/views.tcl)
+	$(call run,views_shift,$*,BLOCK=$* STAGE=6_finish MODE=shift TARGET=build/$*/views $(OPENROAD) flow/lib/views.tcl)
+	$(PYTHON) scripts/pin_order.py build/$*/views/$*.pins build/$*/views/$*.lef --block $*
+	cp $< $@
+
+.PHONY: views views-check
+views: build/fma_lane/views/ready build/flufftail/views/ready
+
+# ----------------------------------------------------------------------------
+# Hand-off views read back
+# ----------------------------------------------------------------------------
+# Each view is read by a fresh tool: the pin order against the LEF, the LEF by
+# OpenROAD against the database, the GDS by KLayout against the DEF and LEF,
+# the timing models by OpenSTA against the pin order, the SDC of each mode
+# against the project's constraints, and the top timed on the lane's models
+# against the flat top with the lane's netlist and SPEF views. Every check
+# runs, and the target fails at the end if any failed.
+CHECK_DIR       ?= build/views_check
+CHECK_CORNERS   ?= SS FF
+# The lane's models take the clock pin at an ideal edge and each check as one
+# value, so at a pin that top registers drive or read they may read more
+# slack than the flat top: up to 28 ps of hold at SS (R12).
+MODEL_TOLERANCE ?= 30
+lane_views       = TOP_NETLIST=build/flufftail/views/flufftail.v LANE_NETLIST=build/fma_lane/views/fma_lane.v \
+                   TOP_SPEF=build/flufftail/views/flufftail_$$corner.spef LANE_SPEF=build/fma_lane/views/fma_lane_$$corner.spef
+
+views-check: views
+	rm -rf $(CHECK_DIR) && mkdir -p $(CHECK_DIR)
+	failed=0; \
+	for block in $(BLOCKS); do \
+	    $(PYTHON) scripts/pin_order.py build/$$block/views/$$block.pins build/$$block/views/$$block.lef --block $$block \
+	        > $(CHECK_DIR)/pin_order_$$block.log 2>&1 || failed=1; \
+	    BLOCK=$$block STAGE=6_finish LEF=build/$$block/views/$$block.lef $(OPENROAD) flow/lib/lef_read_back.tcl \
+	        > $(CHECK_DIR)/lef_$$block.log 2>&1 || failed=1; \
+	    $(KLAYOUT) -zz -rd gds=build/$$block/views/$$block.gds -rd block=$$block -rd lef=build/$$block/views/$$block.lef \
+	        -rd def_file=build/$$block/6_finish.def -rd tech=build/$$block/klayout.lyt \
+	        -rd child_lef="$$(test $$block = flufftail && echo build/fma_lane/views/fma_lane.lef)" \
+	        -r scripts/gds_read_back.py > $(CHECK_DIR)/gds_$$block.log 2>&1 || failed=1; \
+	    BLOCK=$$block $(STA) flow/lib/liberty_read_back.tcl > $(CHECK_DIR)/liberty_$$block.log 2>&1 || failed=1; \
+	    for mode in func shift; do \
+	        BLOCK=$$block CORNER=SS MODE=$$mode $(OPENROAD) flow/lib/sdc_read_back.tcl \
+	            > $(CHECK_DIR)/sdc_$${block}_$${mode}_project.log 2>&1 || failed=1; \
+	        BLOCK=$$block CORNER=SS MODE=$$mode SDC=build/$$block/views/$${block}_$$mode.sdc \
+	            $(OPENROAD) flow/lib/sdc_read_back.tcl > $(CHECK_DIR)/sdc_$${block}_$${mode}_views.log 2>&1 || failed=1; \
+	        grep -q "^PORT" $(CHECK_DIR)/sdc_$${block}_$${mode}_views.log || failed=1; \
+	        diff <(grep -E "^(FIGURE|PORT)" $(CHECK_DIR)/sdc_$${block}_$${mode}_project.log) \
+	             <(grep -E "^(FIGURE|PORT)" $(CHECK_DIR)/sdc_$${block}_$${mode}_views.log) \
+	            > $(CHECK_DIR)/sdc_$${block}_$${mode}.diff \
+	            && echo "sdc read-back $$block $$mode: PASS" >> $(CHECK_DIR)/sdc_$${block}_$${mode}.diff \
+	            || { echo "sdc read-back $$block $$mode: FAIL" >> $(CHECK_DIR)/sdc_$${block}_$${mode}.diff; failed=1; }; \
+	    done; \
+	done; \
+	for corner in $(CHECK_CORNERS); do for mode in func shift; do \
+	    $(lane_views) SESSION=flat CORNER=$$corner MODE=$$mode REPORT_DIR=$(CHECK_DIR) $(STA) flow/lib/lane_models.tcl \
+	        > $(CHECK_DIR)/lane_flat_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    SESSION=model CORNER=$$corner MODE=$$mode REPORT_DIR=$(CHECK_DIR) $(STA) flow/lib/lane_models.tcl \
+	        > $(CHECK_DIR)/lane_model_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    $(PYTHON) scripts/lane_models.py --tolerance $(MODEL_TOLERANCE) \
+	        --flat $(CHECK_DIR)/lane_pins_flat_$${mode}_$$corner.tsv --model $(CHECK_DIR)/lane_pins_model_$${mode}_$$corner.tsv \
+	        --flat-log $(CHECK_DIR)/lane_flat_$${mode}_$$corner.log --model-log $(CHECK_DIR)/lane_model_$${mode}_$$corner.log \
+	        > $(CHECK_DIR)/lane_models_$${mode}_$$corner.log 2>&1 || failed=1; \
+	done; done; \
+	grep -h -E "(read-back|pin order|lane models) .*: (PASS|FAIL)" $(CHECK_DIR)/*.log $(CHECK_DIR)/*.diff; \
+	exit $$failed
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation
