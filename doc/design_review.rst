@@ -108,3 +108,45 @@ and R13 have no RTL fix or no bench case, so those were not run against a pre-fi
      - serious
      - A core reset keeps an acknowledge already given until the request falls, and makes again only an access not yet acknowledged. A first fix that lengthened the minimum reset still failed at that length, because the port registers the request once more on clk_reg before its synchronizer
      - Bench run resets, case extra3_core_reset_during_read, rst_n of 8 clk periods in each third of each clk cycle of a read. Fails on the pre-fix patch
+
+2. Closure changes
+==================
+
+The outline at RTL freeze, the clock budget split and the lane input slew of the specification (sections
+10.5, 11.1 and 11.2) were reviewed in the same way, against the requirements and the specification only. The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The die is 40,208 um2 against the outline goal of 36,700 um2. Two of the three attempts of run R13 share one outline and differ only in hold buffers, and none removes the 940 nets that cross the strip
+     - fatal
+     - None in this release. The goal stays open in the pending list with its figure and cause, and the README says that the top is not signed off at the frozen outline. An attempt that keeps the issue stage in a region beside the queues was not made
+     - Run R13 and the goals check of every whole top sign-off run
+   * - C2
+     - The top holds a lane pin to the kit's 320 ps, so any wire inside the lane from the pin to its first load takes that load over the limit, and neither level checks it
+     - serious
+     - The top holds every pin to 280 ps, the lane's flow takes 280 ps at its data inputs, and the lane's port buffers stand beside their pins. On R12's lane, 320 ps at the pins gave 282 slew misses, up to 393 ps at a buffer 40 um inside
+     - make lane-input-slew, which fails on any slew miss inside the lane, in make signoff (run R14)
+   * - C3
+     - The lane's flow takes the large input slew at FF as well, where it slows the first cell and hides hold misses at the lane inputs
+     - serious
+     - The large slew is taken for setup only, and the BUFx4's edge for hold, in the flow and in the lane input slew check. On R12's lane, hold at FF read +12.0 ps with the large slew on both, and +2.8 ps with the split, as sign-off reads it
+     - make lane-input-slew at SS and FF, and the lane's sign-off (run R14)
+   * - C4
+     - The lane stands at 54.8% at its first placement, not 53%, and the die goal is derived from that lane
+     - minor
+     - None. The lane's goal of at most 7,270 um2 is the locked one, and the lane at 53% would be 7,275 um2, so the frozen lane meets the rule within the lock's rounding
+     - The lane's goals check (7,036 um2) and its floorplan check in CI
+   * - C5
+     - The budget term for the top branch against the lanes' mean arrival leaves the spread of the top's own registers unbounded
+     - minor
+     - The term is read for every top register, each within 30 ps of the lanes' mean arrival. The limit that holds is the flat clock check's skew over every sink, 95.2 ps in R12, and the split into terms is not measured separately
+     - make clock-insertion at SS and FF (runs R12 and R14)
