@@ -128,8 +128,8 @@ findings are listed in the following table.
    * - C1
      - The die is 40,208 um2 against the outline goal of 36,700 um2. Two of the three attempts of run R13 share one outline and differ only in hold buffers, and none removes the 940 nets that cross the strip
      - fatal
-     - None in this release. The goal stays open in the pending list with its figure and cause, and the README says that the top is not signed off at the frozen outline. An attempt that keeps the issue stage in a region beside the queues was not made
-     - Run R13 and the goals check of every whole top sign-off run
+     - None in this release. A fourth attempt fenced the issue stage and queues into a region beside the queues, and its placement could not be legalized. The goal stays open in the pending list with its figure and cause, and the README says that the top is not signed off at the frozen outline
+     - Run R13 (four attempts) and the goals check of every whole top sign-off run
    * - C2
      - The top holds a lane pin to the kit's 320 ps, so any wire inside the lane from the pin to its first load takes that load over the limit, and neither level checks it
      - serious

@@ -559,10 +559,10 @@ Die         at most 36,700 um2  the frozen lanes, channels and south margin, wit
                                 which makes the strip about 23.8 um tall
 =========== =================== ====================================================================
 
-The lane meets its goal. The die does not. Three attempts on two outlines within the goal were made (run
-R13): the strip at 23.76 um, the same with half the hold buffers, and lanes of 43.2 x 164.16 um under a
-27.0 um strip. In
-each the top's cells spread over the whole width of the die in a band about 20 um tall, the latest clock
+The lane meets its goal. The die does not. Four attempts on two outlines within the goal were made (run
+R13): the strip at 23.76 um, the same with half the hold buffers, lanes of 43.2 x 164.16 um under a 27.0 um
+strip, and the issue stage fenced beside the queues, which could not be legalized. In the first three
+the top's cells spread over the whole width of the die in a band about 20 um tall, the latest clock
 arrival rose from 433 ps to 500 to 620 ps, setup was 85 to 270 ps short, and hold repair ran out of
 buffers or global routing did not converge. The die therefore stays at 240.192 x 167.4 um, and the goal
 is open.

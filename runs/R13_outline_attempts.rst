@@ -7,10 +7,10 @@ R13 Top outline at 53% utilization
 
 The locked limits give the die an outline goal of at most 36,700 um2, which is the frozen lanes, channels and
 margins with the strip at 53% utilization at its first placement. R12's die is 240.192 x 167.4 um
-(40,208 um2) with a 38.88 um strip, in which the top's cells fill 32.5% at placement. Three attempts at the
-goal were made from R12's synthesized top netlist and, for the first two, R12's lane views. Each was taken
-from the floorplan with 4 threads and judged at the clock tree or at global route. None met the goal with a
-top that closes, so R12's floorplan stays and the goal stays open in the pending list.
+(40,208 um2) with a 38.88 um strip, in which the top's cells fill 32.5% at placement. Four attempts at the
+goal were made from R12's synthesized top netlist and, but for the third, R12's lane views, the fourth after
+review. Each was taken from the floorplan with 4 threads and judged where it stopped or at global route. None
+met the goal with a top that closes, so R12's floorplan stays and the goal stays open in the pending list.
 
 2. Where the strip's nets cross
 ===============================
@@ -39,7 +39,7 @@ and on the issue stage's own long nets.
 3. Attempts
 ===========
 
-The three attempts are listed in the following table. The die areas meet the goal in each case.
+The attempts are listed in the following table. The die areas meet the goal in each case.
 
 === ===================================================== ================= ==============================
 No. Floorplan                                             Die (um2)         Result
@@ -50,6 +50,8 @@ No. Floorplan                                             Die (um2)         Resu
     hold margin 10 ps                                     (36,576)
 3   Lanes 43.2 x 164.16 um, strip 27.0 um, queues and     188.352 x 194.4   stopped at the clock tree
     scheduler pins nearer the centre, hold margin 10 ps   (36,616)
+4   As 2, the issue stage and queues fenced into a region 240.192 x 152.28  stopped at placement
+    east of x = 100 um, the uniform file beside it        (36,576)
 === ===================================================== ================= ==============================
 
 The uniform file is 28.0 um tall, so it stands on its side in every strip below 29.2 um. Its M4 rails then
@@ -79,6 +81,13 @@ Attempts 1 and 3 stopped in hold repair at the buffer cap of 20% of the cells::
 Attempt 2 took half the hold buffers of R12, but its global route ran 259 extra iterations in 30 minutes
 without removing the overflow and was stopped.
 
+Attempt 4 follows a review finding that none of the first three removes the nets that cross the strip. Its
+region held 2,394 named cells of the issue stage and queues. Global placement left many of them west of the
+region, where 3,423 to 4,261 nets crossed the cuts at x = 60 and 90 um (822 and 1,070 in attempt 1), and
+setup read -145.1 ps. Legalization then could not bring them into the region::
+
+    [ERROR DPL-0017] cannot place instance u_issue.u_scoreboard.g_row\[9\].bits\[21\]_reg.
+
 4. Diagnosis
 ============
 
@@ -88,7 +97,9 @@ out, so the top's 2,665 flops and 16,800 cells are spread over the whole width o
 latest arrival grows from 433 ps to 620 ps. The insertion limit of 595 ps is passed, the skew between the
 top's registers exceeds 200 ps, and hold repair runs out of buffers. The same spreading lengthens the paths
 between the scoreboard and the issue logic, which lost 140 to 200 ps of setup at placement against R12. Reshaping the
-lanes (attempt 3) shortened the die by 52 um but left the strip as full, and the result was no better.
+lanes (attempt 3) shortened the die by 52 um but left the strip as full, and the result was no better. A
+region for the issue stage (attempt 4) must hold most of the strip's cells in half its length, which the
+strip's height does not allow.
 
 The outline goal needs a smaller top, not another arrangement of the same logic. The scoreboard's
 1,024 bits and the broadcast registers make up most of the strip. Moving part of the scoreboard into the
