@@ -15,7 +15,8 @@ and its second from the whole sign-off run after the ECO stage (setup at SS, hol
 measured power ratios only. R10's rows follow R08's. R11's rows are flow figures of the top with 4 threads,
 before and after its RTL changes (branch ``onepipe-power``), and their clock tree rows are after setup and
 hold repair with propagated clocks. R12's lane row is from its whole sign-off run, its top rows follow
-R10's, and its third row is the ECO stage's reading of the extracted routing before repair.
+R10's, and its third row is the ECO stage's reading of the extracted routing before repair. R13's rows
+give the last setup that the flow read before each attempt stopped, and the hold after placement.
 
 ====== ========================= ============ ========== ========== ========== ============ ========== ============
 Run    Level, setting            Stage        WNS (ps)   TNS (ps)   Hold (ps)  Overflow     DRC        Area (um2)
@@ -51,6 +52,10 @@ R12    lane, rebuilt             sign-off     +64.1      0          +2.8       0
 R12    top, R11 RTL, port bufs   global route +14.0      0          +20.1      0            not run    see R12
 R12    top, routed, extracted    detail route -37.0      -37.0      +5.2       0            0          see R12
 R12    top, after ECO            sign-off     +5.9       0          +17.3      0            0          2,952
+R13    top, strip 23.76 um       clock tree   -121.8     -          +9.4       not run      not run    see R13
+R13    top, fewer hold buffers   global route -266.8     -          -          not conv.    not run    see R13
+R13    top, lanes 43.2 um wide   clock tree   -141.6     -          +8.9       not run      not run    see R13
+R13    top, issue stage region   placement    -145.1     -          -          not run      not run    see R13
 ====== ========================= ============ ========== ========== ========== ============ ========== ============
 
 A WNS of 0 is given with the worst setup slack in parentheses. The hold figures are before clock tree
