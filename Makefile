@@ -24,7 +24,7 @@ STAGES      := synth floorplan global place cts groute route eco finish gds abst
 # Database the lane's abstract is written from
 ABSTRACT_STAGE ?= 6_finish
 
-.PHONY: FORCE kit scan-shift-fma_lane scan-shift-flufftail bank-enables flat-timing clock-insertion lane-input-slew power-ratios \
+.PHONY: FORCE kit scan-shift-fma_lane scan-shift-flufftail bank-enables bank-enables-final flat-timing clock-insertion lane-input-slew power-ratios \
         $(foreach check,gating vt utilization reset-sim,$(addprefix $(check)-,$(BLOCKS))) \
         $(foreach stage,$(filter-out eco,$(STAGES)) check image,$(addprefix $(stage)-,$(BLOCKS))) eco-flufftail
 FORCE:
@@ -319,9 +319,14 @@ reset-sim-fma_lane: build/fma_lane/$(NETLIST_STAGE).v
 reset-sim-flufftail: build/flufftail/$(NETLIST_STAGE).v build/fma_lane/$(NETLIST_STAGE).v
 	$(PYTHON) scripts/reset_simulation.py flufftail $^
 
-# Takes about ten minutes, most of it the simulator build
+# About fifteen minutes, most of it the simulator build
 bank-enables:
 	$(PYTHON) scripts/bank_enables.py
+
+# About twenty minutes on the final netlists, the lane's in each lane instance
+bank-enables-final: build/flufftail/6_finish.v build/fma_lane/6_finish.v build/kit/lib/ready
+	$(PYTHON) scripts/bank_enables.py --netlist build/flufftail/6_finish.v --lane-netlist build/fma_lane/6_finish.v \
+	    --out build/checks/bank_final
 
 # ----------------------------------------------------------------------------
 # Flat timing, clock insertion and power ratios
@@ -408,7 +413,7 @@ $(addprefix check-,$(BLOCKS)): check-%: build/%/$(CHECK_STAGE).odb
 SIGNOFF_JOBS := 8
 OWN_CHECKS   := scan-shift-fma_lane scan-shift-flufftail reset-sim-fma_lane reset-sim-flufftail \
                 flat-timing clock-insertion lane-input-slew power-ratios gating-fma_lane gating-flufftail \
-                vt-fma_lane vt-flufftail utilization-fma_lane utilization-flufftail bank-enables
+                vt-fma_lane vt-flufftail utilization-fma_lane utilization-flufftail bank-enables bank-enables-final
 status_dir   := build/signoff/status
 
 .PHONY: signoff $(addprefix signoff-level-,$(BLOCKS)) $(addprefix own-check-,$(OWN_CHECKS))

@@ -11,6 +11,8 @@ import sys
 from collections import deque
 from pathlib import Path
 
+from scan_shift import ScanError, instances, module_text, write_models
+
 LANES = 4
 BANKS = 4
 SLOTS = 6
@@ -26,26 +28,86 @@ class CheckError(Exception):
 # ============================================================================
 # The bench runs unchanged inside a wrapper whose own wires copy the signals
 # below by hierarchical reference, and only the wrapper's wires are traced.
-def signals(reuse_entries):
-    """Wrapper wire name, width and RTL expression."""
-    dut = "bench.dut"
-    wires = [("clk", 1, f"{dut}.clk")]
+# The lanes' own loads are taken at their ports, which the netlists keep.
+class Design:
+    """References into the RTL, where every name is a plain hierarchical path."""
+
+    top = "bench.dut"
+
+    def __str__(self):
+        return "RTL"
+
+    def macro(self, *path):
+        return ".".join([self.top, *path])
+
+    def register(self, name, width=1):
+        return f"{self.top}.{name}"
+
+
+class Netlists(Design):
+    """References into the final netlists, which keep the RTL's instance names
+    as escaped identifiers and name each register bit's flop NAME_reg."""
+
+    def __init__(self, top_netlist: Path, lane_netlist: Path):
+        self.instances = {}
+        for path, module in ((top_netlist, "flufftail"), (lane_netlist, "fma_lane")):
+            try:
+                text = module_text(path, module)
+            except ScanError as error:
+                raise CheckError(str(error))
+            self.instances[module] = {name: cell for cell, name in instances(text)}
+        self.top_netlist, self.lane_netlist = top_netlist, lane_netlist
+        self.cells = {cell for found in self.instances.values() for cell in found.values()}
+        lanes = sorted(name for name, cell in self.instances["flufftail"].items() if cell == "fma_lane")
+        if lanes != [f"u_lane{lane}" for lane in range(LANES)]:
+            raise CheckError(f"{top_netlist}: lane instances {', '.join(lanes) or 'none'}")
+
+    def __str__(self):
+        return f"netlists {self.top_netlist} and {self.lane_netlist} in each lane"
+
+    def name(self, text):
+        return text if re.fullmatch(r"\w+", text) else f"\\{text} "
+
+    def macro(self, *path):
+        if path[0].startswith("u_lane"):
+            module, scope, inside = "fma_lane", f"{self.top}.{path[0]}", ".".join(path[1:])
+        else:
+            module, scope, inside = "flufftail", self.top, ".".join(path)
+        if not self.instances[module].get(inside, "").startswith("fakeregfile_"):
+            raise CheckError(f"the {module} netlist has no macro {inside}")
+        return f"{scope}.{self.name(inside)}"
+
+    def register(self, name, width=1):
+        bits = []
+        for index in reversed(range(width)):
+            flop = f"{name}[{index}]_reg" if width > 1 else f"{name}_reg"
+            cell = self.instances["flufftail"].get(flop)
+            if cell is None:
+                raise CheckError(f"the flufftail netlist has no flop {flop}")
+            reference = f"{self.top}.{self.name(flop)}"
+            bits.append(f"~{reference}.QN" if re.match(r"SDFH|DFF\w*QN", cell) else f"{reference}.Q")
+        return bits[0] if width == 1 else "{" + ", ".join(bits) + "}"
+
+
+def signals(design, reuse_entries):
+    """Wrapper wire name, width and expression."""
+    wires = [("clk", 1, "bench.clk")]
     for lane in range(LANES):
-        collector = f"{dut}.u_lane{lane}.u_collector"
-        wires += [(f"lane{lane}_reset", 1, f"{dut}.u_lane{lane}.reset"),
-                  (f"lane{lane}_operand_load", SLOTS, f"{collector}.operand_load_q"),
-                  (f"lane{lane}_reuse_load", SLOTS * reuse_entries, f"{collector}.reuse_load_q"),
-                  (f"lane{lane}_source", 5 * SLOTS, f"{collector}.operand_source_q")]
+        ports = f"{design.top}.u_lane{lane}"
+        wires += [(f"lane{lane}_reset", 1, f"{ports}.lane_reset"),
+                  (f"lane{lane}_operand_load", SLOTS, f"{ports}.operand_load"),
+                  (f"lane{lane}_reuse_load", SLOTS * reuse_entries, f"{ports}.reuse_load"),
+                  (f"lane{lane}_source", 5 * SLOTS, f"{ports}.operand_source")]
         for bank in range(BANKS):
-            macro = f"{dut}.u_lane{lane}.g_bank[{bank}].u_bank.u_macro"
+            macro = design.macro(f"u_lane{lane}", f"g_bank[{bank}]", "u_bank", "u_macro")
             wires += macro_wires(f"lane{lane}_bank{bank}", macro)
     for slot in range(2):
-        wires += macro_wires(f"queue{slot}", f"{dut}.u_queue.u_slot{slot}.u_macro")
-    wires += macro_wires("uniform", f"{dut}.u_uniform.u_macro")
-    wires += [("core_reset", 1, f"{dut}.core_reset"),
-              ("queue_stored", 6, f"{dut}.u_queue.stored"),
-              ("link_accept", 1, f"{dut}.sched_valid & {dut}.sched_ready"),
-              ("regport_fetch", 1, f"{dut}.u_register_port.fetching")]
+        wires += macro_wires(f"queue{slot}", design.macro("u_queue", f"u_slot{slot}", "u_macro"))
+    wires += macro_wires("uniform", design.macro("u_uniform", "u_macro"))
+    wires += [("core_reset", 1, design.register("core_reset")),
+              ("queue_stored", 6, design.register("u_queue.stored", 6)),
+              ("link_accept", 1, "bench.sched_valid & bench.sched_ready"),
+              ("regport_fetch", 1, design.register("u_register_port.fetching"))]
     return wires
 
 
@@ -157,10 +219,13 @@ def number(values, name):
 # access when its data is used at the next edge: an operand register or reuse
 # entry of that lane loads a half of the bank (bank macros), a lane operand or
 # the register port loads the uniform word (uniform macro), or the queue held a
-# pair to read (queue macros). A read whose use a reset cancels at either edge
-# is counted apart and is not a miss. A write is enabled when wen_in is high at
-# the edge. It is an access when at least one half is unmasked, and for a queue
-# macro when the scheduler link accepted a pair at the edge before.
+# pair to read (queue macros). A lane registers its operand loads and source
+# codes at the edge that samples the read, so they are read at its ports in the
+# same cycle as the read enable. A read whose use a reset cancels is counted
+# apart and is not a miss. The lane's reset register follows its lane_reset
+# port by one edge. A write is enabled when wen_in is high at the edge. It is
+# an access when at least one half is unmasked, and for a queue macro when the
+# scheduler link accepted a pair at the edge before.
 class Tally:
     def __init__(self):
         self.counts = {key: 0 for key in ("reads", "read_misses", "reset_reads", "writes", "write_misses",
@@ -209,10 +274,13 @@ def check_run(trace: Path, wires, reuse_entries, macros):
                 continue
             if read:
                 tally.counts["reads"] += 1
-                reset = f"{name[:5]}_reset" if name.startswith("lane") else "core_reset"
+                if name.startswith("lane"):
+                    reset = [number(before, f"{name[:5]}_reset"), number(now, f"{name[:5]}_reset")]
+                else:
+                    reset = [number(now, "core_reset"), number(after, "core_reset")]
                 if read_access(name, now, after, reuse_entries):
                     pass
-                elif number(now, reset) or number(after, reset):
+                elif any(reset):
                     tally.counts["reset_reads"] += 1
                 else:
                     tally.miss("read_misses", edge - 1)
@@ -234,9 +302,9 @@ def read_access(name, now, after, reuse_entries):
     match = re.fullmatch(r"lane(\d)_bank(\d)", name)
     if match:
         bank = int(match.group(2))
-        return bool(loads_from(after, int(match.group(1)), reuse_entries, (2 * bank, 2 * bank + 1)))
+        return bool(loads_from(now, int(match.group(1)), reuse_entries, (2 * bank, 2 * bank + 1)))
     if name == "uniform":
-        lanes = [loads_from(after, lane, reuse_entries, UNIFORM_SOURCES) for lane in range(LANES)]
+        lanes = [loads_from(now, lane, reuse_entries, UNIFORM_SOURCES) for lane in range(LANES)]
         return any(lanes) or bool(number(after, "regport_fetch"))
     return bool(number(now, "queue_stored"))
 
@@ -255,19 +323,25 @@ def run(command, log: Path, timeout, cwd=None):
     return result.stdout
 
 
-def build(out: Path, design: Path, timeout):
-    spec = json.loads(design.read_text())
-    files = [name for name in spec["files"] if not name.startswith("macros/")]
-    bench = spec["bench"]["files"]
-    wires = signals(reuse_entry_count())
-    (out / "cells.sv").write_text(CELL_MODELS)
+def build(out: Path, design_file: Path, design, timeout):
+    spec = json.loads(design_file.read_text())
+    wires = signals(design, reuse_entry_count())
     (out / "bank_trace.sv").write_text(wrapper(wires))
-    models = sorted(str(path) for path in Path("macros").glob("*.sv"))
+    if isinstance(design, Netlists):
+        try:
+            sources = [str(path) for path in write_models(design.cells - {"fma_lane"}, out)]
+        except ScanError as error:
+            raise CheckError(str(error))
+        sources += [str(design.lane_netlist), str(design.top_netlist)]
+    else:
+        (out / "cells.sv").write_text(CELL_MODELS)
+        sources = [str(out / "cells.sv")] + sorted(str(path) for path in Path("macros").glob("*.sv"))
+        sources += [name for name in spec["files"] if not name.startswith("macros/")]
     command = ["verilator", "--binary", "--timing", "--trace", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
-               "--trace-depth", "1", "--x-initial", "unique", "--x-assign", "unique", "-j", "2", "--top-module", "bank_trace",
-               "--Mdir", str(out / "obj"), "-o", "bench", "-Irtl", "-Itb", "-CFLAGS", "-O1",
-               str(out / "cells.sv")] + models + files + bench + [str(out / "bank_trace.sv")]
+               "--trace-depth", "1", "--x-initial", "unique", "--x-assign", "unique", "-j", "4",
+               "--top-module", "bank_trace", "--Mdir", str(out / "obj"), "-o", "bench", "-Irtl", "-Itb",
+               "-CFLAGS", "-O1"] + sources + spec["bench"]["files"] + [str(out / "bank_trace.sv")]
     run(command, out / "verilator.log", timeout)
     return wires
 
@@ -285,8 +359,12 @@ def main() -> None:
     parser.add_argument("--design", type=Path, default=Path("designs/flufftail.json"))
     parser.add_argument("--out", type=Path, default=Path("build/checks/bank"))
     parser.add_argument("--trace", type=Path, help="check this trace instead of building and running the bench")
-    parser.add_argument("--timeout", type=int, default=1200, help="seconds for each tool")
+    parser.add_argument("--netlist", type=Path, help="final netlist of the top, simulated instead of the RTL")
+    parser.add_argument("--lane-netlist", type=Path, help="final netlist of the lane, for each lane instance")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool")
     args = parser.parse_args()
+    if bool(args.netlist) != bool(args.lane_netlist):
+        parser.error("--netlist and --lane-netlist go together")
 
     macros = [f"lane{lane}_bank{bank}" for lane in range(LANES) for bank in range(BANKS)]
     macros += ["queue0", "queue1", "uniform"]
@@ -294,11 +372,12 @@ def main() -> None:
     failures = []
     try:
         entries = reuse_entry_count()
+        design = Netlists(args.netlist, args.lane_netlist) if args.netlist else Design()
         if args.trace:
-            wires = signals(entries)
+            wires = signals(design, entries)
             traces = {args.trace.stem: args.trace}
         else:
-            wires = build(args.out, args.design, args.timeout)
+            wires = build(args.out, args.design, design, args.timeout)
             runs = args.runs or [re.search(r"\+test=(\w+)", plusargs).group(1)
                                  for plusargs in json.loads(args.design.read_text())["bench"]["plusargs"]]
             traces = {}
@@ -313,6 +392,7 @@ def main() -> None:
                 traces[name] = trace
 
         # Totals over the runs, for each macro
+        print(f"Bench runs on the {design}")
         totals = {macro: Tally() for macro in macros}
         for name, trace in traces.items():
             edges, tallies = check_run(trace, wires, entries, macros)

@@ -801,6 +801,16 @@ module flufftail_tb;
         $display("FIGURE %s_end_ns %0.1f", figure, (u_scheduler.taken_cycle[last] + 0.5) * clk_period);
     endtask
 
+    // Pairs and cycles of each warp in the model's issue-rate estimate
+    task automatic model_timing(string name, output int period, output int warp_cycles);
+        logic [31:0] timing [2];
+        timing = '{32, 0};
+        if (readable({case_folder, name, ".cycles.hex"}))
+            $readmemh({case_folder, name, ".cycles.hex"}, timing);
+        period = timing[0];
+        warp_cycles = timing[1];
+    endtask
+
     // Runs a program with loads as early as the credits allow and notes when
     // the last load was written and when the queue first filled after that
     task automatic run_measured(string name, string figure, int period, int warp_cycles);
@@ -839,10 +849,13 @@ module flufftail_tb;
         run_measured("workload", "fma_per_cycle", 32, 36);
     endtask
 
-    // One busy pipe per lane for partial-load power
+    // One busy pipe per lane for partial-load power, at the model's issue rate
     task automatic test_onepipe();
+        int period;
+        int warp_cycles;
         power_up();
-        run_measured("onepipe", "onepipe_fma_per_cycle", 32, 0);
+        model_timing("onepipe", period, warp_cycles);
+        run_measured("onepipe", "onepipe_fma_per_cycle", period, warp_cycles);
     endtask
 
     // Long stretch with no traffic for idle power, then the block must still work
@@ -943,14 +956,21 @@ module flufftail_tb;
         program_case("extra1_partial_mask_bypass", "directed_extra1");
         program_case("extra2_own_destination_reuse", "directed_extra2");
 
-        // Reuse hits in every operand slot, seen in the issue rate. The pairs
-        // and cycles of each warp come from the model's estimate.
+        // Reuse hits in every operand slot, seen in the issue rate
         if (case_begin("reuse_order")) begin
-            logic [31:0] timing [2];
-            timing = '{32, 0};
-            if (readable({case_folder, "directed_reuse_order.cycles.hex"}))
-                $readmemh({case_folder, "directed_reuse_order.cycles.hex"}, timing);
-            run_measured("directed_reuse_order", "", timing[0], timing[1]);
+            int period;
+            int warp_cycles;
+            model_timing("directed_reuse_order", period, warp_cycles);
+            run_measured("directed_reuse_order", "", period, warp_cycles);
+            case_end();
+        end
+
+        // Random arithmetic blocks against the model's issue schedule
+        if (case_begin("collection_timing")) begin
+            int period;
+            int warp_cycles;
+            model_timing("directed_collection", period, warp_cycles);
+            run_measured("directed_collection", "", period, warp_cycles);
             case_end();
         end
 

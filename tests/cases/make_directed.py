@@ -17,8 +17,8 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(HERE)), "model")
 
 from flufftail import LANES, UNIFORMS                                # noqa: E402
 from generate_vectors import ffma, fmov, moderate, moderate_lanes    # noqa: E402
-from issue_rate import estimate                                      # noqa: E402
-from operation import (FADD, FMUL, ILLEGAL, NOP, REUSE_A, REUSE_B, REUSE_C,  # noqa: E402
+from issue_rate import estimate, splits                              # noqa: E402
+from operation import (FADD, FFMA, FMOV, FMUL, ILLEGAL, NOP, REUSE_A, REUSE_B, REUSE_C,  # noqa: E402
                        STW, Operation)
 from program import Program, load, store, write_case                # noqa: E402
 
@@ -472,6 +472,92 @@ def reuse_order(rng):
     return case.build(), [moderate(rng) for _ in range(UNIFORMS)], {"cycles": [f"{period:08x} {steps.pop():08x}"]}
 
 
+def collection_timing(rng):
+    """One random block of arithmetic pairs, run by each of eight warps in turn.
+
+    Operands come from 16 registers that the block never writes, two words in
+    each bank, and in slot 0 also from the registers written a few operations
+    before or the other halves of their words. Destinations take 32 registers
+    in turn. Pairs thus meet bank conflicts, reads blocked by a write of their
+    word, the bypass at distances 6 and 7, partial lane masks, uniform operands
+    and reuse hits. Slot 1 never waits on the scoreboard, because a pair whose
+    slot 1 alone waits issues its slot 0 first, which the estimate leaves out.
+    Pairs that the issue stage would split are drawn again. The cycles of each
+    block come from the model's issue-rate estimate, which must give the same
+    figure for every block and for 2 to 4 reuse entries, and must count blocked
+    reads and reuse hits."""
+    inputs = [8 * word + k for word in (0, 2) for k in range(8)]
+    results = [8 * word + k for word in (3, 4, 5, 7) for k in range(8)]
+    opcodes = (FFMA,) * 6 + (FMUL,) * 2 + (FADD,) * 1 + (FMOV,) * 2
+    masks = (0xF,) * 9 + (0x3,)
+    blocks = 8
+
+    def draw_block():
+        order = rng.sample(results, len(results))
+        written = []
+        history = {}
+
+        # An operand often takes a register that its own operand slot read lately, for reuse hits
+        def source(slot, operand):
+            earlier = history.setdefault((slot, operand), [])
+            if earlier and rng.random() < 0.35:
+                register = rng.choice(earlier[-3:])
+            elif slot == 0 and written and rng.random() < 0.45:
+                register = rng.choice(written[-8:]) ^ rng.choice((0, 1))
+            else:
+                register = rng.choice(inputs)
+            earlier.append(register)
+            return register
+
+        def operation(slot, destination):
+            written.append(destination)
+            opcode = rng.choice(opcodes)
+            sources = [source(slot, operand) for operand in range(3)]
+            fields = {"lane_mask": rng.choice(masks), "reuse": rng.choice((0, REUSE_A, REUSE_B, REUSE_C))}
+            if opcode == FMOV:
+                return fmov(0, destination, sources[0], lane_mask=fields["lane_mask"])
+            if opcode != FADD and rng.random() < 0.2:
+                index = rng.randrange(UNIFORMS)
+                fields.update(b_uniform=1, ub_hi=index >> 6)
+                sources[1] = index & 0x3F
+            return Operation(opcode=opcode, warp=0, dst=destination, src_a=sources[0], src_b=sources[1],
+                             src_c=sources[2], **fields)
+
+        # Slot 1 writes no register written in the last eight pairs, so that it never waits
+        template = []
+        while len(template) < 24:
+            first = order[len(template) % len(order)]
+            recent = {op.destination() for earlier in template[-8:] for op in earlier}
+            second = rng.choice([register for register in results if register not in recent | {first}])
+            pair = (operation(0, first), operation(1, second))
+            if not splits(*pair):
+                template.append(pair)
+        return template
+
+    for _ in range(200):
+        template = draw_block()
+        window = [tuple(op.with_fields(warp=warp) for op in pair) for warp in range(blocks) for pair in template]
+        period = len(template)
+        totals = {entries: [estimate(window[:period * count], entries)[1] for count in range(1, blocks + 1)]
+                  for entries in (0, 1, 2, 3, 4)}
+        steps = {after - before for before, after in zip([0] + totals[2], totals[2])}
+        blocked = estimate(template, 2)[2]
+        if (len(steps) == 1 and totals[3] == totals[2] and totals[4] == totals[2]
+                and totals[0][0] > totals[1][0] > totals[2][0] and blocked >= 2):
+            break
+    else:
+        raise ValueError("collection_timing: no block with a fixed cycle count in 200 draws")
+
+    # Every register is loaded, because a partial mask leaves some lanes unwritten
+    program = Program()
+    for warp in range(blocks):
+        program.preload(warp, inputs + results, lambda register: moderate_lanes(rng))
+    for pair in window:
+        program.pair(*pair)
+    program.store_dirty()
+    return program, [moderate(rng) for _ in range(UNIFORMS)], {"cycles": [f"{period:08x} {steps.pop():08x}"]}
+
+
 CASES = {
     "directed_r2": same_word_reads,
     "directed_r2_load": same_word_load,
@@ -493,6 +579,7 @@ CASES = {
     "directed_reset_stores": reset_stores,
     "directed_reuse_order": reuse_order,
     "directed_r14_free": late_load_free_bank,
+    "directed_collection": collection_timing,
 }
 
 
