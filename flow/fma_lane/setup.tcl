@@ -75,6 +75,9 @@ set cts_cluster_diameter 40
 set cts_gate            ICGx2_ASAP7_75t_SL
 set cts_macro_gate      ICGx4_ASAP7_75t_SL
 set setup_margin        10
+# Extraction read 0.407 ns at the clock gates' SE pins on the test_mode tree,
+# where the global route's estimate had met the 0.32 ns limit (R14)
+set repair_design_margins {-slew_margin 35 -cap_margin 20}
 set hold_margin         15
 
 # ----------------------------------------------------------------------------
