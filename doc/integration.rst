@@ -10,8 +10,11 @@ four lane partitions (``fma_lane``, instances ``u_lane0`` to ``u_lane3`` from we
 (``flufftail``), and it is placed in the chip as one macro. Its function, ports and registers are given in the
 specification and in the interface specification.
 
-The figures below come from run R12, the latest build of both levels, unless another run is named. A whole
-sign-off run gave SIGNOFF PASS on the routed lane and then on the routed top in R12. The block is not signed
+The figures below come from run R12, the latest run in which both levels were routed and signed off, unless
+another run is named. A whole sign-off run gave SIGNOFF PASS on the routed lane and then on the routed top in
+R12. The current flow differs from R12's in the slew limit of 280 ps and the lane's input slew (section 5),
+the top's scan order and hold margin, and the lane's repair margins, and no whole run has been made on it
+(run R14). The block is not signed
 off at its frozen outline, because its die of 40,208 um2 exceeds the outline goal of 36,700 um2, which stands
 open in the sign-off. Figures that rest on the memory macros' typical-only views are marked as estimates (section 10).
 
@@ -206,7 +209,7 @@ Item                                 Constraint
 ==================================== =========================================================================
 Input drive                          a BUFx4_ASAP7_75t_R at every input
 Output load                          5 fF at every output
-Transition                           at most 320 ps at every pin
+Transition                           at most 280 ps at every pin, lane pins included (320 ps in R12)
 Test ports on ``clk``                25% of the ``clk`` period outside (294 ps in ``func``)
 ``scan_in[19]``, ``scan_out[19]``    25% of the ``clk_reg`` period outside (2.5 ns)
 ``rst_n``, ``rst_reg_n``             bounded to one period of their own clock (1176 ps and 10 ns), no hold
@@ -250,12 +253,12 @@ no arcs: ``test_mode``, ``scan_en``, ``rst_n`` and ``rst_reg_n`` of the block, a
 each corner (R12).
 
 The block's models take setup at an ideal edge, because the chip drives every input with a BUFx4
-(interface specification, Port timing, section 1.2). The lane's models take setup at 320 ps, the slew to
-which the top holds every lane pin, since the top's broadcast nets reach them at up to 240 ps. Taken at an
-ideal edge, the lane's setup read up to 74.5 ps more slack at its pins than the flat top (R12). The top's
-sign-off in R12 read lane models that took setup at an ideal edge. On the models described here the top's
-figures at SS in ``func`` are unchanged (setup +5.9 ps, hold +36.0 ps), and its worst input slack is
-+69.2 ps at the load link.
+(interface specification, Port timing, section 1.2). The lane's models take setup at 280 ps, the slew to
+which the top holds every lane pin, since the top's broadcast nets reach them at up to 293 ps (R12, when the
+limit was 320 ps). Taken at an ideal edge, the lane's setup read up to 74.5 ps more slack at its pins than the
+flat top (R12). The top's sign-off in R12 read lane models that took setup at an ideal edge. On models that
+took setup at 320 ps, R12's top figures at SS in ``func`` were unchanged (setup +5.9 ps, hold +36.0 ps), and
+its worst input slack was +69.2 ps at the load link.
 
 The top was timed on the lane's models and compared pin by pin with the flat top, in which the lanes are
 their netlists and SPEF views (section 9). The difference of the slack at the lane pins that top registers

@@ -96,4 +96,56 @@ are RTL changes to the frozen design, so none was made. The ratio stays open.
 4. Results
 ==========
 
-The rebuild had not ended when this record was written.
+4.1 Lane
+--------
+
+The lane was built in 47 minutes, from its floorplan to 0 router violations, while other runs shared the
+machine. Its port buffers moved beside 308 pins. The flow gave setup +26.8 ps and hold +15.1 ps at global
+route, after 1,901 hold buffers at the tree. The whole sign-off run took 9.7 minutes and failed::
+
+    FAIL  electrical   7 of 13 items passed, 53 s
+            fail slew/func/SS: 40 pins over; worst u_collector.g_slot[3].u_operand_gate.u_icg/SE 0.4074 ns (at most 0.32)
+    FAIL  record       21 of 22 items passed, 0 s
+            fail setup_slack_ns: 0.018391, recorded as 0.064126 (within 0.0235)
+    SIGNOFF FAIL fma_lane (not signed off): 26 passed; failed: electrical, record
+
+The 40 pins are the clock gates' SE pins on the ``test_mode`` tree, 0.33 to 0.41 ns at SS. The lane's flow
+repaired slew at global route without the margins that the top has used since R07, and the extraction read
+the tree slower than the estimate. The record check fails because the figures moved against R12's recorded
+ones, as they must after the changes above. The lane's flow now repairs with the top's margins
+(-slew_margin 35, -cap_margin 20). The lane was taken again from R14's clock tree database with them, to
+global route, detailed route (0 violations) and extraction, and its sign-off electrical and slack checks
+passed::
+
+    PASS  electrical   13 of 13 items passed, 361 s
+    PASS  slack        36 of 36 items passed, 361 s
+    figures: period_ns=1.176 setup_slack_ns=0.042316 hold_slack_ns=0.012392
+
+That lane was not taken through a whole sign-off run. R14's lane figures are compared with R12's in the
+following table.
+
+=================================== ============== ==============
+Figure (sign-off)                   R12            R14
+=================================== ============== ==============
+Setup, func SS                      +64.1 ps       +18.4 ps
+Hold, func FF                       +2.8 ps        +10.7 ps
+Clock skew (sign-off's measure)     -              59.8 ps
+Power (TT, workload)                13.28 mW       13.34 mW
+IR drop                             0.24%          0.20%
+Cell area                           2,772 um2      2,770 um2
+Router violations, DRC              0, 0           0, 0
+Mutants                             27/30, 15/20   27/30, 15/20
+=================================== ============== ==============
+
+4.2 Top
+-------
+
+The top gave setup +117.1 ps at placement, and its tree took 1,032 hold buffers (3,506 in R12) with setup
++17.9 ps and hold +8.5 ps after repair. Global route had 0 overflow, setup -4.5 ps and hold +9.6 ps. The
+negative path is the ``scan_en`` tree from the east edge to the register port's SE pins at the west end,
+under its set_max_delay, and ``clk``'s own worst path had +10.1 ps. The top's whole design is now held to
+280 ps of slew, and its ``scan_en`` tree took more buffers than in R12.
+
+Detailed routing with 14 threads reached 2 violations after 90 minutes and was still running when this
+record was written. The ECO stage, the top's sign-off, the own checks and the views were not reached, so R14
+gives no sign-off figure of the top. R12 remains the last run in which the top was routed and signed off.

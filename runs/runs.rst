@@ -16,7 +16,9 @@ measured power ratios only. R10's rows follow R08's. R11's rows are flow figures
 before and after its RTL changes (branch ``onepipe-power``), and their clock tree rows are after setup and
 hold repair with propagated clocks. R12's lane row is from its whole sign-off run, its top rows follow
 R10's, and its third row is the ECO stage's reading of the extracted routing before repair. R13's rows
-give the last setup that the flow read before each attempt stopped, and the hold after placement.
+give the last setup that the flow read before each attempt stopped, and the hold after placement. R14's
+lane rows are from its whole sign-off run and from the sign-off's electrical and slack checks of the lane
+taken again from the tree with repair margins, and its top row is the flow's at global route.
 
 ====== ========================= ============ ========== ========== ========== ============ ========== ============
 Run    Level, setting            Stage        WNS (ps)   TNS (ps)   Hold (ps)  Overflow     DRC        Area (um2)
@@ -56,6 +58,9 @@ R13    top, strip 23.76 um       clock tree   -121.8     -          +9.4       n
 R13    top, fewer hold buffers   global route -266.8     -          -          not conv.    not run    see R13
 R13    top, lanes 43.2 um wide   clock tree   -141.6     -          +8.9       not run      not run    see R13
 R13    top, issue stage region   placement    -145.1     -          -          not run      not run    see R13
+R14    lane, clean rebuild       sign-off     +18.4      0          +10.7      0            0          2,770
+R14    lane, repair margins      electrical   +42.3      0          +12.4      0            not run    see R14
+R14    top, chains by gate       global route -4.5       -59.5      +9.6       0            not run    see R14
 ====== ========================= ============ ========== ========== ========== ============ ========== ============
 
 A WNS of 0 is given with the worst setup slack in parentheses. The hold figures are before clock tree
