@@ -121,8 +121,17 @@ passed::
     PASS  slack        36 of 36 items passed, 361 s
     figures: period_ns=1.176 setup_slack_ns=0.042316 hold_slack_ns=0.012392
 
-That lane was not taken through a whole sign-off run. R14's lane figures are compared with R12's in the
-following table.
+That lane was not taken through a whole sign-off run. ``make lane-input-slew``, which times the final lane
+with 280 ps at every data input, failed on R14's lane and passed on the lane with margins, as the following
+lines give::
+
+    R14       FIGURE func SS  inputs  282 at 280 ps  setup   -18.9 ps  hold   35.0 ps   max slew misses 41
+    R14       FIGURE func FF  inputs  282 at 280 ps  setup   110.7 ps  hold   10.7 ps   max slew misses 25
+    margins   FIGURE func SS  inputs  282 at 280 ps  setup     5.1 ps  hold   35.8 ps   max slew misses 0
+    margins   FIGURE func FF  inputs  282 at 280 ps  setup   137.4 ps  hold   12.4 ps   max slew misses 0
+
+R14's worst path there ends at a pipe 1 clock gate behind the slow ``test_mode`` tree. R14's lane figures
+are compared with R12's in the following table.
 
 =================================== ============== ==============
 Figure (sign-off)                   R12            R14

@@ -50,6 +50,7 @@ Figures that touch the fakeregfile macros rest on their typical-only views and a
 | Lane sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical (40 clock gate SE pins, worst 0.407 ns against 0.32 ns) and record; 26 checks passed. The lane taken again from R14's tree with repair margins passes electrical and slack | R14 | `ad3048f`, `abb043e` |
 | Lane setup and hold, func and shift | 0 or better at SS and FF | setup +18.4 ps (func, SS), hold +10.7 ps (FF); +42.3 ps and +12.4 ps with repair margins | R14 | `ad3048f`, `abb043e` |
 | Lane layout, DRC, LVS, equivalence | pass | pass (the kit has no antenna rules) | R14 | `ad3048f` |
+| Lane at the top's slew guarantee | 0 or better with 280 ps at every data input, no slew miss | R14: setup -18.9 ps (SS), 41 slew misses; with repair margins setup +5.1 ps (SS), hold +12.4 ps (FF), no miss | R14 | `ad3048f`, `abb043e` |
 | Lane IR drop | 0.8% (lane share of 2.4%) | 0.20% at 13.34 mW | R14 | `ad3048f` |
 | Lane outline | at most 7,270 um2 | 7,036 um2 | R14 | `ad3048f` |
 | Lane clock tree, lane alone | 300 ps and 50 ps budgets | 250.8 to 299.0 ps at SS, 48.2 ps of skew, without derates | R12 | `b4d7c47` |
