@@ -155,6 +155,22 @@ negative path is the ``scan_en`` tree from the east edge to the register port's 
 under its set_max_delay, and ``clk``'s own worst path had +10.1 ps. The top's whole design is now held to
 280 ps of slew, and its ``scan_en`` tree took more buffers than in R12.
 
-Detailed routing with 14 threads reached 2 violations after 90 minutes and was still running when this
-record was written. The ECO stage, the top's sign-off, the own checks and the views were not reached, so R14
-gives no sign-off figure of the top. R12 remains the last run in which the top was routed and signed off.
+Detailed routing with 14 threads ended with 0 violations in 1 hour 47 minutes, against R12's 79 minutes
+with 10 threads, while the lane trial and CI shared the machine. The ECO stage's reading of the extracted
+routing and its repair are compared with R12's in the following table.
+
+======================================== ============== ==============
+ECO stage (``5_3_eco.rpt``)              R12            R14
+======================================== ============== ==============
+Setup, extracted, before repair          -37.0 ps       -28.2 ps
+Hold, extracted, before repair           +5.2 ps        +4.6 ps
+Cells resized                            7              5
+Hold buffers                             27             4
+Setup after repair                       +10.7 ps       +12.0 ps
+Hold after repair                        +16.7 ps       +8.9 ps
+Nets changed, routed again               73             178
+======================================== ============== ==============
+
+The ECO stage's new route was still running when this session closed, so the top's sign-off, the own checks
+and the views were not reached, and R14 gives no sign-off figure of the top. R12 remains the last run in
+which the top was routed and signed off.

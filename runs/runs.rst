@@ -18,7 +18,8 @@ hold repair with propagated clocks. R12's lane row is from its whole sign-off ru
 R10's, and its third row is the ECO stage's reading of the extracted routing before repair. R13's rows
 give the last setup that the flow read before each attempt stopped, and the hold after placement. R14's
 lane rows are from its whole sign-off run and from the sign-off's electrical and slack checks of the lane
-taken again from the tree with repair margins, and its top row is the flow's at global route.
+taken again from the tree with repair margins, and its top rows are the flow's at global route, the ECO
+stage's reading of the extracted routing, and its figures after repair, before its new route.
 
 ====== ========================= ============ ========== ========== ========== ============ ========== ============
 Run    Level, setting            Stage        WNS (ps)   TNS (ps)   Hold (ps)  Overflow     DRC        Area (um2)
@@ -61,6 +62,8 @@ R13    top, issue stage region   placement    -145.1     -          -          n
 R14    lane, clean rebuild       sign-off     +18.4      0          +10.7      0            0          2,770
 R14    lane, repair margins      electrical   +42.3      0          +12.4      0            not run    see R14
 R14    top, chains by gate       global route -4.5       -59.5      +9.6       0            not run    see R14
+R14    top, routed, extracted    detail route -28.2      -46.0      +4.6       0            0          see R14
+R14    top, ECO repair           ECO          +12.0      0          +8.9       not run      not run    see R14
 ====== ========================= ============ ========== ========== ========== ============ ========== ============
 
 A WNS of 0 is given with the worst setup slack in parentheses. The hold figures are before clock tree

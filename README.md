@@ -14,8 +14,9 @@ Neither level is signed off on the current flow. The top is not signed off at it
 missed it (run R13), and the goal stands open in `signoff/pending`. The last run in which both levels were
 routed and gave SIGNOFF PASS is R12, before the goal was locked. The clean rebuild R14 (`make -j3 signoff`
 from an empty build folder) failed the lane's sign-off on the slew of its `test_mode` tree, which the lane's
-flow now repairs with margins, and it ended in the top's detailed routing when this session closed, so the
-top has no sign-off figure on the current flow. The open sign-off items are listed below with their figures.
+flow now repairs with margins. The top was routed with 0 violations, and its ECO stage repaired the
+extracted setup from -28.2 ps to +12.0 ps, but the ECO's new route was still running when this session
+closed, so the top has no sign-off figure on the current flow. The open sign-off items are listed below with their figures.
 
 ## RTL freeze
 
@@ -59,6 +60,7 @@ Figures that touch the fakeregfile macros rest on their typical-only views and a
 | Top routing | routed, no violation | 0 global route overflow, 0 router violations after the route and after the ECO's new route | R12 | `b4d7c47` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, before the outline goal was locked; not reached on the current flow | R12, R14 | `b4d7c47` |
 | Top setup and hold | 0 or better at SS and FF | sign-off setup +5.9 ps (func, SS), hold +17.3 ps (FF); flat timing setup +5.9 ps, hold +10.3 ps (SS) and +9.2 ps (FF), shift hold +33.1 and +12.0 ps | R12 | `b4d7c47` |
+| Top setup after the ECO repair (flow) | - | extracted -28.2 ps, after repair +12.0 ps, hold +8.9 ps (R12: -37.0 and +10.7 ps); the new route not finished | R14 | `ad3048f` |
 | Top hold buffers at the tree | - | 1,032 with chains by clock gate and a 10 ps margin, against 3,506 | R14, R12 | `ad3048f` |
 | Top IR drop | 1.6% | VDD 0.84%, VSS 1.25% at 62.71 mW | R12 | `b4d7c47` |
 | Utilization at first placement | 53% lane and strip | lane 54.8%; strip 32.5% and die 44.7% at placement, the strip's 38.88 um height set by its routing | R12 | `b4d7c47` |
