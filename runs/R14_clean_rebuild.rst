@@ -130,7 +130,10 @@ lines give::
     margins   FIGURE func SS  inputs  282 at 280 ps  setup     5.1 ps  hold   35.8 ps   max slew misses 0
     margins   FIGURE func FF  inputs  282 at 280 ps  setup   137.4 ps  hold   12.4 ps   max slew misses 0
 
-R14's worst path there ends at a pipe 1 clock gate behind the slow ``test_mode`` tree. R14's lane figures
+R14's worst path there ends at a pipe 1 clock gate behind the slow ``test_mode`` tree. The lane's other own
+checks pass on R14's final lane: its views and pin order (319 pins, north 253 and south 66, as in the LEF),
+gating (2,321 of 2,321 flops, each pipe 100%), SLVT share (14.9% of 19,738 cells), utilization (54.9% at
+placement), the four-state reset simulation, and the scan shift through its 4 chains of 2,321 flops. R14's lane figures
 are compared with R12's in the following table.
 
 =================================== ============== ==============
