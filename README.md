@@ -98,7 +98,7 @@ so that a rebuild repeats a run.
 | `make views`, `make views-check` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF in `func` and `shift`, netlist, SPEF for each corner, SDC for each mode, pin order), and each view read back in a fresh tool |
 | `make check-BLOCK` | constraint, macro, supply, floorplan, scan chain and layer checks on a placed database |
 | `make scan-shift-BLOCK`, `reset-sim-BLOCK` | patterns shifted through every chain, and the four-state reset simulation, on the final netlists |
-| `make gating-BLOCK`, `vt-BLOCK`, `utilization-BLOCK`, `bank-enables` | gating coverage, SLVT share, utilization and bank enables |
+| `make gating-BLOCK`, `vt-BLOCK`, `utilization-BLOCK`, `bank-enables`, `bank-enables-final` | gating coverage, SLVT share, utilization, and bank enables on the RTL and on the final netlists |
 | `make flat-timing`, `clock-insertion`, `lane-input-slew`, `power-ratios` | flat timing of both levels in both modes at SS and FF, clock insertion and skew to every sink, the lane at the slew that the top guarantees at its pins, and the power ratios, on the final netlists |
 | `make image-BLOCK` | a picture of a stage's database |
 | `python3 tests/test_model.py` | the reference model's own test |
