@@ -20,8 +20,8 @@ Level       Result                                                   Run
 Lane        SIGNOFF FAIL on electrical and record, 26 checks passed; R14, clean rebuild of ``ad3048f``
             the flow's fix passes electrical and slack on a partial
             rebuild (``abb043e``)
-Top         not reached: routed with 0 violations, the ECO stage's    R14
-            new route was still running when the session closed
+Top         not reached: routed with 0 violations, the run was        R14
+            stopped during the ECO stage's new route
 Both        SIGNOFF PASS, before the outline goal was locked         R12, ``b4d7c47``
 =========== ======================================================== ===================================
 

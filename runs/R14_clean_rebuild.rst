@@ -174,6 +174,6 @@ Hold after repair                        +16.7 ps       +8.9 ps
 Nets changed, routed again               73             178
 ======================================== ============== ==============
 
-The ECO stage's new route was still running when this session closed, so the top's sign-off, the own checks
+The run was stopped during the ECO stage's new route, so the top's sign-off, the own checks
 and the views were not reached, and R14 gives no sign-off figure of the top. R12 remains the last run in
 which the top was routed and signed off.

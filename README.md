@@ -15,14 +15,14 @@ missed it (run R13), and the goal stands open in `signoff/pending`. The last run
 routed and gave SIGNOFF PASS is R12, before the goal was locked. The clean rebuild R14 (`make -j3 signoff`
 from an empty build folder) failed the lane's sign-off on the slew of its `test_mode` tree, which the lane's
 flow now repairs with margins. The top was routed with 0 violations, and its ECO stage repaired the
-extracted setup from -28.2 ps to +12.0 ps, but the ECO's new route was still running when this session
-closed, so the top has no sign-off figure on the current flow. The open sign-off items are listed below with their figures.
+extracted setup from -28.2 ps to +12.0 ps, but the run was stopped during the ECO's new route, so the top
+has no sign-off figure on the current flow. The open sign-off items are listed below with their figures.
 
 ## RTL freeze
 
 The RTL is frozen at commit `73e1bdc` (the files under `rtl/` and `macros/`), on which both levels were built
-and signed off in R12. The outline that the first placement at about 53% utilization gives, to be locked as
-the `die_area_um2` goal, is:
+and signed off in R12. The locked limits give the outline as `die_area_um2` goals of at most 7,270 um2 for the
+lane and 36,700 um2 for the die (specification, section 10.5). The built outline is:
 
 | Outline | Size | Area | Utilization |
 |---|---|---|---|
