@@ -48,12 +48,12 @@ Figures that touch the fakeregfile macros rest on their typical-only views and a
 | Latency, acceptance to bank write | at most 14 cycles | 12 (specification, section 4.1) | design | `73e1bdc` |
 | Lane cells | estimate 22,000 | 17,179 after synthesis | R14 | `ad3048f` |
 | Top cells | estimate 11,500 | 16,789 after synthesis, the scoreboard about 5,500 | R01, R12 | `b4d7c47` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical (40 clock gate SE pins, worst 0.407 ns against 0.32 ns) and record; 26 checks passed. The lane taken again from R14's tree with repair margins passes electrical and slack | R14 | `ad3048f`, `abb043e` |
-| Lane setup and hold, func and shift | 0 or better at SS and FF | setup +18.4 ps (func, SS), hold +10.7 ps (FF); +42.3 ps and +12.4 ps with repair margins | R14 | `ad3048f`, `abb043e` |
-| Lane layout, DRC, LVS, equivalence | pass | pass (the kit has no antenna rules) | R14 | `ad3048f` |
-| Lane at the top's slew guarantee | 0 or better with 280 ps at every data input, no slew miss | R14: setup -18.9 ps (SS), 41 slew misses; with repair margins setup +5.1 ps (SS), hold +12.4 ps (FF), no miss | R14 | `ad3048f`, `abb043e` |
-| Lane IR drop | 0.8% (lane share of 2.4%) | 0.20% at 13.34 mW | R14 | `ad3048f` |
-| Lane outline | at most 7,270 um2 | 7,036 um2 | R14 | `ad3048f` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (the run's first sign-off failed only on two rows of the pending list that nothing failed under, which were then removed) | R15 | `fd6622d`, pending list `904c2f3` |
+| Lane setup and hold, func and shift | 0 or better at SS and FF | setup +50.7 ps (func, SS), hold +10.4 ps (FF); worst slew 0.305 ns against 0.32 ns | R15 | `fd6622d` |
+| Lane layout, DRC, LVS, equivalence | pass | pass (the kit has no antenna rules) | R15 | `fd6622d` |
+| Lane at the top's slew guarantee | 0 or better with 280 ps at every data input, no slew miss | setup +17.4 ps (SS), hold +10.4 ps (FF), no slew miss | R15 | `fd6622d` |
+| Lane IR drop | 0.8% (lane share of 2.4%) | VDD 0.14%, VSS 0.20% at 13.36 mW (estimates: fakeregfile views) | R15 | `fd6622d` |
+| Lane outline | at most 7,270 um2 | 7,036 um2 | R15 | `fd6622d` |
 | Lane clock tree, lane alone | 300 ps and 50 ps budgets | 250.8 to 299.0 ps at SS, 48.2 ps of skew, without derates | R12 | `b4d7c47` |
 | Core clock insertion and skew, flat | 595 ps, 100 ps | 406.9 ps and 95.2 ps at SS, 262.4 ps and 52.1 ps at FF, on the final netlists (estimates: fakeregfile views) | R12 | `b4d7c47` |
 | Top outline | at most 36,700 um2 | 40,208 um2, open (four attempts within the goal missed) | R12, R13 | `b4d7c47`, `c2eb673` |
@@ -78,9 +78,7 @@ The rows of `signoff/pending` are the following.
 | Item | Figure |
 |---|---|
 | `flufftail:goals` | die 40,208 um2 against at most 36,700 um2 (R12, R13) |
-| `fma_lane:electrical` | 40 clock gate SE pins up to 0.407 ns against 0.32 ns (R14); passes with repair margins on a partial rebuild, no whole run yet |
-| `fma_lane:record`, `flufftail:record` | `runs/signoff.csv` holds R12's figures, which the rebuilt levels do not repeat |
-| `flufftail:levels` | the lane's last whole run (R14) failed |
+| `flufftail:record` | `runs/signoff.csv` holds R12's figures of the top, which the rebuilt top does not repeat |
 
 ## Building
 
