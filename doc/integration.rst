@@ -10,13 +10,12 @@ four lane partitions (``fma_lane``, instances ``u_lane0`` to ``u_lane3`` from we
 (``flufftail``), and it is placed in the chip as one macro. Its function, ports and registers are given in the
 specification and in the interface specification.
 
-The figures below come from run R12, the latest run in which both levels were routed and signed off, unless
-another run is named. A whole sign-off run gave SIGNOFF PASS on the routed lane and then on the routed top in
-R12. The current flow differs from R12's in the slew limit of 280 ps and the lane's input slew (section 5),
-the top's scan order and hold margin, and the lane's repair margins, and no whole run has been made on it
-(run R14). The block is not signed
-off at its frozen outline, because its die of 40,208 um2 exceeds the outline goal of 36,700 um2, which stands
-open in the sign-off. Figures that rest on the memory macros' typical-only views are marked as estimates (section 10).
+The figures below come from run R15, a ``make -j3 signoff`` of both levels from a clean checkout of commit
+``fd6622d``, unless another run is named. In R15 the lane gave SIGNOFF PASS. The top gave SIGNOFF OPEN: its
+27 other checks passed, and two stand open in the sign-off, the outline goal and the record of its figures.
+The block is therefore not signed off at its frozen outline, because its die of 40,208 um2 exceeds the
+outline goal of 36,700 um2. The last run in which both levels gave SIGNOFF PASS is R12, before the goal was
+locked. Figures that rest on the memory macros' typical-only views are marked as estimates (section 10).
 
 1.1 Hand-off views
 ------------------
@@ -148,9 +147,10 @@ grid at three points across each pad on every M9 strap beneath it.
 ======= ========================= ========== ============= ==========
 Level   Power (sign-off, TT)      Rail       Drop          Limit
 ======= ========================= ========== ============= ==========
-Top     62.71 mW                  VDD        0.84%         1.6%
-Top     62.71 mW                  VSS        1.25%         1.6%
-Lane    13.28 mW                  worst      0.24%         0.8%
+Top     62.88 mW                  VDD        0.85%         1.6%
+Top     62.88 mW                  VSS        1.24%         1.6%
+Lane    13.36 mW                  VDD        0.14%         0.8%
+Lane    13.36 mW                  VSS        0.20%         0.8%
 ======= ========================= ========== ============= ==========
 
 4. Clocks
@@ -167,16 +167,17 @@ following table.
 =================== ========== ========== ========== ==========
 Figure              clk SS     clk FF     clk_reg SS clk_reg FF
 =================== ========== ========== ========== ==========
-Earliest sink       311.7 ps   210.4 ps   97.8 ps    60.4 ps
-Mean                353.2 ps   234.8 ps   98.9 ps    61.4 ps
-Latest sink         406.9 ps   262.4 ps   99.6 ps    63.1 ps
-Skew                95.2 ps    52.1 ps    1.8 ps     2.8 ps
-Lane clock pins     99.5 to    74.5 to    -          -
-                    117.8 ps   86.9 ps
+Earliest sink       302.0 ps   204.6 ps   97.4 ps    60.4 ps
+Mean                345.8 ps   229.0 ps   98.4 ps    61.2 ps
+Latest sink         401.2 ps   259.2 ps   99.7 ps    62.3 ps
+Skew                99.3 ps    54.6 ps    2.3 ps     1.9 ps
+Lane clock pins     94.6 to    70.8 to    -          -
+                    114.0 ps   77.6 ps
 =================== ========== ========== ========== ==========
 
 The limits are 595 ps of insertion delay and 100 ps of skew for ``clk`` at SS, and the neighbouring blocks
-balance to this 595 ps figure. The block's latest sink arrives 188.1 ps before it at SS. Insertion delay and
+balance to this 595 ps figure. The block's latest sink arrives 193.8 ps before it at SS, and the skew leaves
+0.7 ps against its limit. Insertion delay and
 skew were not measured at TT. The figures touch the macros' clock pins, so they are estimates (section 10).
 
 4.2 Reference of the port budgets
@@ -190,8 +191,8 @@ sign-off are given in the following table.
 ========== ========== ========== ==========
 Clock      SS         TT         FF
 ========== ========== ========== ==========
-clk        375.8 ps   288.4 ps   242.8 ps
-clk_reg    95.5 ps    72.1 ps    59.9 ps
+clk        359.6 ps   277.1 ps   234.1 ps
+clk_reg    94.9 ps    71.7 ps    59.7 ps
 ========== ========== ========== ==========
 
 5. Port timing
@@ -218,7 +219,7 @@ Test ports on ``clk``                25% of the ``clk`` period outside (294 ps i
 ==================================== =========================================================================
 
 The worst slack at each interface's ports, read with the hand-off SDC at SS in ``func``, is given in the
-following table (section 9).
+following table (section 9). These figures are R12's, and they were not measured again in R15.
 
 ============================== ======= ============== ==============
 Interface                      Ports   Setup (ps)     Hold (ps)
@@ -261,24 +262,28 @@ took setup at 320 ps, R12's top figures at SS in ``func`` were unchanged (setup 
 its worst input slack was +69.2 ps at the load link.
 
 The top was timed on the lane's models and compared pin by pin with the flat top, in which the lanes are
-their netlists and SPEF views (section 9). The difference of the slack at the lane pins that top registers
-drive or read is given in the following table, where a positive difference means that the model reads more
-slack than the flat top.
+their netlists and SPEF views (section 9). The slack at the lane pins is given in the following table, for
+the pins at the lane's ports (port) and for those that top registers drive or read (register), where a
+positive difference means that the model reads more slack than the flat top (R15, ``func``).
 
-======= ====== ============ ============ ===================== ==============================
-Corner  Check  Flat worst   Model worst  Model minus flat      Most optimistic pin
-======= ====== ============ ============ ===================== ==============================
-SS      setup  +317.4 ps    +279.7 ps    -62.2 to +13.5 ps     ``u_lane2/read_address[6]``
-SS      hold   +174.4 ps    +187.5 ps    -57.2 to +28.0 ps     ``u_lane3/load_entry[1]``
-FF      setup  +552.9 ps    +543.9 ps    -40.8 to +3.7 ps      ``u_lane0/read_address[27]``
-FF      hold   +69.2 ps     +78.5 ps     -36.3 to +20.0 ps     ``u_lane0/load_entry[0]``
-======= ====== ============ ============ ===================== ==============================
+======= ========= ====== ============ ============ ===================== ==============================
+Corner  Group     Check  Flat worst   Model worst  Model minus flat      Most optimistic pin
+======= ========= ====== ============ ============ ===================== ==============================
+SS      port      setup  +160.2 ps    +131.1 ps    -66.1 to +17.3 ps     ``u_lane0/scan_out[1]``
+SS      port      hold   +78.7 ps     +95.7 ps     -2.7 to +50.8 ps      ``u_lane0/ld_data[29]``
+SS      register  setup  +349.1 ps    +333.7 ps    -49.5 to +12.3 ps     ``u_lane2/uniform_data[58]``
+SS      register  hold   +178.4 ps    +173.2 ps    -53.8 to +26.6 ps     ``u_lane3/load_entry[1]``
+FF      port      setup  +379.0 ps    +350.9 ps    -42.2 to +11.4 ps     ``u_lane0/scan_out[3]``
+FF      port      hold   +18.6 ps     +45.6 ps     -2.3 to +28.2 ps      ``u_lane0/ld_data[29]``
+FF      register  setup  +559.2 ps    +542.5 ps    -34.0 to +3.3 ps      ``u_lane0/launch_control[6]``
+FF      register  hold   +72.1 ps     +74.1 ps     -35.7 to +16.2 ps     ``u_lane3/load_entry[1]``
+======= ========= ====== ============ ============ ===================== ==============================
 
-The model can read up to 28.0 ps more hold slack than the flat top, because it takes the lane's clock pin at
-an ideal edge and each check as a single value. The lane boundary is therefore signed off by the flat timing of both levels
-(``make flat-timing``), which gives a hold slack of +10.3 ps at SS and +9.2 ps at FF in ``func`` (R12). The
-block's own models were not compared with a flat chip, and their accuracy at the block's ports was not
-measured.
+The model can read up to 50.8 ps more hold slack than the flat top, because it takes the lane's clock pin at
+an ideal edge and each check as a single value. The lane boundary is therefore signed off by the flat timing
+of both levels (``make flat-timing``), which gives a hold slack of +25.7 ps at SS and +4.1 ps at FF in
+``func`` (R15). The block's own models were not compared with a flat chip, and their accuracy at the block's
+ports was not measured.
 
 6. Resets
 =========
@@ -290,7 +295,7 @@ lengths, the effects of each reset alone and the first edges at which transfers 
 the specification (Resets, section 7.2) and in the interface specification (Resets,
 section 6, and Ordering and outcomes, section 5). ``rst_n`` is shared with the warp scheduler and the
 load-store unit, and no credit is owed around it. The testbench passes 8 of 8 runs at both levels with the
-resets at their minimum lengths (R12).
+resets at their minimum lengths (R15).
 
 7. Scan
 =======
@@ -320,9 +325,9 @@ Port             Value
 ``rst_reg_n``    1
 ================ ========
 
-The shift simulation passes through every chain of the final netlists (``make scan-shift-flufftail``, R12).
-Flat timing in ``shift`` closes with a hold slack of +33.1 ps at SS and +12.0 ps at FF, and sign-off gives a
-setup slack of +1,008.6 ps at SS (R12).
+The shift simulation passes through every chain of the final netlists (``make scan-shift-flufftail``, R15).
+Flat timing in ``shift`` closes with a hold slack of +30.5 ps at SS and +8.5 ps at FF, and sign-off gives a
+setup slack of +1,016.9 ps at SS (R15).
 
 8. Power
 ========
@@ -347,11 +352,11 @@ cycle. Power was not measured at SS or FF.
 ==================
 
 ``make views-check`` reads every view back in a fresh session of the tool named in the following table, and
-it fails if any check fails. Each check was seen to fail on a bad input. The results are those of the R12
+it fails if any check fails. Each check was seen to fail on a bad input. The results are those of the R15
 views.
 
 ============= ========= ============================================ ============================================
-View          Tool      Compared with                                Result (R12)
+View          Tool      Compared with                                Result (R12; every check passed in R15)
 ============= ========= ============================================ ============================================
 Pin order     Python    the LEF's pins, edges, layers, directions    489 and 319 pins agree
                         and offsets
@@ -372,10 +377,11 @@ top netlist                                                          allows at S
 and SPEF
 ============= ========= ============================================ ============================================
 
-The SDC read-back reproduces the sign-off's figures: setup +64.1 ps and hold +3.5 ps for the lane and
-+5.9 ps and +36.0 ps for the top in ``func`` at SS, and +1,008.6 ps and +36.0 ps for the top in ``shift``.
-The flat session on the views gives the whole design the figures of ``make flat-timing`` (setup +5.9 ps and
-hold +10.3 ps at SS in ``func``).
+The SDC read-back of R15 gives the same figures from the project's constraints and from the written SDC:
+setup +17.4 ps and hold +36.8 ps for the lane (with 280 ps at its data inputs), +13.6 ps and +30.5 ps for
+the top in ``func`` at SS, and +1,016.9 ps and +30.5 ps for the top in ``shift``. The flat session on the
+views gives the whole design the figures of ``make flat-timing`` (setup +13.6 ps and hold +25.7 ps at SS in
+``func``).
 
 10. Estimates on typical-only macro views
 =========================================

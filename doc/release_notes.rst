@@ -10,18 +10,21 @@ top to GDS with the top's ECO stage, the hand-off views and their read-back chec
 configuration with the locked limits, the project's own checks and the integration datasheet. Every result
 is rebuilt by ``make -j3 signoff`` and ``make views`` from a clean checkout with the installed tools.
 
-The block is not signed off, and release 1.0 has not been made. Its release run, ``make -j3 signoff`` and
-``make views`` from a clean checkout of the release commit with an empty build folder, is still to be run.
-The results of each level in the last runs are given in the following table.
+Release 1.0 has not been made, because the top is not signed off: its die exceeds the outline goal. The
+run that a release would rest on is R15, ``make -j3 signoff`` from a clean checkout of commit ``fd6622d``
+with an empty build folder; the commits after it change only the pending list, the record of figures, the
+documents and the run records. The results of each level are given in the following table.
 
 =========== ======================================================== ===================================
 Level       Result                                                   Run
 =========== ======================================================== ===================================
-Lane        SIGNOFF FAIL on electrical and record, 26 checks passed; R14, clean rebuild of ``ad3048f``
-            the flow's fix passes electrical and slack on a partial
-            rebuild (``abb043e``)
-Top         not reached: routed with 0 violations, the run was        R14
-            stopped during the ECO stage's new route
+Lane        SIGNOFF PASS, 28 checks passed                           R15, ``fd6622d``
+Top         SIGNOFF OPEN, 27 checks passed; open on the outline      R15, ``fd6622d``
+            goal (40,208 um2 against 36,700 um2) and on the record
+            of its figures
+Own checks  all pass but the flat timing check (slew misses inside   R15, ``fd6622d``
+            the lanes judged against the top's 280 ps limit)
+Views       built and read back, every check passed                  R15, ``fd6622d``
 Both        SIGNOFF PASS, before the outline goal was locked         R12, ``b4d7c47``
 =========== ======================================================== ===================================
 
@@ -50,6 +53,7 @@ Run records                     ``runs/``
 The open items are listed in the README and in ``signoff/pending``. The main ones are the following:
 
 1. The top's outline goal of 36,700 um2 is missed by 3,508 um2 after four attempts (run R13).
-2. No whole sign-off run has been made on the current flow at either level.
+2. The flat timing check fails on slew misses at 19 pins inside each lane, at up to 305 ps against the top's
+   280 ps limit and under the lane's 320 ps (R15).
 3. The one-pipe power ratio is 59.998% against the 60% limit (R12), and its goal of 58% is not met.
-4. The hand-off views and their read-back checks ran on R12's databases only.
+4. The flat clock skew is 99.3 ps against 100 ps at SS (R15).

@@ -83,7 +83,78 @@ ECO: setup and hold after repair         +12.0, +8.9    +21.3, +8.3
 ======================================== ============== ==============
 
 The ``scan_en`` path that read -4.5 ps at R14's global route reads positive here; the lane's new abstract
-moved the top's repair.
+moved the top's repair. The ECO stage changed 277 nets, destroyed every wire and routed the whole top again
+to 0 violations in 95 minutes, and the top's GDS was written 5 hours 6 minutes after the run began.
+
+The top's whole sign-off ran once, with the lane's passing run in ``build/signoff/fma_lane``::
+
+    PASS  electrical   13 of 13 items passed, 48 s
+    PASS  slack        39 of 39 items passed, 48 s
+    PASS  drc          3 of 3 items passed, 847 s
+    PASS  mutants      2 of 2 items passed, 863 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        1 of 2 items passed, 0 s
+            fail die_area_um2: 40208 (at most 36700) [open: ...]
+    OPEN  record       21 of 23 items passed, 0 s
+            fail cell_area_um2: 2779, recorded as 2952.2 (within 59) [open: ...]
+            fail wire_length_um: 2.0802e+05, recorded as 1.9944e+05 (within 3.99e+03) [open: ...]
+    SIGNOFF OPEN flufftail (not signed off): 27 passed; open: goals, record
+
+Every check passed except the two that stand open in ``signoff/pending``: the outline goal, and the record,
+whose cell area and wire length moved from R12's with the fewer hold buffers and the longer scan chains. The
+top's figures are compared with R12's in the following table.
+
+=================================== ============== ==============
+Figure (sign-off)                   R12            R15
+=================================== ============== ==============
+Setup, func SS                      +5.9 ps        +13.6 ps
+Hold, func FF                       +17.3 ps       +8.5 ps
+Worst slew at SS (limit 0.28 ns)    -              0.265 ns
+Port register skew, ``clk`` at SS   -              43.8 ps (limit 58.8 ps)
+Power (TT, workload)                62.71 mW       62.88 mW
+IR drop, VDD and VSS                0.84%, 1.25%   0.85%, 1.24%
+Cell area (top level)               2,952 um2      2,779 um2
+Wire length                         199,444 um     208,020 um
+Router violations, DRC              0, 0           0, 0
+=================================== ============== ==============
+
+The worst setup path runs from ``u_issue.g_head_slot[1].warp_select[4]_reg`` to the enable of head slot 0's
+clock gate, and the worst hold path at FF from ``u_issue.g_head_slot[0].lane_mask[3]_reg`` to
+``u_issue.g_issue_slot[0].lane_mask[3]_reg``. IR drop and power rest on the macros' typical-only views and are
+estimates.
+
+5. Own checks
+=============
+
+``make -j3 signoff`` ran every own check on the final databases, beside the top's sign-off. All passed but
+``flat-timing``, as the following table gives.
+
+======================== ======== ==================================================================
+Check                    Result   Figures
+======================== ======== ==================================================================
+scan-shift-fma_lane      PASS     4 chains, 2,321 flops
+scan-shift-flufftail     PASS     20 chains, 11,949 flops
+reset-sim-fma_lane       PASS     no control output unknown after reset
+reset-sim-flufftail      PASS     0 of 4 control outputs, 0 of 337 clock gate enables unknown
+flat-timing              FAIL     setup +13.6 ps and hold +25.7 ps at SS, +298.4 and +4.1 ps at FF
+                                  (func); shift hold +30.5 ps (SS) and +8.5 ps (FF); 76 slew misses
+                                  at SS and 68 at FF
+clock-insertion          PASS     ``clk`` 302.0 to 401.2 ps, skew 99.3 ps at SS (limits 595 ps and
+                                  100 ps); 204.6 to 259.2 ps, skew 54.6 ps at FF
+lane-input-slew          PASS     setup +17.4 ps (SS), hold +10.4 ps (FF), no slew miss
+gating, both levels      PASS     lane 100% (each pipe 100%), top's own flops 98.6%, block 99.7%
+vt, both levels          PASS     SLVT 14.8% of the lane's 19,812 cells, 16.1% of the block's 98,747
+utilization, both levels PASS     lane 54.9%, strip 32.6% at placement
+bank-enables             PASS     RTL
+bank-enables-final       PASS     final netlists
+======================== ======== ==================================================================
+
+The 76 slew misses of the flat session are 19 pins in each lane, at 283 to 305 ps. They lie on nets inside
+the lanes, none on a net from the top, and the lane's own sign-off judges them against its limit of 320 ps,
+which they meet (worst 305.3 ps). The flat session reads the top's constraints, which hold the whole design
+to 280 ps, so it judges the lanes' inner pins against the top's limit. The check stays in as a miss; it
+does not yet judge each pin against its own level's limit. The flat clock skew of 99.3 ps leaves 0.7 ps
+against its limit.
 
 4. ECO route with kept wires (trials)
 =====================================
@@ -93,16 +164,16 @@ Routing only the nets that the ECO changed had failed before, with some 580,000 
 pass. The following trials looked for the cause on R14's routed top, with 4 threads beside R15, and counted
 the markers at 30% of the router's first pass.
 
-=========================================================================== ==============
-Trial                                                                       Markers at 30%
-=========================================================================== ==============
-ECO stage, only the 178 changed nets' wires destroyed                       413,895
-Same, with the guides of every unchanged net cleared                        413,881
-The routed database alone, routed again                                     147
-Fill taken out and put back, global route started and ended, routed again  147
-Extraction, then routed again                                               416,004
-ECO stage with the extraction in a second tool session, changed nets only   276
-=========================================================================== ==============
+============================================================================ ==============
+Trial                                                                        Markers at 30%
+============================================================================ ==============
+ECO stage, only the 178 changed nets' wires destroyed                        413,895
+Same, with the guides of every unchanged net cleared                         413,881
+The routed database alone, routed again                                      147
+Fill taken out and put back, global route started and ended, routed again    147
+Extraction, then routed again                                                416,004
+ECO stage with the extraction in a second tool session, changed nets only    276
+============================================================================ ==============
 
 Extraction in the ECO's session changes the routed wires as the router reads them, and with it every kept
 wire counts as a marker. Fill taken out and placed again puts all 34,434 fill cells back where they were.
@@ -113,3 +184,26 @@ markers and its second at about 1,066, after 45 minutes with 4 threads, and the 
 leave the cores to R15. The extracted slack was the same as in one session (-28.2 ps before repair,
 +12.0 ps after). The change was not taken into the flow, since no trial ran to the end, and R15's ECO stage
 routed the whole top again.
+
+6. Views
+========
+
+``make views-check`` built the hand-off views of both levels from R15's final databases and read each back.
+Every check passed: the pin order against the LEF (489 and 319 pins), the LEF and the GDS of both levels,
+the Liberty models, and the SDC of each mode at each level. The top was timed on the lane's models and
+compared with the flat top at the lane pins, as the following lines of the check give for ``func``::
+
+    SS  Group     Check   Pins  Flat worst  Model worst  Model-flat min      max
+        port      hold     304        78.7         95.7            -2.7     50.8
+        port      setup    304       160.2        131.1           -66.1     17.3
+        register  hold     968       178.4        173.2           -53.8     26.6
+        register  setup    968       349.1        333.7           -49.5     12.3
+        Whole design   flat: setup 13.6 ps, hold 25.7 ps   model: setup 13.6 ps, hold 30.5 ps
+    FF  port      hold     304        18.6         45.6            -2.3     28.2
+        port      setup    304       379.0        350.9           -42.2     11.4
+        register  hold     968        72.1         74.1           -35.7     16.2
+        register  setup    968       559.2        542.5           -34.0      3.3
+        Whole design   flat: setup 298.4 ps, hold 4.1 ps   model: setup 287.3 ps, hold 8.5 ps
+
+The model reads up to 50.8 ps more hold slack than the flat top at a lane port (``u_lane0/ld_data[29]``),
+so the lane boundary is judged by the flat timing, as before.
