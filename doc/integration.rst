@@ -12,7 +12,8 @@ specification and in the interface specification.
 
 The figures below come from run R15, a ``make -j3 signoff`` of both levels from a clean checkout of commit
 ``fd6622d``, unless another run is named. In R15 the lane gave SIGNOFF PASS. The top gave SIGNOFF OPEN: its
-27 other checks passed, and two stand open in the sign-off, the outline goal and the record of its figures.
+27 other checks passed, and two stood open in the sign-off, the outline goal and the record of its figures,
+which was then renewed from R15, so the outline goal is the one open item.
 The block is therefore not signed off at its frozen outline, because its die of 40,208 um2 exceeds the
 outline goal of 36,700 um2. The last run in which both levels gave SIGNOFF PASS is R12, before the goal was
 locked. Figures that rest on the memory macros' typical-only views are marked as estimates (section 10).

@@ -21,7 +21,7 @@ Level       Result                                                   Run
 Lane        SIGNOFF PASS, 28 checks passed                           R15, ``fd6622d``
 Top         SIGNOFF OPEN, 27 checks passed; open on the outline      R15, ``fd6622d``
             goal (40,208 um2 against 36,700 um2) and on the record
-            of its figures
+            of its figures, which was then renewed from R15
 Own checks  all pass but the flat timing check (slew misses inside   R15, ``fd6622d``
             the lanes judged against the top's 280 ps limit)
 Views       built and read back, every check passed                  R15, ``fd6622d``

@@ -100,8 +100,18 @@ The top's whole sign-off ran once, with the lane's passing run in ``build/signof
             fail wire_length_um: 2.0802e+05, recorded as 1.9944e+05 (within 3.99e+03) [open: ...]
     SIGNOFF OPEN flufftail (not signed off): 27 passed; open: goals, record
 
-Every check passed except the two that stand open in ``signoff/pending``: the outline goal, and the record,
-whose cell area and wire length moved from R12's with the fewer hold buffers and the longer scan chains. The
+Every check passed except the two that stood open in ``signoff/pending``: the outline goal, and the record,
+whose cell area and wire length moved from R12's with the fewer hold buffers and the longer scan chains.
+A second whole sign-off run of the top on the same databases, with ``--record``, wrote the top's R15
+figures to ``runs/signoff.csv`` and gave the same 27 passes; its record check then failed only on the
+pending row, since nothing failed under it::
+
+    OPEN  goals        1 of 2 items passed, 0 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row flufftail:record: remove the row
+    SIGNOFF FAIL flufftail (not signed off): 27 passed; failed: record; open: goals
+
+The record row was removed, so the outline goal is the top's one open item. No run was made after that. The
 top's figures are compared with R12's in the following table.
 
 =================================== ============== ==============

@@ -13,8 +13,9 @@ The last whole run, R15, built both levels with `make -j3 signoff` from a clean 
 an empty build folder. The lane gives SIGNOFF PASS. The top gives SIGNOFF OPEN: its 27 other checks pass, and
 two stand open in `signoff/pending`. The first is the outline goal: the top's die is 40,208 um2 against the
 goal of at most 36,700 um2 in the locked limits, and four attempts within the goal missed it (run R13). The
-second is the record of its figures, whose cell area and wire length moved from R12's. The top is therefore
-not signed off at its frozen outline. Of the project's own checks, all pass but the flat timing check, which
+second was the record of its figures, whose cell area and wire length moved from R12's; a second sign-off
+run of the top with `--record` wrote R15's figures to `runs/signoff.csv`, and its pending row was removed, so
+the outline goal is the one open item of the top. The top is therefore not signed off at its frozen outline. Of the project's own checks, all pass but the flat timing check, which
 counts 76 slew misses inside the lanes against the top's 280 ps limit where the lane's own limit is 320 ps
 (below, and run R15). The last run in which both levels gave SIGNOFF PASS is R12, before the goal was locked.
 
@@ -58,7 +59,7 @@ Figures that touch the fakeregfile macros rest on their typical-only views and a
 | Core clock insertion and skew, flat | 595 ps, 100 ps | 401.2 ps and 99.3 ps at SS, 259.2 ps and 54.6 ps at FF, on the final netlists (estimates: fakeregfile views) | R15 | `fd6622d` |
 | Top outline | at most 36,700 um2 | 40,208 um2, open (four attempts within the goal missed) | R15, R13 | `fd6622d`, `c2eb673` |
 | Top routing | routed, no violation | 0 global route overflow, 0 router violations after the route and after the ECO's new route | R15 | `fd6622d` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, open on the outline goal and the record (both in the pending list) | R15 | `fd6622d` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, open on the outline goal and the record (both in the pending list); the figures were then recorded from R15 and the record row removed | R15 | `fd6622d` |
 | Top setup and hold | 0 or better at SS and FF | sign-off setup +13.6 ps (func, SS), hold +8.5 ps (FF); flat timing setup +13.6 ps, hold +25.7 ps (SS) and +4.1 ps (FF), shift hold +30.5 and +8.5 ps | R15 | `fd6622d` |
 | Flat timing check, own | no slack or slew miss in the flat block | FAIL: slack passes, 76 slew misses at SS and 68 at FF, all at 19 pins inside each lane (283 to 305 ps), judged against the top's 280 ps where the lane's limit is 320 ps | R15 | `fd6622d` |
 | Top setup after the ECO repair (flow) | - | extracted +2.1 ps, after repair +21.3 ps, hold +8.3 ps; 277 nets changed, the whole top routed again to 0 violations in 95 minutes | R15 | `fd6622d` |
@@ -80,7 +81,6 @@ The rows of `signoff/pending` are the following.
 | Item | Figure |
 |---|---|
 | `flufftail:goals` | die 40,208 um2 against at most 36,700 um2 (R12, R13) |
-| `flufftail:record` | `runs/signoff.csv` holds R12's figures of the top, which the rebuilt top does not repeat |
 
 ## Building
 
