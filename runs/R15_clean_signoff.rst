@@ -155,8 +155,8 @@ lane-input-slew          PASS     setup +17.4 ps (SS), hold +10.4 ps (FF), no sl
 gating, both levels      PASS     lane 100% (each pipe 100%), top's own flops 98.6%, block 99.7%
 vt, both levels          PASS     SLVT 14.8% of the lane's 19,812 cells, 16.1% of the block's 98,747
 utilization, both levels PASS     lane 54.9%, strip 32.6% at placement
-bank-enables             PASS     RTL
-bank-enables-final       PASS     final netlists
+bank-enables             PASS     RTL: no read, write or clock pulse without an access at 19 macros
+bank-enables-final       PASS     the same on the final netlists of both levels
 ======================== ======== ==================================================================
 
 The 76 slew misses of the flat session are 19 pins in each lane, at 283 to 305 ps. They lie on nets inside

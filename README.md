@@ -71,7 +71,7 @@ Figures that touch the fakeregfile macros rest on their typical-only views and a
 | Scan chains | 20 chains, shifted through | 20 chains, 11,949 flops, pass on the routed netlists | R15 | `fd6622d` |
 | Four-state reset simulation | no control output unknown | passes on the routed netlists of both levels | R15 | `fd6622d` |
 | Hand-off views | built and read back | `make views-check` passes: GDS, LEF, Liberty, SDC and pin order of both levels, and the top on the lane's models against the flat top at SS and FF in both modes | R15 | `fd6622d` |
-| Bank enables | none without an access | none at 19 macros (16 lane banks, 2 queues, uniform) in 8 bench runs, on the RTL and on R12's final netlists | R12 | `30dfd1b` |
+| Bank enables | none without an access | none at 19 macros (16 lane banks, 2 queues, uniform) in the bench runs, on the RTL and on the final netlists | R15 | `fd6622d` |
 | Idle and one-pipe power | 15% and 60% of full load | idle 6.5%, one pipe 60.0% (24.207 of 40.346 mW, 59.998%) of standard-cell power at TT on the final netlists (estimates: fakeregfile views) | R12 | `b4d7c47` |
 
 ## Pending sign-off items
