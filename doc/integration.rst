@@ -334,19 +334,21 @@ setup slack of +1,016.9 ps at SS (R15).
 ========
 
 The standard-cell power of the block at TT, from ``make power-ratios`` on the final netlists of both levels
-with the activity of the testbench's runs, is given in the following table (R12). The macros add 2.449 mW in
+with the activity of the testbench's runs, is given in the following table (R15). The macros add 2.449 mW in
 each run. Every figure is an estimate (section 10).
 
 ============================= ================ ============== ================
 Load                          Standard cells   With macros    Ratio
 ============================= ================ ============== ================
-Full load (sustained window)  40.346 mW        42.795 mW      100%
-One pipe per lane busy        24.207 mW        26.656 mW      59.998% (limit 60%)
-Idle                          2.627 mW         5.076 mW       6.5% (limit 15%)
+Full load (sustained window)  40.517 mW        42.966 mW      100%
+One pipe per lane busy        24.348 mW        26.797 mW      60.1% (limit 60%)
+Idle                          2.630 mW         5.079 mW       6.5% (limit 15%)
 ============================= ================ ============== ================
 
+The one-pipe ratio of 60.1% misses the 60% limit on the current flow (R12 gave 59.998%), and it stands open.
+
 The sign-off's figure for the sustained workload at TT, on which the IR drop of section 3.2 rests, is
-62.71 mW for the block and 13.28 mW for a lane, with each memory macro counted at 1.0 mW at one access per
+62.88 mW for the block and 13.36 mW for a lane (R15), with each memory macro counted at 1.0 mW at one access per
 cycle. Power was not measured at SS or FF.
 
 9. Views read back

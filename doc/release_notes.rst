@@ -22,8 +22,10 @@ Lane        SIGNOFF PASS, 28 checks passed                           R15, ``fd66
 Top         SIGNOFF OPEN, 27 checks passed; open on the outline      R15, ``fd6622d``
             goal (40,208 um2 against 36,700 um2) and on the record
             of its figures, which was then renewed from R15
-Own checks  all pass but the flat timing check (slew misses inside   R15, ``fd6622d``
-            the lanes judged against the top's 280 ps limit)
+Own checks  all pass but two: the power ratios (one pipe 60.1%       R15, ``fd6622d``
+            against 60%) and the flat timing check (slew misses
+            inside the lanes judged against the top's 280 ps
+            limit)
 Views       built and read back, every check passed                  R15, ``fd6622d``
 Both        SIGNOFF PASS, before the outline goal was locked         R12, ``b4d7c47``
 =========== ======================================================== ===================================
@@ -55,5 +57,6 @@ The open items are listed in the README and in ``signoff/pending``. The main one
 1. The top's outline goal of 36,700 um2 is missed by 3,508 um2 after four attempts (run R13).
 2. The flat timing check fails on slew misses at 19 pins inside each lane, at up to 305 ps against the top's
    280 ps limit and under the lane's 320 ps (R15).
-3. The one-pipe power ratio is 59.998% against the 60% limit (R12), and its goal of 58% is not met.
+3. The one-pipe power ratio is 60.1% against the 60% limit (R15; R12 gave 59.998%), and its goal of 58% is
+   not met.
 4. The flat clock skew is 99.3 ps against 100 ps at SS (R15).

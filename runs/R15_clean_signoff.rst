@@ -84,7 +84,7 @@ ECO: setup and hold after repair         +12.0, +8.9    +21.3, +8.3
 
 The ``scan_en`` path that read -4.5 ps at R14's global route reads positive here; the lane's new abstract
 moved the top's repair. The ECO stage changed 277 nets, destroyed every wire and routed the whole top again
-to 0 violations in 95 minutes, and the top's GDS was written 5 hours 6 minutes after the run began.
+to 0 violations in 95 minutes, and the top's GDS was written 4 hours 6 minutes after the run began.
 
 The top's whole sign-off ran once, with the lane's passing run in ``build/signoff/fma_lane``::
 
@@ -137,7 +137,7 @@ estimates.
 =============
 
 ``make -j3 signoff`` ran every own check on the final databases, beside the top's sign-off. All passed but
-``flat-timing``, as the following table gives.
+``flat-timing`` and ``power-ratios``, as the following table gives.
 
 ======================== ======== ==================================================================
 Check                    Result   Figures
@@ -157,6 +157,8 @@ vt, both levels          PASS     SLVT 14.8% of the lane's 19,812 cells, 16.1% o
 utilization, both levels PASS     lane 54.9%, strip 32.6% at placement
 bank-enables             PASS     RTL: no read, write or clock pulse without an access at 19 macros
 bank-enables-final       PASS     the same on the final netlists of both levels
+power-ratios             FAIL     idle 6.5%, one pipe 60.1% (limit 60%) of full-load standard-cell
+                                  power at TT
 ======================== ======== ==================================================================
 
 The 76 slew misses of the flat session are 19 pins in each lane, at 283 to 305 ps. They lie on nets inside
@@ -165,6 +167,28 @@ which they meet (worst 305.3 ps). The flat session reads the top's constraints, 
 to 280 ps, so it judges the lanes' inner pins against the top's limit. The check stays in as a miss; it
 does not yet judge each pin against its own level's limit. The flat clock skew of 99.3 ps leaves 0.7 ps
 against its limit.
+
+The power of each run at TT, on the final netlists with the bench's activity, is given in the following
+table. Every figure rests on the macros' typical-only views and is an estimate.
+
+======================== ============== ============== ==============
+Run                      R12 cells      R15 cells      R15 with macros
+======================== ============== ============== ==============
+Full load (workload)     40.346 mW      40.517 mW      42.966 mW
+One pipe per lane        24.207 mW      24.348 mW      26.797 mW
+Idle                     2.627 mW       2.630 mW       5.079 mW
+One pipe / full load     59.998%        60.1%          -
+Idle / full load         6.5%           6.5%           -
+======================== ============== ============== ==============
+
+The one-pipe ratio rose over the 60% limit. R15's one-pipe run spends 8.041 mW in the clock network,
+against 11.371 mW at full load, and its clock share is what the trees' delay buffers and the lane trunk
+hold up (R14). The requirement is missed on the current flow, and the miss stays open.
+
+``make -j3 signoff`` ended after 4 hours 41 minutes with ``make signoff failed: signoff-flufftail
+flat-timing power-ratios``: the top's sign-off is open on the outline goal, and the two own checks fail. The
+lane is not in that list because its second sign-off run, made by hand with the same command while the top
+was built, wrote PASS to the lane's status before the list was read.
 
 4. ECO route with kept wires (trials)
 =====================================

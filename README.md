@@ -15,7 +15,8 @@ two stand open in `signoff/pending`. The first is the outline goal: the top's di
 goal of at most 36,700 um2 in the locked limits, and four attempts within the goal missed it (run R13). The
 second was the record of its figures, whose cell area and wire length moved from R12's; a second sign-off
 run of the top with `--record` wrote R15's figures to `runs/signoff.csv`, and its pending row was removed, so
-the outline goal is the one open item of the top. The top is therefore not signed off at its frozen outline. Of the project's own checks, all pass but the flat timing check, which
+the outline goal is the one open item of the top. The top is therefore not signed off at its frozen outline. Two of the project's own checks fail: the power ratios, where one busy pipe per
+lane takes 60.1% of full-load standard-cell power against the 60% limit, and the flat timing check, which
 counts 76 slew misses inside the lanes against the top's 280 ps limit where the lane's own limit is 320 ps
 (below, and run R15). The last run in which both levels gave SIGNOFF PASS is R12, before the goal was locked.
 
@@ -72,7 +73,7 @@ Figures that touch the fakeregfile macros rest on their typical-only views and a
 | Four-state reset simulation | no control output unknown | passes on the routed netlists of both levels | R15 | `fd6622d` |
 | Hand-off views | built and read back | `make views-check` passes: GDS, LEF, Liberty, SDC and pin order of both levels, and the top on the lane's models against the flat top at SS and FF in both modes | R15 | `fd6622d` |
 | Bank enables | none without an access | none at 19 macros (16 lane banks, 2 queues, uniform) in the bench runs, on the RTL and on the final netlists | R15 | `fd6622d` |
-| Idle and one-pipe power | 15% and 60% of full load | idle 6.5%, one pipe 60.0% (24.207 of 40.346 mW, 59.998%) of standard-cell power at TT on the final netlists (estimates: fakeregfile views) | R12 | `b4d7c47` |
+| Idle and one-pipe power | 15% and 60% of full load | idle 6.5%, one pipe 60.1% (24.348 of 40.517 mW) of standard-cell power at TT on the final netlists, over the 60% limit (R12: 59.998%); estimates on the fakeregfile views | R15 | `fd6622d` |
 
 ## Pending sign-off items
 
@@ -115,7 +116,8 @@ so that a rebuild repeats a run.
   280 ps, while the lane's limit is 320 ps, which its own sign-off passes (worst 305.3 ps). The check does not
   yet judge each pin against its own level's limit, and it stays in as a miss (R15).
 - The flat clock skew is 99.3 ps against 100 ps at SS, and the flat hold at FF is +4.1 ps (R15).
-- The one-pipe power ratio is 59.998% against the 60% limit and the goal of 58% (R12). The pipe 1 side of each
+- The one-pipe power ratio is 60.1% (24.348 of 40.517 mW) against the 60% limit and the goal of 58% (R15),
+  where R12 gave 59.998%, so the requirement is missed on the current flow. The pipe 1 side of each
   lane falls to 3% of its full-load power, and the ratio is held by power that every run pays: the clock
   trees' delay buffers, the lane trunk, the bench's noise on `ld_data` while `ld_valid` is low, and one
   operand source gate for both pipes. Weaker delay buffers lengthened both trees by 90 to 100 ps, and the
@@ -123,8 +125,8 @@ so that a rebuild repeats a run.
 - The top's ECO stage routes the whole top again (95 minutes in R15), because the extraction in its session
   changes the routed wires as the router reads them. With the extraction in a second session, only the
   changed nets were routed again, but a trial did not run to its end (R15), so the flow was not changed.
-- `make -j3 signoff` from a clean checkout took 5 hours 6 minutes to the top's GDS and about 5 hours 30
-  minutes in all (R15).
+- `make -j3 signoff` from a clean checkout took 4 hours 6 minutes to the top's GDS and 4 hours 41 minutes in
+  all (R15).
 - The lane's skew budget was moved from 40 ps to 50 ps and the lane pins' from 30 ps to 20 ps, after trials
   of the lane's tree gave no less skew (specification, section 11.1, run R14).
 - The 12 surviving mutants change no port in any cycle of the bench (reset held inactive, test pins, power
