@@ -11,12 +11,12 @@ register port. The specification is `doc/spec.rst`, the ports and registers are 
 
 The last whole run, R15, built both levels with `make -j3 signoff` from a clean clone of commit `fd6622d` with
 an empty build folder. The lane gives SIGNOFF PASS. The top gives SIGNOFF OPEN: its 27 other checks pass, and
-two stand open in `signoff/pending`. The first is the outline goal: the top's die is 40,208 um2 against the
+two stood open in `signoff/pending`. The first is the outline goal: the top's die is 40,208 um2 against the
 goal of at most 36,700 um2 in the locked limits, and four attempts within the goal missed it (run R13). The
 second was the record of its figures, whose cell area and wire length moved from R12's; a second sign-off
 run of the top with `--record` wrote R15's figures to `runs/signoff.csv`, and its pending row was removed, so
-the outline goal is the one open item of the top. The top is therefore not signed off at its frozen outline. Two of the project's own checks fail: the power ratios, where one busy pipe per
-lane takes 60.1% of full-load standard-cell power against the 60% limit, and the flat timing check, which
+the outline goal is the one open item of the top. The top is therefore not signed off at its frozen outline.
+Two of the project's own checks fail: the power ratios, where one busy pipe per lane takes 60.1% of full-load standard-cell power against the 60% limit, and the flat timing check, which
 counts 76 slew misses inside the lanes against the top's 280 ps limit where the lane's own limit is 320 ps
 (below, and run R15). The last run in which both levels gave SIGNOFF PASS is R12, before the goal was locked.
 
@@ -28,8 +28,8 @@ lane and 36,700 um2 for the die (specification, section 10.5). The built outline
 
 | Outline | Size | Area | Utilization |
 |---|---|---|---|
-| Die (`flufftail`) | 240.192 x 167.4 um | 40,208 um2 (core 240.192 x 166.32 um, 39,949 um2) | strip 32.5%, die 44.7% placed (R12) |
-| Lane (`fma_lane`) | 56.16 x 125.28 um | 7,036 um2 (core 6,781 um2) | 54.8% placed (R12) |
+| Die (`flufftail`) | 240.192 x 167.4 um | 40,208 um2 (core 240.192 x 166.32 um, 39,949 um2) | strip 32.6%, die 44.8% placed (R15) |
+| Lane (`fma_lane`) | 56.16 x 125.28 um | 7,036 um2 (core 6,781 um2) | 54.9% placed (R15) |
 
 The strip stands below 53% because its height is set by its routing (specification, section 10.4). Coverage
 runs in CI from the freeze.
