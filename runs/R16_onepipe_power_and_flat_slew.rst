@@ -172,6 +172,12 @@ Wire length                         134,537 um     -              137,232 um
 Mutants                             27/30, 15/20   27/30, 15/20   27/30, 15/20
 =================================== ============== ============== ==============
 
+When ``make -j3 signoff`` was started again to finish the top (section 5.2), it ran the lane's sign-off a
+third time over the same databases, against the renewed figures, and that run passed every check, the record
+included::
+
+    SIGNOFF PASS fma_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 5.2 Top
 -------
 

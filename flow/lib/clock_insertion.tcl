@@ -121,6 +121,43 @@ foreach lane $lanes {
     puts [format "%s clock pin: %.1f ps" $lane $pin_arrival]
 }
 
+# Skew inside each level, and the units that set it. A unit is the first
+# instance in a sink's path, with the instance below it where that is one too,
+# and the indices taken out: g_pipe[].u_pipe, u_collector, u_issue.u_inflight.
+proc unit_of {name} {
+    regsub {^u_lane\d+/} $name {} name
+    set parts [split [string range $name 0 [expr {[string last / $name] - 1}]] .]
+    if {[llength $parts] == 1} {
+        set unit "(registers of the level itself)"
+    } elseif {[llength $parts] > 2 && [regexp {^[ug]_} [lindex $parts 1]]} {
+        set unit [join [lrange $parts 0 1] .]
+    } else {
+        set unit [lindex $parts 0]
+    }
+    regsub -all {\[\d+\]} $unit {[]} unit
+    regsub {_reg$} $unit {} unit
+    return $unit
+}
+puts $handle "\nSkew inside each level on clk, and its units (earliest first)"
+set levels [dict create]
+foreach entry [dict get $arrivals clk] { dict lappend levels [lindex $entry 2] $entry }
+foreach level [lsort [dict keys $levels]] {
+    set entries [dict get $levels $level]
+    lassign [spread $entries] low mean high count
+    puts $handle [format "\n%-8s %6d sinks %8.1f to %8.1f ps, skew %6.1f ps" $level $count $low $high [expr {$high - $low}]]
+    if {$level ne "top"} {
+        figure ${level}_skew_ps [format %.1f [expr {$high - $low}]] none 1
+    }
+    set units [dict create]
+    foreach entry $entries { dict lappend units [unit_of [lindex $entry 1]] $entry }
+    set rows {}
+    foreach unit [dict keys $units] { lappend rows [list $unit {*}[spread [dict get $units $unit]]] }
+    foreach row [lsort -real -index 1 $rows] {
+        lassign $row unit low mean high count
+        puts $handle [format "  %-44s %6d %8.1f %8.1f %8.1f" $unit $count $low $mean $high]
+    }
+}
+
 puts $handle "\nSinks without a clock arrival: [llength $unclocked]"
 foreach name $unclocked { puts $handle "  $name" }
 close $handle
