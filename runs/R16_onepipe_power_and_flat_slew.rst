@@ -206,3 +206,55 @@ R16                             39.311 mW      23.234 mW      1.895 mW       59.
 R15's final netlists gave 60.1% and 6.5%, 0.3 and 0.5 points above this measure. The two changes take 0.64 mW
 from full load and 0.67 mW from the one-pipe run, and the idle run falls by 0.52 mW, which is the bench's noise
 on ``ld_data`` that no longer reaches the lanes. The one-pipe ratio gains 0.7 points, short of the 58% goal.
+
+7. Lane clock skew: the two measures
+====================================
+
+The lane's sign-off gives a clock skew figure of 59.4 ps (R16), against the specification's lane budget of 50
+ps, which was set on R12's nominal measure of 48.2 ps. The nominal measure was taken again on R16's final
+lane alone, in one session at SS with the extracted parasitics and the derates removed, as the flat clock
+check takes them (the script is not in the repository): the registers' clock pins lie between 250.8 and
+309.7 ps, 59.0 ps of skew, and the eight macro clock pins between 266.6 and 291.4 ps. The two measures agree
+within 0.4 ps, so the lane misses its 50 ps budget on both.
+
+The clock insertion check now gives the skew inside each level and the units that set it. On R15's final
+netlists at SS every lane spans 58.2 ps: its pipes' registers come first (from 309.1 ps in ``u_lane0``, whose
+clock pin is reached at 101.3 ps), and its load buffer last (the 128 entry registers and 4 entry flags at
+up to 367.3 ps), since the load buffer hangs on the lane's root clock ahead of the block gate and its branch
+is balanced by delay buffers. The top spans 81.5 ps,
+from the issue and head slots (319.7 ps) to the in-flight table and write control (401.2 ps).
+
+On R16's lane alone the same split holds: the pipes' first stage at 250.8 ps, the rest of the lane up to
+302.1 ps, and the load buffer at 307.2 to 309.7 ps. Without the load buffer the lane would span 51.3 ps, so
+both ends of the lane's tree hold it over the budget.
+
+8. Lane clock tree without the 12-drive buffer (trial)
+======================================================
+
+The lane's tree builder may choose BUFx4, BUFx8 and BUFx12f. To see what the strongest buffer costs, the
+lane's clock tree stage was run twice from R16's placed lane at 4 threads, once as committed and once with
+BUFx4 and BUFx8 only (the root buffer stays BUFx12f). The figures are the stage's own, with placement
+parasitics and the derates; the power is a proxy at TT with every clock gate taken as open, so it counts
+the whole tree as if ungated, and the trunk row counts the buffers from the clock pin through the block gate
+down to the other gates.
+
+=================================== ============== ==============
+Figure (lane, clock tree stage)     As committed   No BUFx12f
+=================================== ============== ==============
+Skew at SS (derated)                97.7 ps        86.3 ps
+Latest arrival at SS                319.6 ps       305.8 ps
+Setup after repair, SS and FF       -6.8 ps        +2.6 ps
+Hold after repair, SS and FF        +14.3 ps       +14.6 ps
+Delay buffer runs, their buffers    4, 20          3, 19 (1 kept)
+Clock power, whole tree, TT         3.775 mW       3.462 mW
+Trunk cells and their power, TT     65, 0.291 mW   61, 0.271 mW
+Global route: overflow              0              0
+Global route: setup, hold           +11.3, +14.9   +11.1, +15.1
+Global route: clock power, TT       3.817 mW       3.484 mW
+=================================== ============== ==============
+
+Without the 12-drive buffer the lane's tree comes out shorter, with less skew and 8% less clock power in
+the proxy, and setup after the stage's repair improves. The trunk, which runs in every run, changes little
+(20 uW a lane). Global route gives both the same slack within 0.3 ps and no overflow. The trial was not taken further than global route,
+its effect on the one-pipe ratio was not measured with the bench's activity, and the change is not in the
+flow.
