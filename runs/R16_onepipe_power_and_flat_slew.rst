@@ -186,7 +186,160 @@ put in 1,065 hold buffers (R15: 953), and global route gave setup +12.4 ps and h
 (R15: +14.1 ps and +6.6 ps). The detailed route ended with 0 violations after 141 minutes, against 104 in R15,
 while the CI checks and the power estimates of section 6 shared the machine. The ECO stage read setup -33.0 ps
 and hold +4.5 ps on the extracted routing (R15: +2.1 ps and +0.1 ps), repaired them to +11.5 ps and +8.2 ps
-with 118 hold buffers, changed 302 nets, and was routing the whole top again when this record was written.
+with 118 hold buffers, changed 302 nets, and routed the whole top again.
+
+The machine stopped the run during that route. ``make -j3 signoff`` was started again in the same clone and
+build folder; the content stamps took every stage up to the top's detailed route as built, and the ECO stage
+ran again from its start with the same repair (-33.0 ps to +11.5 ps, 118 hold buffers, 302 nets). Its route
+with 14 threads took 163 minutes: it stood at 77 to 81 violations through the sixth to eighth passes, much
+of them on one thread, and ended with 0 violations after 14 passes.
+
+The top's whole sign-off then passed every check but two::
+
+    PASS  drc          3 of 3 items passed, 1011 s
+    PASS  mutants      2 of 2 items passed, 1031 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        1 of 2 items passed, 0 s
+            fail die_area_um2: 40208 (at most 36700) [open: ...]
+    FAIL  record       22 of 23 items passed, 0 s
+            fail wire_length_um: 2.1234e+05, recorded as 2.0802e+05 (within 4.16e+03)
+    SIGNOFF FAIL flufftail (not signed off): 27 passed; failed: record; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The wire length rose 2.1% over R15's recorded figure with the ECO's new route. The top's sign-off was run
+again on the same databases with ``--record``, which wrote the top's R16 figures to ``runs/signoff.csv``
+and gave::
+
+    OPEN  goals        1 of 2 items passed, 0 s
+    SIGNOFF OPEN flufftail (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The outline goal is the top's one open item, as it stands in ``signoff/pending``.
+
+=================================== ============== ==============
+Figure (sign-off)                   R15            R16
+=================================== ============== ==============
+Setup, func SS                      +13.6 ps       +13.8 ps
+Hold, func FF                       +8.5 ps        +7.7 ps
+Power (TT, workload)                62.88 mW       62.25 mW
+Cell area (top level)               2,779 um2      2,807 um2
+Wire length                         208,023 um     212,340 um
+Synthesis cells (sign-off's count)  16,789         17,019
+Router violations, DRC              0, 0           0, 0
+=================================== ============== ==============
+
+5.3 Own checks
+--------------
+
+``make -j3 signoff`` ran every own check on the final databases beside the top's sign-off. The results are
+given in the following table.
+
+======================== ======== ==================================================================
+Check                    Result   Figures
+======================== ======== ==================================================================
+scan-shift-fma_lane      PASS     4 chains, 2,321 flops
+scan-shift-flufftail     PASS     20 chains, 11,949 flops
+reset-sim-fma_lane       PASS     0 of 8 macro enables and 0 of 62 clock gate enables unknown
+reset-sim-flufftail      PASS     0 of 4 control outputs, 0 of 337 clock gate enables unknown
+flat-timing              FAIL     func: setup +13.8 ps and hold +2.1 ps at SS, setup +308.3 ps and
+                                  hold -3.3 ps (TNS -35.6 ps) at FF; shift: hold +30.6 ps (SS) and
+                                  +7.7 ps (FF); no top or lane slew miss
+clock-insertion          FAIL     ``clk`` 311.1 to 429.0 ps at SS, skew 117.9 ps against 100 ps; the
+                                  FF session did not run after the SS miss
+lane-input-slew          PASS     setup +20.2 ps (SS), hold +12.7 ps (FF), no slew miss
+gating, both levels      PASS     lane 100% (each pipe 100%), top's own flops 98.6%, block 99.7%
+vt, both levels          PASS     SLVT 14.9% of the lane's 19,785 cells, 15.8% of the block's 99,032
+utilization, both levels PASS     lane 54.9%, strip 32.8% at placement
+bank-enables             PASS     RTL: no read, write or clock pulse without an access at 19 macros
+bank-enables-final       PASS     the same on the final netlists of both levels
+power-ratios             PASS     idle 5.3%, one pipe 59.4% (limit 60%) of full-load standard-cell
+                                  power at TT
+======================== ======== ==================================================================
+
+The clock insertion check's FF session was run afterwards alone, with the units table of commit ``d6ab8be``:
+``clk`` 211.0 to 278.2 ps, skew 67.2 ps, which passes.
+
+5.4 The two misses: the top's clock tree
+----------------------------------------
+
+Both misses come from the top's clock tree, which runs later against the lanes than in R15. The clock
+insertion report gives the following arrivals at SS (nominal).
+
+==================================== ============== ==============
+Arrival at SS                        R15            R16
+==================================== ============== ==============
+Top's sinks                          319.7-401.2    357.3-429.0
+Lanes' sinks                         302.0-374.4    311.1-397.1
+Lane clock pins                      94.6-114.0     101.8-132.5
+Mean over all sinks                  345.8          363.8
+Top's own mean                       364.5          393.0
+Lane model's longest clock path      266.5          280.2
+Flat skew                            99.3           117.9
+==================================== ============== ==============
+
+- The top's branch is delayed as a whole to the lanes' insertion delay, which the tree builder takes from the
+  lane model's longest clock path. With the lane's trimmed delay buffers that path is 280.2 ps at SS against
+  R15's 266.5 ps, and the top's sinks moved later with it. The latest are the in-flight table's registers at
+  429.0 ps.
+- The tree builder put delay buffers on the clock of lanes 1 and 2 (two and three BUFx12f), which sit nearest
+  the clock port, to balance them against lanes 0 and 3. After routing, at SS, that over-delays them: the lane
+  clock pins spread over 30.7 ps against the 20 ps budget (R15: 19.4 ps), with lane 2 latest at 132.5 ps. At
+  FF they spread over 13.7 ps.
+- The earliest sinks are lane 3's pipe registers at 311.1 ps, so the flat skew is 117.9 ps.
+- The flat hold miss is on the path from ``scan_en`` to the scan enables of the queue's spare-pair registers
+  (14 endpoints, -1.2 to -3.3 ps at FF). Input budgets count from the mean clock arrival, and in the flat
+  session that mean takes in the lanes' earlier registers: at FF the top's registers average 255.2 ps, 13.3 ps
+  after the flat mean of 241.9 ps (R15: 7.9 ps). The worst path's input starts at 220.9 ps and its register
+  is clocked at 263.2 ps (both derated). The top's own sign-off, which reads its own mean, gives hold +7.7 ps.
+
+The next top run needs its tree balanced to the lanes' routed arrival, not to the model's longest path
+alone, and its lane clock pins matched after routing. No ECO was run on R16's top for these, since each
+change to its routing means routing the whole top again (163 minutes in R16).
+
+5.5 Views
+---------
+
+``make views`` and ``make views-check`` ran on R16's final databases and passed every check (16 of 16): the
+GDS, LEF, Liberty, SDC and pin order of both levels read back (489 and 319 pins; 55,581 and 45,814 instances
+in the GDS agree, the four lanes merged), and the top on the lane's models against the flat top at SS and FF
+in both modes. With the hand-off SDC at SS in ``func``, the worst port slack is +51.8 ps at the load link's
+inputs (``scripts/port_slack.py``).
+
+5.6 Power
+---------
+
+``make power-ratios`` on R16's final netlists gave the following at TT with the bench's activity. Every
+figure rests on the macros' typical-only views and is an estimate.
+
+======================== ============== ============== ==============
+Run                      R15 cells      R16 cells      R16 with macros
+======================== ============== ============== ==============
+Full load (workload)     40.517 mW      39.895 mW      42.344 mW
+One pipe per lane        24.348 mW      23.691 mW      26.140 mW
+Idle                     2.630 mW       2.121 mW       4.571 mW
+One pipe / full load     60.1%          59.4%          -
+Idle / full load         6.5%           5.3%           -
+======================== ============== ============== ==============
+
+The one-pipe ratio meets the 60% limit again, 0.7 points lower than R15's, as the placed-view estimate of
+section 6 foretold; the goal of 58% is not met. ``make power-breakdown`` (run on R16's power dumps with the
+scripts of commit ``33681c7``) gives the following rows where they moved from R15's (section 2).
+
+=================================== ======= ========= ========= ========= ========= =========
+Group (R16)                         Cells   Full mW   One mW    Idle mW   One/full  One-60%
+=================================== ======= ========= ========= ========= ========= =========
+lanes, registers                    9,284   9.589     5.040     0.030     52.6%     -0.714
+lanes, clock buffers                1,348   6.974     4.184     0.238     60.0%     -0.001
+top, clock buffers                  462     2.049     1.598     0.437     78.0%     +0.368
+lanes, clock delay buffers          152     0.979     0.978     0.159     99.9%     +0.391
+top, clock delay buffers            59      0.500     0.500     0.500     100.0%    +0.200
+lanes, hold buffers                 7,596   0.652     0.489     0.008     75.0%     +0.098
+Total                               99,032  39.895    23.691    2.121     59.4%     -0.246
+=================================== ======= ========= ========= ========= ========= =========
+
+The lanes' delay buffers fell from 1.278 to 0.979 mW in every run, and the load data held at the top took
+the lanes' registers and hold buffers down in the idle run (0.147 to 0.030 mW and 0.275 to 0.008 mW). The
+top's delay buffers rose from 49 to 59 cells and from 0.404 to 0.500 mW, with its branch delayed to the
+lane's longer clock path (section 5.4). The lanes' trunk below the block gate still takes 1.997 of its
+2.077 mW with one pipe busy.
 
 6. One-pipe power estimate
 ==========================

@@ -7,19 +7,19 @@ flufftail,bench_idle_start_ns,1320
 flufftail,bench_onepipe_fma_per_cycle,3.556
 flufftail,bench_onepipe_fma_per_cycle_end_ns,2531.3
 flufftail,bench_onepipe_fma_per_cycle_start_ns,1981
-flufftail,cell_area_um2,2778.99
+flufftail,cell_area_um2,2807.13
 flufftail,core_area_um2,39948.7
 flufftail,die_area_um2,40208.1
 flufftail,excepted_endpoints,470
 flufftail,exceptions,12
-flufftail,hold_slack_ns,0.00851
+flufftail,hold_slack_ns,0.007689
 flufftail,max_delays_ns,11.176
 flufftail,period_ns,1.176
-flufftail,power_mw,62.8777
-flufftail,setup_slack_ns,0.013606
-flufftail,synth_cells,16789
+flufftail,power_mw,62.2542
+flufftail,setup_slack_ns,0.0138
+flufftail,synth_cells,17019
 flufftail,timed_endpoints,16732
-flufftail,wire_length_um,208023
+flufftail,wire_length_um,212344
 fma_lane,bench_fma_per_cycle,7.111
 fma_lane,bench_fma_per_cycle_end_ns,3471
 fma_lane,bench_fma_per_cycle_start_ns,2920.6
