@@ -10,18 +10,17 @@ four lane partitions (``fma_lane``, instances ``u_lane0`` to ``u_lane3`` from we
 (``flufftail``), and it is placed in the chip as one macro. Its function, ports and registers are given in the
 specification and in the interface specification.
 
-The figures below come from run R15, a ``make -j3 signoff`` of both levels from a clean checkout of commit
-``fd6622d``, unless another run is named. In R15 the lane gave SIGNOFF PASS. The top gave SIGNOFF OPEN: its
-27 other checks passed, and two stood open in the sign-off, the outline goal and the record of its figures,
-which was then renewed from R15, so the outline goal is the one open item.
-The block is therefore not signed off at its frozen outline, because its die of 40,208 um2 exceeds the
-outline goal of 36,700 um2. The last run in which both levels gave SIGNOFF PASS is R12, before the goal was
-locked. Figures that rest on the memory macros' typical-only views are marked as estimates (section 10).
+The figures below come from run R16, a ``make -j3 signoff`` of both levels from a clean checkout of commit
+``1ca8a00``, unless another run is named. In R16 the lane gave SIGNOFF PASS. The top gave SIGNOFF OPEN, open
+only on its outline goal, on its second run over the same databases, which recorded its moved figures. The
+block is therefore not signed off at its frozen outline, because its die of 40,208 um2 exceeds the outline
+goal of 36,700 um2. Two of the project's own checks fail on R16, both from the top's clock tree: the flat
+clock skew at SS (section 4.1) and flat hold at FF (section 5.2). The last run in which both levels gave
+SIGNOFF PASS is R12, before the goal was locked. Figures that rest on the memory macros' typical-only views
+are marked as estimates (section 10).
 
 Commit ``1ca8a00`` changes the top's RTL once since the freeze: the top holds the lanes' load data at zero
-while ``ld_valid`` is low, with the same cycle behaviour at the ports. Its run R16 gave the lane's figures of
-the README, and its top was still being built when this datasheet was written, so the top's and the block's
-figures here are R15's, from the RTL before the change.
+while ``ld_valid`` is low, with the same cycle behaviour at the ports.
 
 1.1 Hand-off views
 ------------------
@@ -153,10 +152,10 @@ grid at three points across each pad on every M9 strap beneath it.
 ======= ========================= ========== ============= ==========
 Level   Power (sign-off, TT)      Rail       Drop          Limit
 ======= ========================= ========== ============= ==========
-Top     62.88 mW                  VDD        0.85%         1.6%
-Top     62.88 mW                  VSS        1.24%         1.6%
-Lane    13.36 mW                  VDD        0.14%         0.8%
-Lane    13.36 mW                  VSS        0.20%         0.8%
+Top     62.25 mW                  VDD        0.84%         1.6%
+Top     62.25 mW                  VSS        1.23%         1.6%
+Lane    13.16 mW                  VDD        0.14%         0.8%
+Lane    13.16 mW                  VSS        0.20%         0.8%
 ======= ========================= ========== ============= ==========
 
 4. Clocks
@@ -173,32 +172,36 @@ following table.
 =================== ========== ========== ========== ==========
 Figure              clk SS     clk FF     clk_reg SS clk_reg FF
 =================== ========== ========== ========== ==========
-Earliest sink       302.0 ps   204.6 ps   97.4 ps    60.4 ps
-Mean                345.8 ps   229.0 ps   98.4 ps    61.2 ps
-Latest sink         401.2 ps   259.2 ps   99.7 ps    62.3 ps
-Skew                99.3 ps    54.6 ps    2.3 ps     1.9 ps
-Lane clock pins     94.6 to    70.8 to    -          -
-                    114.0 ps   77.6 ps
+Earliest sink       311.1 ps   211.0 ps   98.4 ps    60.8 ps
+Mean                363.8 ps   241.9 ps   99.7 ps    61.9 ps
+Latest sink         429.0 ps   278.2 ps   100.5 ps   63.2 ps
+Skew                117.9 ps   67.2 ps    2.1 ps     2.3 ps
+Lane clock pins     101.8 to   76.8 to    -          -
+                    132.5 ps   90.5 ps
 =================== ========== ========== ========== ==========
 
 The limits are 595 ps of insertion delay and 100 ps of skew for ``clk`` at SS, and the neighbouring blocks
-balance to this 595 ps figure. The block's latest sink arrives 193.8 ps before it at SS, and the skew leaves
-0.7 ps against its limit. Insertion delay and
-skew were not measured at TT. The figures touch the macros' clock pins, so they are estimates (section 10).
+balance to this 595 ps figure. The block's latest sink arrives 166.0 ps before it at SS, but the skew of
+117.9 ps **misses its limit** by 17.9 ps (R15: 99.3 ps). The top's registers run from 357.3 to 429.0 ps and the
+lanes' from 311.1 to 397.1 ps; the top's tree was balanced to the lane model's longest clock path, which is
+13.7 ps longer than in R15, and its lane clock pins spread over 30.7 ps (run R16, section 5.4). The FF figures
+were taken in a session of their own after the SS session failed. Insertion delay and skew were not
+measured at TT. The figures touch the macros' clock pins, so they are estimates (section 10).
 
 4.2 Reference of the port budgets
 ---------------------------------
 
 The port budgets count from the mean clock arrival at the block's registers (interface specification,
 Ports, section 1). In the block's sign-off and in its SDC this is the arrival at the register nearest the
-mean over the top's registers, ``u_issue.u_write_control.write_source[4]_reg``. The mean arrivals of the
-sign-off are given in the following table.
+mean over the top's registers, ``u_issue.u_scoreboard.g_row[5].bits[20]_reg`` for ``clk`` (R16). The mean
+arrivals of the sign-off are given in the following table (R16; R15 gave 359.6, 277.1 and 234.1 ps for
+``clk``).
 
 ========== ========== ========== ==========
 Clock      SS         TT         FF
 ========== ========== ========== ==========
-clk        359.6 ps   277.1 ps   234.1 ps
-clk_reg    94.9 ps    71.7 ps    59.7 ps
+clk        388.9 ps   298.9 ps   252.0 ps
+clk_reg    96.2 ps    72.6 ps    60.4 ps
 ========== ========== ========== ==========
 
 5. Port timing
@@ -225,22 +228,22 @@ Test ports on ``clk``                25% of the ``clk`` period outside (294 ps i
 ==================================== =========================================================================
 
 The worst slack at each interface's ports, read with the hand-off SDC at SS in ``func``, is given in the
-following table (section 9). These figures are R12's, and they were not measured again in R15.
+following table (section 9), from R16's views by ``scripts/port_slack.py``.
 
 ============================== ======= ============== ==============
 Interface                      Ports   Setup (ps)     Hold (ps)
 ============================== ======= ============== ==============
-Scheduler link, inputs         93      +312.3         +86.2
-``sched_ready``                1       +540.6         +104.9
-Load link and store credit,    144     +69.2          +36.0
+Scheduler link, inputs         93      +295.3         +87.3
+``sched_ready``                1       +518.9         +125.5
+Load link and store credit,    144     +51.8          +67.6
 inputs
-Load credit and store link,    130     +337.9         +87.6
+Load credit and store link,    130     +317.3         +76.1
 outputs
-Register port, inputs          42      +5,787.0       +68.4
-Register port, outputs         33      +5,828.1       +94.0
-Test inputs                    22      +42.9          +49.4
-Scan outputs                   20      +387.8         +85.5
-``rst_n``, ``rst_reg_n``       2       +756.9         not checked
+Register port, inputs          42      +5,783.6       +42.0
+Register port, outputs         33      +5,808.7       +97.5
+Test inputs                    22      +57.8          +30.6
+Scan outputs                   20      +445.4         +97.8
+``rst_n``, ``rst_reg_n``       2       +753.6         not checked
 ============================== ======= ============== ==============
 
 5.2 Timing models
@@ -270,25 +273,28 @@ its worst input slack was +69.2 ps at the load link.
 The top was timed on the lane's models and compared pin by pin with the flat top, in which the lanes are
 their netlists and SPEF views (section 9). The slack at the lane pins is given in the following table, for
 the pins at the lane's ports (port) and for those that top registers drive or read (register), where a
-positive difference means that the model reads more slack than the flat top (R15, ``func``).
+positive difference means that the model reads more slack than the flat top (R16, ``func``).
 
 ======= ========= ====== ============ ============ ===================== ==============================
 Corner  Group     Check  Flat worst   Model worst  Model minus flat      Most optimistic pin
 ======= ========= ====== ============ ============ ===================== ==============================
-SS      port      setup  +160.2 ps    +131.1 ps    -66.1 to +17.3 ps     ``u_lane0/scan_out[1]``
-SS      port      hold   +78.7 ps     +95.7 ps     -2.7 to +50.8 ps      ``u_lane0/ld_data[29]``
-SS      register  setup  +349.1 ps    +333.7 ps    -49.5 to +12.3 ps     ``u_lane2/uniform_data[58]``
-SS      register  hold   +178.4 ps    +173.2 ps    -53.8 to +26.6 ps     ``u_lane3/load_entry[1]``
-FF      port      setup  +379.0 ps    +350.9 ps    -42.2 to +11.4 ps     ``u_lane0/scan_out[3]``
-FF      port      hold   +18.6 ps     +45.6 ps     -2.3 to +28.2 ps      ``u_lane0/ld_data[29]``
-FF      register  setup  +559.2 ps    +542.5 ps    -34.0 to +3.3 ps      ``u_lane0/launch_control[6]``
-FF      register  hold   +72.1 ps     +74.1 ps     -35.7 to +16.2 ps     ``u_lane3/load_entry[1]``
+SS      port      setup  +121.5 ps    +51.8 ps     -74.7 to +29.1 ps     ``u_lane0/scan_out[0]``
+SS      port      hold   +83.2 ps     +76.1 ps     -12.7 to +59.1 ps     ``u_lane0/ld_data[11]``
+SS      register  setup  +290.3 ps    +288.9 ps    -55.2 to +18.4 ps     ``u_lane2/read_enable[0]``
+SS      register  hold   +169.7 ps    +177.8 ps    -59.7 to +24.5 ps     ``u_lane3/read_address[10]``
+FF      port      setup  +313.0 ps    +273.7 ps    -41.8 to +11.8 ps     ``u_lane0/scan_out[3]``
+FF      port      hold   +29.2 ps     +38.3 ps     -3.4 to +29.0 ps      ``u_lane0/ld_data[11]``
+FF      register  setup  +534.5 ps    +528.5 ps    -29.3 to +6.6 ps      ``u_lane0/read_address[23]``
+FF      register  hold   +76.3 ps     +82.6 ps     -37.5 to +13.0 ps     ``u_lane3/read_address[10]``
 ======= ========= ====== ============ ============ ===================== ==============================
 
-The model can read up to 50.8 ps more hold slack than the flat top, because it takes the lane's clock pin at
-an ideal edge and each check as a single value. The lane boundary is therefore signed off by the flat timing
-of both levels (``make flat-timing``), which gives a hold slack of +25.7 ps at SS and +4.1 ps at FF in
-``func`` (R15). The block's own models were not compared with a flat chip, and their accuracy at the block's
+The model can read up to 59.1 ps more hold slack than the flat top, because it takes the lane's clock pin at
+an ideal edge and each check as a single value. The lane boundary is therefore judged by the flat timing of
+both levels (``make flat-timing``), which gives a hold slack of +2.1 ps at SS and **-3.3 ps at FF** in
+``func`` (R16; R15: +25.7 and +4.1 ps). The FF miss lies inside the top, from ``scan_en`` to the scan enables
+of 14 of the queue's spare-pair registers: input budgets count from the mean clock arrival, which in the
+flat session takes in the lanes' earlier registers, so the flat session starts ``scan_en`` 13.3 ps earlier
+against the top's registers than the top's own sign-off does, which gives hold +7.7 ps. The block's own models were not compared with a flat chip, and their accuracy at the block's
 ports was not measured.
 
 6. Resets
@@ -301,7 +307,7 @@ lengths, the effects of each reset alone and the first edges at which transfers 
 the specification (Resets, section 7.2) and in the interface specification (Resets,
 section 6, and Ordering and outcomes, section 5). ``rst_n`` is shared with the warp scheduler and the
 load-store unit, and no credit is owed around it. The testbench passes 8 of 8 runs at both levels with the
-resets at their minimum lengths (R15).
+resets at their minimum lengths (R16).
 
 7. Scan
 =======
@@ -331,40 +337,41 @@ Port             Value
 ``rst_reg_n``    1
 ================ ========
 
-The shift simulation passes through every chain of the final netlists (``make scan-shift-flufftail``, R15).
-Flat timing in ``shift`` closes with a hold slack of +30.5 ps at SS and +8.5 ps at FF, and sign-off gives a
-setup slack of +1,016.9 ps at SS (R15).
+The shift simulation passes through every chain of the final netlists (``make scan-shift-flufftail``, R16).
+Flat timing in ``shift`` closes with a hold slack of +30.6 ps at SS and +7.7 ps at FF, and sign-off gives a
+setup slack of +1,014.3 ps at SS (R16).
 
 8. Power
 ========
 
 The standard-cell power of the block at TT, from ``make power-ratios`` on the final netlists of both levels
-with the activity of the testbench's runs, is given in the following table (R15). The macros add 2.449 mW in
+with the activity of the testbench's runs, is given in the following table (R16). The macros add 2.449 mW in
 each run. Every figure is an estimate (section 10).
 
 ============================= ================ ============== ================
 Load                          Standard cells   With macros    Ratio
 ============================= ================ ============== ================
-Full load (sustained window)  40.517 mW        42.966 mW      100%
-One pipe per lane busy        24.348 mW        26.797 mW      60.1% (limit 60%)
-Idle                          2.630 mW         5.079 mW       6.5% (limit 15%)
+Full load (sustained window)  39.895 mW        42.344 mW      100%
+One pipe per lane busy        23.691 mW        26.140 mW      59.4% (limit 60%)
+Idle                          2.121 mW         4.571 mW       5.3% (limit 15%)
 ============================= ================ ============== ================
 
-The one-pipe ratio of 60.1% misses the 60% limit on the current flow (R12 gave 59.998%), and it stands open.
+Both ratios meet their limits (R15 gave 60.1% and 6.5% before the changes of commit ``1ca8a00``). The
+project's goal of 58% for one pipe is not met; ``make power-breakdown`` gives where each run's power goes.
 
 The sign-off's figure for the sustained workload at TT, on which the IR drop of section 3.2 rests, is
-62.88 mW for the block and 13.36 mW for a lane (R15), with each memory macro counted at 1.0 mW at one access per
-cycle. Power was not measured at SS or FF.
+62.25 mW for the block and 13.16 mW for a lane (R16), with each memory macro counted at 1.0 mW at one access
+per cycle. Power was not measured at SS or FF.
 
 9. Views read back
 ==================
 
 ``make views-check`` reads every view back in a fresh session of the tool named in the following table, and
-it fails if any check fails. Each check was seen to fail on a bad input. The results are those of the R15
-views.
+it fails if any check fails. Each check was seen to fail on a bad input. The results are those of the R16
+views, on which all 16 checks passed.
 
 ============= ========= ============================================ ============================================
-View          Tool      Compared with                                Result (R12; every check passed in R15)
+View          Tool      Compared with                                Result (R16)
 ============= ========= ============================================ ============================================
 Pin order     Python    the LEF's pins, edges, layers, directions    489 and 319 pins agree
                         and offsets
@@ -372,24 +379,24 @@ LEF           OpenROAD  the finished database: size, every pin's     both levels
                         shapes, supply pins, obstructions on every   and M6 (lane), obstructions on M1 to M9 and
                         layer that carries wiring                    M1 to M6
 GDS           KLayout   the DEF's instances of every master, the     one top cell each, 240.192 x 167.4 um and
-                        LEF's size, the lane's size, the obstructed  56.16 x 125.28 um, 57,572 and 45,965
+                        LEF's size, the lane's size, the obstructed  56.16 x 125.28 um, 55,581 and 45,814
                         metals                                       instances agree, 4 lanes merged, 50 and 34
                                                                      layers with shapes
 Liberty       OpenSTA   the pin order: every pin and direction, in   6 models per level load with 489 and 319
                         each corner and mode                         pins and both supplies
 SDC           OpenROAD  the project's constraints of each mode: the  identical in both modes at both levels, for
-                        slack figures and the slack at every port    example top setup +5.9 ps and hold +36.0 ps
+                        slack figures and the slack at every port    example top setup +13.8 ps and hold +30.6 ps
                                                                      (func, SS)
 Lane models,  OpenSTA   the flat top with the lane netlist and SPEF  section 5.2, within the 30 ps that the check
 top netlist                                                          allows at SS and FF in both modes
 and SPEF
 ============= ========= ============================================ ============================================
 
-The SDC read-back of R15 gives the same figures from the project's constraints and from the written SDC:
-setup +17.4 ps and hold +36.8 ps for the lane (with 280 ps at its data inputs), +13.6 ps and +30.5 ps for
-the top in ``func`` at SS, and +1,016.9 ps and +30.5 ps for the top in ``shift``. The flat session on the
-views gives the whole design the figures of ``make flat-timing`` (setup +13.6 ps and hold +25.7 ps at SS in
-``func``).
+The SDC read-back of R16 gives the same figures from the project's constraints and from the written SDC:
+setup +20.2 ps and hold +28.4 ps for the lane (with 280 ps at its data inputs), +13.8 ps and +30.6 ps for
+the top in ``func`` at SS, and +1,014.3 ps and +30.6 ps for the top in ``shift``. The flat session on the
+views gives the whole design the figures of ``make flat-timing`` (setup +13.8 ps and hold +2.1 ps at SS in
+``func``, and hold -3.3 ps at FF).
 
 10. Estimates on typical-only macro views
 =========================================

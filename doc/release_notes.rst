@@ -11,25 +11,25 @@ top to GDS with the top's ECO stage, the hand-off views and their read-back chec
 configuration with the locked limits, the project's own checks and the integration datasheet. Every result
 is rebuilt by ``make -j3 signoff`` and ``make views`` from a clean checkout with the installed tools.
 
-Release 1.0 has not been made, because the top is not signed off: its die exceeds the outline goal, and the
-one-pipe power ratio of R15 misses its limit. Run R16, ``make -j3 signoff`` of commit ``1ca8a00``, carries the
-two changes for the power ratio; its lane gave SIGNOFF PASS once its figures were recorded again, and its top
-was still being built when these notes were written. The last run with results at both levels is R15, ``make -j3 signoff`` from a clean checkout of commit ``fd6622d``
-with an empty build folder; the commits after it change only the pending list, the record of figures, the
-documents and the run records. The results of each level are given in the following table.
+Release 1.0 has not been made. Its run is R16, ``make -j3 signoff`` from a clean clone of commit ``1ca8a00``
+with an empty build folder (stopped once by the machine during the top's ECO route and taken up again in the
+same clone by the same command); the commits after it change only the documents, the run records, the record
+of sign-off figures, the clock insertion report's tables and two report scripts. The top is not signed off at
+its frozen outline, and two of the project's own checks fail on R16's top, both from its clock tree. The
+results of each level are given in the following table.
 
 =========== ======================================================== ===================================
 Level       Result                                                   Run
 =========== ======================================================== ===================================
-Lane        SIGNOFF PASS, 28 checks passed                           R15, ``fd6622d``
-Top         SIGNOFF OPEN, 27 checks passed; open on the outline      R15, ``fd6622d``
-            goal (40,208 um2 against 36,700 um2) and on the record
-            of its figures, which was then renewed from R15
-Own checks  all pass but two: the power ratios (one pipe 60.1%       R15, ``fd6622d``
-            against 60%) and the flat timing check (slew misses
-            inside the lanes judged against the top's 280 ps
-            limit)
-Views       built and read back, every check passed                  R15, ``fd6622d``
+Lane        SIGNOFF PASS, 28 checks passed                           R16, ``1ca8a00``
+Top         SIGNOFF OPEN, 27 checks passed; open on the outline      R16, ``1ca8a00``
+            goal (40,208 um2 against 36,700 um2), after the record
+            of its figures was renewed from R16
+Own checks  all pass but two: the flat clock skew (117.9 ps          R16, ``1ca8a00``
+            against 100 ps at SS) and flat hold at FF (-3.3 ps at
+            14 scan enables in the top's queue); the power ratios
+            pass (one pipe 59.4%, idle 5.3%)
+Views       built and read back, 16 of 16 checks passed              R16, ``1ca8a00``
 Both        SIGNOFF PASS, before the outline goal was locked         R12, ``b4d7c47``
 =========== ======================================================== ===================================
 
@@ -58,8 +58,8 @@ Run records                     ``runs/``
 The open items are listed in the README and in ``signoff/pending``. The main ones are the following:
 
 1. The top's outline goal of 36,700 um2 is missed by 3,508 um2 after four attempts (run R13).
-2. The flat timing check fails on slew misses at 19 pins inside each lane, at up to 305 ps against the top's
-   280 ps limit and under the lane's 320 ps (R15).
-3. The one-pipe power ratio is 60.1% against the 60% limit (R15; R12 gave 59.998%), and its goal of 58% is
-   not met.
-4. The flat clock skew is 99.3 ps against 100 ps at SS (R15).
+2. The flat clock skew is 117.9 ps against 100 ps at SS, and flat hold misses by 3.3 ps at FF (R16). Both come
+   from the top's clock tree, which was balanced to a longer lane clock path than in R15 and spreads the lane
+   clock pins over 30.7 ps (run R16, section 5.4).
+3. The one-pipe power ratio is 59.4% against the 60% limit (R16), and its goal of 58% is not met.
+4. The lane's clock skew is 59.0 ps against its budget of 50 ps (R16).

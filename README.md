@@ -7,22 +7,23 @@ is four hardened lane partitions (`fma_lane`, instances `u_lane0` to `u_lane3`) 
 (`flufftail`) that holds the operation queues, the issue stage, the uniform register file and the
 register port. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`.
 
-<img src="runs/flufftail_route.png" width="480" alt="Routed top, run R15">
+<img src="runs/flufftail_route.png" width="480" alt="Routed top, run R16">
 
-Two runs stand behind the figures below. R15 built both levels with `make -j3 signoff` from a clean clone of
-commit `fd6622d` with an empty build folder: the lane gave SIGNOFF PASS, and the top SIGNOFF OPEN, open only
-on its outline goal, which is missed (die 40,208 um2 against at most 36,700 um2 in the locked limits; four
-attempts within the goal missed it, run R13). R16 is the same command on commit `1ca8a00`, which adds two
-changes for the one-pipe power ratio that R15 missed: the top holds the lanes' load data at zero while
-`ld_valid` is low, and the lane's clock tree gives its single-load delay buffers a small cell, trimmed back to
-the built tree's arrivals. In R16 the lane gave SIGNOFF PASS once its moved figures were recorded again (the
-first sign-off run failed only on the record, wire length 2.0% over R12's). The top of R16 was still in its
-ECO stage when these figures were written, so every top and flat figure below is still R15's, from the RTL
-before the load-data change, and R16's one-pipe ratio is an estimate (59.1% on the top at global route with
-the lane's final netlist, where the same measure of R15 gives 59.8%). The top is not signed off at its
-frozen outline. The flat timing check now judges each pin's slew against its own level's limit and passes on
-R15's final netlists; the power-ratio check failed on R15 (60.1% against 60%). The last run in which both
-levels gave SIGNOFF PASS is R12, before the goal was locked.
+The figures below come from run R16, `make -j3 signoff` from a clean clone of commit `1ca8a00` with an empty
+build folder; the machine stopped it once during the top's ECO route, and the same command in the same clone
+went on from that stage. Commit `1ca8a00` holds the lanes' load data at zero while `ld_valid` is low and gives
+the lane's single-load clock delay buffers a small cell, both for the one-pipe power ratio. The commits after
+it change only the documents, the run records, the record of sign-off figures, two report scripts with their
+make target, and the clock insertion check's report, which now also gives the skew inside each level.
+
+In R16 the lane gave SIGNOFF PASS. The top gave SIGNOFF OPEN, open only on its outline goal, which is missed
+(die 40,208 um2 against at most 36,700 um2 in the locked limits; four attempts within the goal missed it, run
+R13), after its moved figures were recorded again. So the block is not signed off at its frozen outline. Two
+own checks fail on R16's top, both from its clock tree: the flat clock skew is 117.9 ps against 100 ps at SS,
+and flat hold at FF misses by 3.3 ps at 14 scan enables (R16 record, section 5.4). The power ratios pass: one
+busy pipe per lane takes 59.4% of full-load standard-cell power against the 60% limit (R15: 60.1%), short of
+the 58% goal, and idle 5.3%. Release 1.0 has not been made. The last run in which both levels gave SIGNOFF
+PASS is R12, before the goal was locked.
 
 ## RTL freeze
 
@@ -36,8 +37,8 @@ lane and 36,700 um2 for the die (specification, section 10.5). The built outline
 
 | Outline | Size | Area | Utilization |
 |---|---|---|---|
-| Die (`flufftail`) | 240.192 x 167.4 um | 40,208 um2 (core 240.192 x 166.32 um, 39,949 um2) | strip 32.6%, die 44.8% placed (R15) |
-| Lane (`fma_lane`) | 56.16 x 125.28 um | 7,036 um2 (core 6,781 um2) | 54.9% placed (R15) |
+| Die (`flufftail`) | 240.192 x 167.4 um | 40,208 um2 (core 240.192 x 166.32 um, 39,949 um2) | strip 32.8%, die 44.8% placed (R16) |
+| Lane (`fma_lane`) | 56.16 x 125.28 um | 7,036 um2 (core 6,781 um2) | 54.9% placed (R16) |
 
 The strip stands below 53% because its height is set by its routing (specification, section 10.4). Coverage
 runs in CI from the freeze.
@@ -45,43 +46,44 @@ runs in CI from the freeze.
 ## Targets and results
 
 The figures below come from the runs and commits named in the last columns (records in `runs/`). R12 was built
-from commit `b4d7c47`, R14 from `ad3048f` and R15 from `fd6622d`. Sign-off figures are from the whole `signoff run` of each level.
+from commit `b4d7c47`, R14 from `ad3048f`, R15 from `fd6622d` and R16 from `1ca8a00`. Sign-off figures are from the whole
+`signoff run` of each level.
 Figures that touch the fakeregfile macros rest on their typical-only views and are estimates.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Sustained rate | at least 7.0 lane-FMAs per cycle | 7.111 (bench run workload), 3.556 with one pipe per lane | R15 | `fd6622d` |
-| Testbench | every run passes | 8 of 8 runs at both levels, resets at their specified minimum lengths; the bench also checks the one-pipe run and a random collection block against the model's issue schedule | R15; top RTL of R16 by `signoff run --only` | `fd6622d`, `1ca8a00` |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels (top RTL of R16: 658 of 658 lines, 224 of 224 branches) | R15, R16 | `fd6622d`, `1ca8a00` |
-| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 15 of 20, top 28 of 30 and 18 of 20 (the same on R16's RTL); the 12 survivors leave every port unchanged in every cycle of the 8 runs | R15, R16 (figures), R12 and R14 (survivors) | `fd6622d`, `1ca8a00` |
-| Gate-level simulation | every run passes on the synthesized and final netlists | passes at both levels | R15 | `fd6622d` |
+| Sustained rate | at least 7.0 lane-FMAs per cycle | 7.111 (bench run workload), 3.556 with one pipe per lane | R16 | `1ca8a00` |
+| Testbench | every run passes | 8 of 8 runs at both levels, resets at their specified minimum lengths; the bench also checks the one-pipe run and a random collection block against the model's issue schedule | R16 | `1ca8a00` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels (top: 658 of 658 lines, 224 of 224 branches) | R16 | `1ca8a00` |
+| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 15 of 20, top 28 of 30 and 18 of 20; the 12 survivors leave every port unchanged in every cycle of the 8 runs | R16 (figures), R12 and R14 (survivors) | `1ca8a00` |
+| Gate-level simulation | every run passes on the synthesized and final netlists | passes at both levels | R16 | `1ca8a00` |
 | Latency, acceptance to bank write | at most 14 cycles | 12 (specification, section 4.1) | design | `73e1bdc` |
-| Lane cells | estimate 22,000 | 17,183 after synthesis (R16); 19,812 routed (R15) | R16, R15 | `1ca8a00`, `fd6622d` |
-| Top cells | estimate 11,500 | 16,789 after synthesis, the scoreboard about 5,500 | R01, R12 | `b4d7c47` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, on the second run over the same databases with `--record`; the first failed only on the record (wire length 137,232 um, 2.0% over R12's) | R16 | `1ca8a00` |
+| Lane cells | estimate 22,000 | 17,183 after synthesis, 19,785 routed | R16 | `1ca8a00` |
+| Top cells | estimate 11,500 | 17,026 after synthesis (R16), the scoreboard about 5,500 (R01) | R16, R01 | `1ca8a00` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, in `make signoff`'s run after the figures were recorded from R16 (the first run failed only on the record, wire length 2.0% over R12's) | R16 | `1ca8a00` |
 | Lane setup and hold, func and shift | 0 or better at SS and FF | setup +48.8 ps (func, SS), hold +12.7 ps (FF); worst slew 0.296 ns against 0.32 ns | R16 | `1ca8a00` |
 | Lane layout, DRC, LVS, equivalence | pass | pass (the kit has no antenna rules) | R16 | `1ca8a00` |
-| Lane at the top's slew guarantee | 0 or better with 280 ps at every data input, no slew miss | setup +17.4 ps (SS), hold +10.4 ps (FF), no slew miss | R15 | `fd6622d` |
+| Lane at the top's slew guarantee | 0 or better with 280 ps at every data input, no slew miss | setup +20.2 ps (SS), hold +12.7 ps (FF), no slew miss | R16 | `1ca8a00` |
 | Lane IR drop | 0.8% (lane share of 2.4%) | VDD 0.14%, VSS 0.20% at 13.16 mW (estimates: fakeregfile views) | R16 | `1ca8a00` |
-| Lane outline | at most 7,270 um2 | 7,036 um2 | R15 | `fd6622d` |
-| Lane clock tree, lane alone | 300 ps and 50 ps budgets | 250.8 to 299.0 ps at SS, 48.2 ps of skew, without derates (R12); the lane's sign-off gives a clock skew figure of 59.4 ps (R16; R15: 59.1 ps), which was not compared with the nominal measure, and 29.8 ps of port register skew | R12, R16 | `b4d7c47`, `1ca8a00` |
-| Core clock insertion and skew, flat | 595 ps, 100 ps | 401.2 ps and 99.3 ps at SS, 259.2 ps and 54.6 ps at FF, on the final netlists (estimates: fakeregfile views) | R15 | `fd6622d` |
-| Top outline | at most 36,700 um2 | 40,208 um2, open (four attempts within the goal missed) | R15, R13 | `fd6622d`, `c2eb673` |
-| Top routing | routed, no violation | 0 global route overflow, 0 router violations after the route and after the ECO's new route | R15 | `fd6622d` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, open on the outline goal and the record (both in the pending list); the figures were then recorded from R15 and the record row removed | R15 | `fd6622d` |
-| Top setup and hold | 0 or better at SS and FF | sign-off setup +13.6 ps (func, SS), hold +8.5 ps (FF); flat timing setup +13.6 ps, hold +25.7 ps (SS) and +4.1 ps (FF), shift hold +30.5 and +8.5 ps | R15 | `fd6622d` |
-| Flat timing check, own | no slack or slew miss in the flat block, each pin at its own level's slew limit | PASS in both modes at SS and FF on R15's final netlists, with the check of commit `856a78d`: no top or lane slew miss; 76 lane pins at SS (68 at FF) lie between the top's 280 ps and the lane's 320 ps, at up to 305.3 ps, on nets that the lane drives | R15 | `fd6622d` |
-| Top setup after the ECO repair (flow) | - | extracted +2.1 ps, after repair +21.3 ps, hold +8.3 ps; 277 nets changed, the whole top routed again to 0 violations in 95 minutes | R15 | `fd6622d` |
-| Top hold buffers at the tree | - | 953 with chains by clock gate and a 10 ps margin, against 3,506 in R12 | R15, R12 | `fd6622d` |
-| Top IR drop | 1.6% | VDD 0.85%, VSS 1.24% at 62.88 mW (estimates: fakeregfile views) | R15 | `fd6622d` |
-| Utilization at first placement | 53% lane and strip | lane 54.9%; strip 32.6% and die 44.8% at placement, the strip's 38.88 um height set by its routing | R15 | `fd6622d` |
-| SLVT share | at most 25% of cells | lane 14.8% of 19,812 cells, whole block 16.1% of 98,747 cells, routed | R15 | `fd6622d` |
-| Flops behind clock gates | at least 92% | lane 100% (each pipe 100%), top's own flops 98.6%, whole block 99.7% of 11,953, routed | R15 | `fd6622d` |
-| Scan chains | 20 chains, shifted through | 20 chains, 11,949 flops, pass on the routed netlists | R15 | `fd6622d` |
-| Four-state reset simulation | no control output unknown | passes on the routed netlists of both levels | R15 | `fd6622d` |
-| Hand-off views | built and read back | `make views-check` passes: GDS, LEF, Liberty, SDC and pin order of both levels, and the top on the lane's models against the flat top at SS and FF in both modes | R15 | `fd6622d` |
-| Bank enables | none without an access | none at 19 macros (16 lane banks, 2 queues, uniform) in the bench runs, on the RTL and on the final netlists | R15 | `fd6622d` |
-| Idle and one-pipe power | 15% and 60% of full load | R15: idle 6.5%, one pipe 60.1% (24.348 of 40.517 mW) of standard-cell power at TT on the final netlists, over the 60% limit. R16 estimate, top at global route with placement parasitics and the lane's final netlist: idle 4.8%, one pipe 59.1% (23.234 of 39.311 mW), where the same estimate of R15 gives 6.0% and 59.8%; all on the fakeregfile views | R15, R16 | `fd6622d`, `1ca8a00` |
+| Lane outline | at most 7,270 um2 | 7,036 um2 | R16 | `1ca8a00` |
+| Lane clock tree, lane alone | 300 ps and 50 ps budgets | 250.8 to 309.7 ps at SS, 59.0 ps of skew without derates, over the 50 ps budget: the pipes' first stage earliest, the load buffer on the root clock latest (R16 record, section 7); the lane's sign-off gives 59.4 ps and 29.8 ps of port register skew | R16 | `1ca8a00` |
+| Core clock insertion and skew, flat | 595 ps, 100 ps | **missed**: 429.0 ps and 117.9 ps at SS, 278.2 ps and 67.2 ps at FF, on the final netlists (estimates: fakeregfile views); R15 gave 99.3 ps at SS | R16 | `1ca8a00` |
+| Top outline | at most 36,700 um2 | 40,208 um2, open (four attempts within the goal missed) | R16, R13 | `1ca8a00`, `c2eb673` |
+| Top routing | routed, no violation | 0 global route overflow, 0 router violations after the route and after the ECO's new route | R16 | `1ca8a00` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, open only on the outline goal (in the pending list), on the second run over the same databases with `--record`; the first failed on the record as well (wire length 2.1% over R15's) | R16 | `1ca8a00` |
+| Top setup and hold | 0 or better at SS and FF | sign-off setup +13.8 ps (func, SS), hold +7.7 ps (FF); flat timing setup +13.8 ps, hold +2.1 ps (SS) and **-3.3 ps (FF)**, shift hold +30.6 and +7.7 ps | R16 | `1ca8a00` |
+| Flat timing check, own | no slack or slew miss in the flat block, each pin at its own level's slew limit | **FAIL**: hold -3.3 ps (TNS -35.6 ps) at FF in `func`, from `scan_en` to 14 scan enables of the queue's spare-pair registers; no top or lane slew miss, and 64 lane pins at SS (32 at FF) between the top's 280 ps and the lane's 320 ps on nets that the lane drives. On R15's netlists the same check passes | R16, R15 | `1ca8a00`, `fd6622d` |
+| Top setup after the ECO repair (flow) | - | extracted -33.0 ps, after repair +11.5 ps, hold +8.2 ps with 118 hold buffers; 302 nets changed, the whole top routed again to 0 violations in 163 minutes | R16 | `1ca8a00` |
+| Top hold buffers at the tree | - | 1,065 with chains by clock gate and a 10 ps margin, against 3,506 in R12 | R16, R12 | `1ca8a00`, `b4d7c47` |
+| Top IR drop | 1.6% | VDD 0.84%, VSS 1.23% at 62.25 mW (estimates: fakeregfile views) | R16 | `1ca8a00` |
+| Utilization at first placement | 53% lane and strip | lane 54.9%; strip 32.8% and die 44.8% at placement, the strip's 38.88 um height set by its routing | R16 | `1ca8a00` |
+| SLVT share | at most 25% of cells | lane 14.9% of 19,785 cells, whole block 15.8% of 99,032 cells, routed | R16 | `1ca8a00` |
+| Flops behind clock gates | at least 92% | lane 100% (each pipe 100%), top's own flops 98.6%, whole block 99.7% of 11,953, routed | R16 | `1ca8a00` |
+| Scan chains | 20 chains, shifted through | 20 chains, 11,949 flops, pass on the routed netlists | R16 | `1ca8a00` |
+| Four-state reset simulation | no control output unknown | passes on the routed netlists of both levels | R16 | `1ca8a00` |
+| Hand-off views | built and read back | `make views-check` passes (16 of 16): GDS, LEF, Liberty, SDC and pin order of both levels, and the top on the lane's models against the flat top at SS and FF in both modes | R16 | `1ca8a00` |
+| Bank enables | none without an access | none at 19 macros (16 lane banks, 2 queues, uniform) in the bench runs, on the RTL and on the final netlists | R16 | `1ca8a00` |
+| Idle and one-pipe power | 15% and 60% of full load | idle 5.3% (2.121 mW), one pipe 59.4% (23.691 of 39.895 mW) of standard-cell power at TT on the final netlists, against R15's 6.5% and 60.1%; the goal of 58% is not met (estimates: fakeregfile views) | R16 | `1ca8a00` |
 
 ## Pending sign-off items
 
@@ -119,23 +121,29 @@ so that a rebuild repeats a run.
 
 - The top's outline goal is missed (above). The top's cells need a strip about 39 um tall for their routing,
   clock tree and hold repair, and a smaller top would change the architecture (run R13).
-- The flat clock skew is 99.3 ps against 100 ps at SS, and the flat hold at FF is +4.1 ps (R15).
-- The one-pipe power ratio of R15 is 60.1% (24.348 of 40.517 mW) against the 60% limit and the goal of 58%,
-  so the requirement is missed on R15's design. `make power-breakdown` puts what holds it there in the lanes'
-  clock trunk below the block gate (2.116 of 2.197 mW with one pipe), the delay buffers of both trees
-  (1.68 mW in every run) and the top's clock tree and registers (run R16, section 2). R16 holds the lanes'
-  load data at zero while `ld_valid` is low and trims the lane's single-load delay buffers, for an estimated
-  0.7 points (59.1% against R15's 59.8% on the same placed-view measure). The final figure of R16 was not
-  measured when this was written, and 58% is not reached by either change. A gate per pipe above its stage
-  gates, so that the trunk to pipe 1's gates stops with pipe 1, is the next step that the breakdown points
-  to; it is an RTL change that was not made.
-- The top's ECO stage routes the whole top again (95 minutes in R15). Routing only the changed nets beside the
-  kept wires, with the extraction in a second session, left 276 router violations that 64 passes did not
-  remove (R16, section 4), so the flow was not changed.
-- The lane's sign-off gives a clock skew figure of 59.4 ps (R16) against the specification's lane budget of
-  50 ps, which was set against R12's nominal measure of 48.2 ps; the two measures were not compared.
+- The flat clock skew is 117.9 ps against 100 ps at SS, and flat hold misses by 3.3 ps at FF (R16; R15 gave
+  99.3 ps and +4.1 ps). Both come from the top's clock tree (R16 record, section 5.4): the top's branch is
+  delayed to the lane model's longest clock path, which rose from 266.5 to 280.2 ps with the lane's trimmed
+  delay buffers; the tree builder's delay buffers on lanes 1 and 2 spread the lane clock pins over 30.7 ps
+  at SS against the 20 ps budget; and the flat session's mean clock arrival, from which input budgets count,
+  lies 13.3 ps before the top's own at FF. The next top run needs its tree balanced to the lanes' routed
+  arrivals. No ECO was made on R16, since any change to the top's routing routes the whole top again.
+- The one-pipe power ratio is 59.4% (23.691 of 39.895 mW) against the 60% limit (R16); the goal of 58% is not
+  met. `make power-breakdown` on R16 puts what holds it there in the lanes' clock trunk below the block gate
+  (1.997 of 2.077 mW with one pipe), the delay buffers of both trees (1.48 mW in every run, 0.30 mW less than
+  R15's in the lanes) and the top's clock tree and registers (R16 record, section 5.6). A gate per pipe above
+  its stage gates and a lane tree without BUFx12f (R16 record, section 8) are the next steps; neither is
+  made.
+- The top's ECO stage routes the whole top again (95 minutes in R15, 163 in R16). Routing only the changed
+  nets beside the kept wires, with the extraction in a second session, left 276 router violations that 64
+  passes did not remove (R16 record, section 4), so the flow was not changed.
+- The lane's clock skew is 59.0 ps at SS without derates (R16), over the specification's lane budget of 50 ps,
+  and the lane's sign-off gives 59.4 ps. The lane's pipes' first stage comes earliest and its load buffer,
+  which hangs on the lane's root clock, latest; without the load buffer the lane spans 51.3 ps (R16 record,
+  section 7). The lane's tree was not changed. A trial without BUFx12f in the lane's tree gave 86.3 ps
+  against 97.7 ps of derated skew at the tree stage and the same slack at global route (section 8).
 - `make -j3 signoff` from a clean checkout took 4 hours 6 minutes to the top's GDS and 4 hours 41 minutes in
-  all (R15).
+  all (R15). R16's top took longer, with a 141-minute route and a 163-minute ECO route.
 - The lane's skew budget was moved from 40 ps to 50 ps and the lane pins' from 30 ps to 20 ps, after trials
   of the lane's tree gave no less skew (specification, section 11.1, run R14).
 - The 12 surviving mutants change no port in any cycle of the bench (reset held inactive, test pins, power
