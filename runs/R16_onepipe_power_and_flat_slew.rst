@@ -290,8 +290,12 @@ Flat skew                            99.3           117.9
   after the flat mean of 241.9 ps (R15: 7.9 ps). The worst path's input starts at 220.9 ps and its register
   is clocked at 263.2 ps (both derated). The top's own sign-off, which reads its own mean, gives hold +7.7 ps.
 
-The next top run needs its tree balanced to the lanes' routed arrival, not to the model's longest path
-alone, and its lane clock pins matched after routing. No ECO was run on R16's top for these, since each
+The same check on the top at global route, with placement parasitics and the lane's final netlist, reads a
+flat skew of 98.6 ps, with lanes 0 and 3 reached at 36.4 ps and lanes 1 and 2 at 64.5 and 76.6 ps (routed:
+112.4, 124.2, 132.5 and 101.8 ps for lanes 0 to 3). The wires from the tree's first level to lanes 0 and 3 take 41 to 52 ps
+at SS once routed, so a fix of the tree cannot be judged at global route with that measure. The next top run needs its tree
+balanced to the lanes' routed arrival, not to the model's longest path alone, and its lane clock pins matched
+after routing. No ECO was run on R16's top for these, since each
 change to its routing means routing the whole top again (163 minutes in R16).
 
 5.5 Views
