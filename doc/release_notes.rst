@@ -60,6 +60,7 @@ The open items are listed in the README and in ``signoff/pending``. The main one
 1. The top's outline goal of 36,700 um2 is missed by 3,508 um2 after four attempts (run R13).
 2. The flat clock skew is 117.9 ps against 100 ps at SS, and flat hold misses by 3.3 ps at FF (R16). Both come
    from the top's clock tree, which was balanced to a longer lane clock path than in R15 and spreads the lane
-   clock pins over 30.7 ps (run R16, section 5.4).
+   clock pins over 30.7 ps (run R16, section 5.4). A balance of the delay buffers above the top's branch and
+   the lane clock pins in the ECO stage is being tried in run R17, which had not finished at this writing.
 3. The one-pipe power ratio is 59.4% against the 60% limit (R16), and its goal of 58% is not met.
 4. The lane's clock skew is 59.0 ps against its budget of 50 ps (R16).

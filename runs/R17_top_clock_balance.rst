@@ -1,0 +1,59 @@
+==============================================================
+R17 Top clock balance in the ECO stage (started, not finished)
+==============================================================
+
+1. Aim
+======
+
+R16's top failed two own checks, both from its clock tree (R16 record, section 5.4): the flat clock skew was
+117.9 ps against 100 ps at SS, and flat hold at FF missed by 3.3 ps from ``scan_en`` to 14 of the queue's scan
+enables. The tree builder delays the top's branch as a whole to the lane model's longest clock path and
+balances the four lane clock pins on its own wire estimate, which put two and three delay buffers on lanes 1
+and 2 that the routed wires did not need. Judged at global route with placement parasitics the same top reads
+98.6 ps, so the fix is made where the routed wires are known: in the ECO stage, which routes the whole top
+again in any case.
+
+2. Change
+=========
+
+The change is on branch ``top-clock-balance``, commit ``bb9801e``; ``main`` does not hold it until a whole
+``make signoff`` has run on it.
+
+- ``flow/lib/clock_balance.tcl``, sourced by the ECO stage inside its incremental routing window, with the
+  extracted parasitics read. It estimates the flat skew from the top's own ``clk`` sinks and, for each lane,
+  its clock pin plus the lane model's shortest and longest clock paths (207.1 and 280.2 ps at SS). It takes
+  out the tree builder's delay buffers above the top's branch root and the lane clock pins one at a time, the
+  one that lowers the estimate most first, while the estimate falls by at least 2 ps.
+- ``flow/flufftail/eco_setup.tcl``, read by the ECO stage only, so that the earlier stages keep their content
+  stamps: the balance's settings, and ``scan_en`` among the inputs whose hold is repaired against the earlier
+  flat mean arrival.
+
+3. Run
+======
+
+R17 is ``make -j3 signoff`` of ``bb9801e`` in a clone whose build folder holds a copy of R16's lane, kit and
+top databases. The content stamps took every stage up to the top's detailed route from R16, and the ECO
+stage ran again with the change. On R16's extracted routing it gave, with the derates of the constraints
+(the flat check measures without them):
+
+=================================== ============== ==============
+Figure (ECO stage, SS, derated)     Before         Step's model
+=================================== ============== ==============
+Top's ``clk`` sinks                 378.2-452.8    309.2-383.8
+Lane clock pins                     88.6-124.4     88.6-104.9
+Flat skew estimate                  157.1 ps       89.3 ps
+=================================== ============== ==============
+
+The step counts each removed buffer as its own delay. A test session on the same database, which ran the
+step and stopped before the repair (the script is not in the repository), timed the top again after the
+removal: the top's branch root moved from 176.9 to 109.6 ps and the lane clock pins lay between 88.6 and
+106.9 ps.
+
+It took out five delay buffers: ``delaybuf_55_clk`` (20.2 ps, above the top's branch and lane 1),
+``delaybuf_50_clk``, ``delaybuf_53_clk`` and ``delaybuf_52_clk`` (18.5, 15.2 and 15.2 ps, above the top's
+branch) and ``delaybuf_2_clk`` (19.5 ps, above lane 2). The top's branch moves 69.0 ps earlier and lanes 1
+and 2 about 20 ps. The repair that follows read setup -33.0 ps as in R16 and repaired it to +11.5 ps; hold
+repair found 124 endpoints and put in 81 hold buffers (R16: 128 and 118), and 231 nets changed (R16: 302).
+
+The whole top was being routed again when this record was written. Its sign-off, the own checks and the
+comparison with R16 have not run, so nothing here shows yet that the flat skew and flat hold pass.

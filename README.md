@@ -127,7 +127,11 @@ so that a rebuild repeats a run.
   delay buffers; the tree builder's delay buffers on lanes 1 and 2 spread the lane clock pins over 30.7 ps
   at SS against the 20 ps budget; and the flat session's mean clock arrival, from which input budgets count,
   lies 13.3 ps before the top's own at FF. The next top run needs its tree balanced to the lanes' routed
-  arrivals. No ECO was made on R16, since any change to the top's routing routes the whole top again.
+  arrivals. No ECO was made on R16 alone. Run R17 (branch `top-clock-balance`, not in `main`) balances the
+  delay buffers above the top's branch and the lane clock pins in the ECO stage, on the extracted routing,
+  and repairs `scan_en`'s hold against the flat mean: on R16's routed top it took out five delay buffers for
+  a derated flat skew estimate of 89.3 ps against 157.1 ps. Its new route, sign-off and own checks had not
+  finished when this was written (run R17).
 - The one-pipe power ratio is 59.4% (23.691 of 39.895 mW) against the 60% limit (R16); the goal of 58% is not
   met. `make power-breakdown` on R16 puts what holds it there in the lanes' clock trunk below the block gate
   (1.997 of 2.077 mW with one pipe), the delay buffers of both trees (1.48 mW in every run, 0.30 mW less than
