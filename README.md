@@ -67,7 +67,7 @@ Figures that touch the fakeregfile macros rest on their typical-only views and a
 | Lane IR drop | 0.8% (lane share of 2.4%) | VDD 0.14%, VSS 0.20% at 13.16 mW (estimates: fakeregfile views) | R16 | `1ca8a00` |
 | Lane outline | at most 7,270 um2 | 7,036 um2 | R16 | `1ca8a00` |
 | Lane clock tree, lane alone | 300 ps and 50 ps budgets | 250.8 to 309.7 ps at SS, 59.0 ps of skew without derates, over the 50 ps budget: the pipes' first stage earliest, the load buffer on the root clock latest (R16 record, section 7); the lane's sign-off gives 59.4 ps and 29.8 ps of port register skew | R16 | `1ca8a00` |
-| Core clock insertion and skew, flat | 595 ps, 100 ps | **missed**: 429.0 ps and 117.9 ps at SS, 278.2 ps and 67.2 ps at FF, on the final netlists (estimates: fakeregfile views); R15 gave 99.3 ps at SS | R16 | `1ca8a00` |
+| Core clock insertion and skew, flat | 595 ps, 100 ps | **missed**: 429.0 ps and 117.9 ps at SS, 278.2 ps and 67.2 ps at FF (a session of its own after the SS miss), on the final netlists (estimates: fakeregfile views); R15 gave 99.3 ps at SS | R16 | `1ca8a00` |
 | Top outline | at most 36,700 um2 | 40,208 um2, open (four attempts within the goal missed) | R16, R13 | `1ca8a00`, `c2eb673` |
 | Top routing | routed, no violation | 0 global route overflow, 0 router violations after the route and after the ECO's new route | R16 | `1ca8a00` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, open only on the outline goal (in the pending list), on the second run over the same databases with `--record`; the first failed on the record as well (wire length 2.1% over R15's) | R16 | `1ca8a00` |
