@@ -346,10 +346,10 @@ flat-timing: $(final_views)
 
 clock-insertion: $(final_views)
 	mkdir -p build/timing_checks
-	for corner in SS FF; do \
+	failed=0; for corner in SS FF; do \
 	    VIEWS=$(FLAT_VIEWS) CORNER=$$corner $(STA) flow/lib/clock_insertion.tcl \
-	        > build/timing_checks/clock_insertion_$$corner.log 2>&1 || { tail -20 build/timing_checks/clock_insertion_$$corner.log; exit 1; }; \
-	    tail -1 build/timing_checks/clock_insertion_$$corner.log; done
+	        > build/timing_checks/clock_insertion_$$corner.log 2>&1 || { tail -20 build/timing_checks/clock_insertion_$$corner.log; failed=1; }; \
+	    tail -1 build/timing_checks/clock_insertion_$$corner.log; done; exit $$failed
 
 # The lane at the slew that the top guarantees at its pins, func mode
 lane-input-slew: build/fma_lane/6_finish.odb build/fma_lane/6_finish.spef
