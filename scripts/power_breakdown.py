@@ -6,11 +6,15 @@
 # one pipe per lane, idle) and groups standard-cell power by level and kind of
 # cell, and the lanes' clock network by the clock gate above each of its cells.
 # The last column is what a group adds to the one-pipe run beyond the ratio
-# limit's share of its full-load power: positive rows hold the ratio up.
+# limit's share of its full-load power: positive rows hold the ratio up. A
+# third table splits the lanes' trunk below the block gate by the pipe whose
+# side (its stages and its three operand slots) the trunk cell reaches, which
+# bounds what a clock gate above one pipe's side could take.
 
 import argparse
 import re
 import sys
+from collections import defaultdict
 from pathlib import Path
 
 from netlist import ClockTracer, NetlistError, kit_cells, read_verilog
@@ -18,6 +22,8 @@ from netlist import ClockTracer, NetlistError, kit_cells, read_verilog
 RUNS = ("workload", "onepipe", "idle")
 LIMIT = 0.60
 LANE = re.compile(r"^(u_lane[0-3])/(.*)$")
+BLOCK_GATE = "u_block_gate"
+SIDES = ((re.compile(r"^g_pipe\[(\d)\]\."), 1), (re.compile(r"^u_collector\.g_slot\[(\d)\]\."), 3))
 NAME_KINDS = (("clkbuf", "clock buffer"), ("delaybuf", "clock delay buffer"), ("hold", "hold buffer"),
               ("input", "port buffer"), ("output", "port buffer"))
 
@@ -62,12 +68,82 @@ def kind(name: str, cell: str, cells: dict) -> str:
     return "logic"
 
 
-def clock_domains(netlist: Path, cells: dict, clock_port: str) -> dict:
-    """Each clock buffer or gate of the lane, mapped to the clock gate above it ('root' for none)."""
+def lane_module(netlist: Path) -> tuple:
     modules = read_verilog([netlist])
     if "fma_lane" not in modules:
         fail(f"{netlist} defines no fma_lane")
-    module = modules["fma_lane"]
+    return modules, modules["fma_lane"]
+
+
+def pipe_side(name: str):
+    """The pipe whose side an instance of the lane belongs to, or None for shared logic."""
+    for pattern, per_pipe in SIDES:
+        match = pattern.match(name)
+        if match:
+            return f"pipe {int(match.group(1)) // per_pipe} side only"
+    return None
+
+
+def trunk_sides(netlist: Path, cells: dict, domains: dict) -> dict:
+    """Each cell below the block gate, mapped to the pipe side that all its sinks belong to, or 'shared'."""
+    gates = {name for name in domains if BLOCK_GATE in name}
+    if len(gates) != 1:
+        fail(f"{netlist}: {len(gates)} clock gates named {BLOCK_GATE}, expected one")
+    block_gate = gates.pop()
+    _, module = lane_module(netlist)
+    alias = dict(module.assigns)
+
+    def net(bit):
+        seen = set()
+        while bit in alias and bit not in seen:
+            seen.add(bit)
+            bit = alias[bit]
+        return bit
+
+    loads = defaultdict(list)
+    output = {}
+    for instance in module.instances:
+        view = cells.get(instance.cell)
+        if view is None:
+            continue
+        for pin, bits in instance.pins.items():
+            for bit in bits or []:
+                if view.pins.get(pin) == "INPUT":
+                    loads[net(bit)].append(instance)
+                elif view.pins.get(pin) == "OUTPUT":
+                    output[instance.name] = net(bit)
+    reached = {}
+
+    def reach(instance) -> set:
+        if instance.name not in reached:
+            reached[instance.name] = set()
+            sides = set()
+            for load in loads.get(output.get(instance.name), []):
+                if cells[load.cell].kind in ("buffer", "inverter"):
+                    sides |= reach(load)
+                else:
+                    sides.add(pipe_side(load.name.lstrip("\\")) or "shared")
+            reached[instance.name] = sides
+        return reached[instance.name]
+
+    sides = {}
+    for instance in module.instances:
+        name = instance.name.lstrip("\\")
+        if domains.get(name) != block_gate:
+            continue
+        if cells[instance.cell].kind == "gate":
+            found = {pipe_side(name) or "shared"}
+        else:
+            found = reach(instance)
+        sides[name] = found.pop() if len(found) == 1 else "shared"
+    if not sides:
+        fail(f"{netlist}: no cell below {block_gate}")
+    return sides
+
+
+def clock_domains(netlist: Path, cells: dict, clock_port: str) -> dict:
+    """Each clock buffer or gate of the lane, mapped to the clock gate above it ('root' for none)."""
+    modules, module = lane_module(netlist)
     tracer = ClockTracer(modules, cells)
     domains = {}
     for instance in module.instances:
@@ -121,11 +197,13 @@ def main() -> None:
     try:
         cells = kit_cells()
         domains = clock_domains(args.lane_netlist, cells, args.clock_port)
+        sides = trunk_sides(args.lane_netlist, cells, domains)
     except NetlistError as error:
         fail(str(error))
 
     by_kind = {}
     by_domain = {}
+    by_side = {}
     for name in sorted(names):
         cell = tables["workload"][name][0]
         values = [tables[run][name][1] for run in RUNS]
@@ -145,12 +223,18 @@ def main() -> None:
             entry[0] += 1
             for index, value in enumerate(values):
                 entry[index + 1] += value
+        if match and match.group(2) in sides:
+            entry = by_side.setdefault(f"trunk below the block gate, {sides[match.group(2)]}", [0, 0.0, 0.0, 0.0])
+            entry[0] += 1
+            for index, value in enumerate(values):
+                entry[index + 1] += value
 
     handle = open(args.out, "w") if args.out else sys.stdout
     print("Standard-cell power at TT by bench run, from the per-instance tables in "
           f"{args.power_dir}", file=handle)
     rows("By level and kind of cell", by_kind, handle)
     rows("Lane clock network (buffers and gates, four lanes) by the clock gate above", by_domain, handle)
+    rows("Lane trunk below the block gate (four lanes) by the pipe side that its sinks belong to", by_side, handle)
     if args.out:
         handle.close()
         print(args.out.read_text(), end="")
