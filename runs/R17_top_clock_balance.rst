@@ -57,3 +57,32 @@ repair found 124 endpoints and put in 81 hold buffers (R16: 128 and 118), and 23
 
 The whole top was being routed again when this record was written. Its sign-off, the own checks and the
 comparison with R16 have not run, so nothing here shows yet that the flat skew and flat hold pass.
+
+4. One-pipe power: what a gate above one pipe could take
+========================================================
+
+R16's one busy pipe per lane took 59.4% of full-load power against the 58% goal, and its lanes' trunk below
+the block gate took 1.997 of its 2.077 mW with one pipe busy (R16 record, section 5.6). ``make
+power-breakdown`` now splits that trunk by the pipe whose side, its five stage gates and its three operand
+slots, all the sinks of a trunk cell belong to (commit ``dd66042``). On R16's power dumps and final lane
+netlist it gives, for the four lanes at TT with the bench's activity (estimates on the fakeregfile macros'
+typical views):
+
+=================================== ======= ========= ========= ========= =========
+Trunk below the block gate (R16)    Cells   Full mW   One mW    Idle mW   One/full
+=================================== ======= ========= ========= ========= =========
+shared by both pipes' sides         208     1.420     1.419     0.012     99.9%
+pipe 1's side only                  128     0.474     0.395     0.006     83.4%
+pipe 0's side only                  92      0.183     0.183     0.003     99.9%
+Total                               428     2.077     1.997     0.021     96.1%
+=================================== ======= ========= ========= ========= =========
+
+The bench's one-pipe run keeps pipe 0 busy, so a clock gate above pipe 1's side, opened by any of its
+stage or slot gates' enables, could take at most 0.395 mW of the one-pipe run on R16's tree: 23.30 of
+39.90 mW, 58.4%, short of the goal on its own. Power that runs in every run counts less, since it leaves
+the full-load run too: the goal needs 0.552 mW out of the one-pipe run alone, or 1.314 mW out of both. The
+lanes' delay buffers (0.978 mW, 27 of each lane's 38 being BUFx12f at 6 to 13 uW each) and the top's
+(0.500 mW) are such power. A gate above each pipe's side together with a lane tree built without BUFx12f
+(R16 record, section 8: 8% less clock power in a proxy that counts the whole tree ungated) could reach the
+goal by this arithmetic; neither was built, because both change the lane's tree and need a whole new run
+of both levels, and the gate changes the frozen RTL.
