@@ -116,7 +116,8 @@ build/%/5_2_route.odb: build/%/stamps/route
 
 # The top's slew and hold are repaired once more on its extracted routing
 build/flufftail/stamps/eco: FORCE build/flufftail/5_2_route.odb
-	@$(PYTHON) scripts/stamp.py $@ flow/lib/eco.tcl $(call session,flufftail) build/flufftail/5_2_route.odb
+	@$(PYTHON) scripts/stamp.py $@ flow/lib/eco.tcl flow/lib/clock_balance.tcl $(wildcard flow/flufftail/eco_setup.tcl) \
+	    $(call session,flufftail) build/flufftail/5_2_route.odb
 
 build/flufftail/5_3_eco.odb: build/flufftail/stamps/eco
 	$(call run,eco,flufftail,BLOCK=flufftail $(call STAGE_TOOL,flufftail,eco) flow/lib/eco.tcl)

@@ -5,6 +5,7 @@
 source flow/lib/session.tcl
 set ::clock_tree_built 1
 load_stage $out/5_2_route.odb {SS FF} func
+if {[file exists flow/$block/eco_setup.tcl]} { source flow/$block/eco_setup.tcl }
 apply_dont_use
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
 set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
@@ -63,6 +64,10 @@ foreach inst [$block_db getInsts] {
 }
 
 global_route -start_incremental
+if {[info exists clock_balance_roots]} {
+    source flow/lib/clock_balance.tcl
+    balance_clock
+}
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 # Setup on the extracted routing, by sizing and threshold swaps only: new
 # buffers need a tree from the global routes, which stopped in R10 (RSZ-0074).
