@@ -16,8 +16,8 @@ again in any case.
 2. Change
 =========
 
-The change is on branch ``top-clock-balance``, commit ``bb9801e``; ``main`` does not hold it until a whole
-``make signoff`` has run on it.
+The change was made on branch ``top-clock-balance``, commit ``bb9801e``, and merged into ``main`` at commit
+``140ef7c`` before R17 ended, so that the release candidate run R18 holds it (R18 record).
 
 - ``flow/lib/clock_balance.tcl``, sourced by the ECO stage inside its incremental routing window, with the
   extracted parasitics read. It estimates the flat skew from the top's own ``clk`` sinks and, for each lane,
