@@ -10,14 +10,15 @@ four lane partitions (``fma_lane``, instances ``u_lane0`` to ``u_lane3`` from we
 (``flufftail``), and it is placed in the chip as one macro. Its function, ports and registers are given in the
 specification and in the interface specification.
 
-The figures below come from run R16, a ``make -j3 signoff`` of both levels from a clean checkout of commit
-``1ca8a00``, unless another run is named. In R16 the lane gave SIGNOFF PASS. The top gave SIGNOFF OPEN, open
-only on its outline goal, on its second run over the same databases, which recorded its moved figures. The
-block is therefore not signed off at its frozen outline, because its die of 40,208 um2 exceeds the outline
-goal of 36,700 um2. Two of the project's own checks fail on R16, both from the top's clock tree: the flat
-clock skew at SS (section 4.1) and flat hold at FF (section 5.2). The last run in which both levels gave
-SIGNOFF PASS is R12, before the goal was locked. Figures that rest on the memory macros' typical-only views
-are marked as estimates (section 10).
+The figures below come from run R17 unless another run is named: ``make -j3 signoff`` of commit ``bb9801e``,
+whose stages up to the top's detailed route are those of run R16 (a clean checkout of commit ``1ca8a00``),
+and whose top ECO stage, with the clock balance of section 4.1, finish, sign-off and own checks ran anew. In
+R17 the lane gave SIGNOFF PASS. The top gave SIGNOFF OPEN, open only on its outline goal. The block is
+therefore not signed off at its frozen outline, because its die of 40,208 um2 exceeds the outline goal of
+36,700 um2. Every one of the project's own checks passes on R17, the flat clock skew at SS (section 4.1) and
+flat hold at FF (section 5.2) among them, which failed on R16. The last run in which both levels gave SIGNOFF
+PASS is R12, before the goal was locked. Figures that rest on the memory macros' typical-only views are
+marked as estimates (section 10).
 
 Commit ``1ca8a00`` changes the top's RTL once since the freeze: the top holds the lanes' load data at zero
 while ``ld_valid`` is low, with the same cycle behaviour at the ports.
@@ -172,21 +173,22 @@ following table.
 =================== ========== ========== ========== ==========
 Figure              clk SS     clk FF     clk_reg SS clk_reg FF
 =================== ========== ========== ========== ==========
-Earliest sink       311.1 ps   211.0 ps   98.4 ps    60.8 ps
-Mean                363.8 ps   241.9 ps   99.7 ps    61.9 ps
-Latest sink         429.0 ps   278.2 ps   100.5 ps   63.2 ps
-Skew                117.9 ps   67.2 ps    2.1 ps     2.3 ps
+Earliest sink       303.9 ps   195.6 ps   98.5 ps    60.9 ps
+Mean                347.3 ps   230.8 ps   99.6 ps    61.9 ps
+Latest sink         386.6 ps   257.8 ps   100.5 ps   63.2 ps
+Skew                82.7 ps    62.2 ps    2.0 ps     2.3 ps
 Lane clock pins     101.8 to   76.8 to    -          -
-                    132.5 ps   90.5 ps
+                    121.1 ps   88.0 ps
 =================== ========== ========== ========== ==========
 
 The limits are 595 ps of insertion delay and 100 ps of skew for ``clk`` at SS, and the neighbouring blocks
-balance to this 595 ps figure. The block's latest sink arrives 166.0 ps before it at SS, but the skew of
-117.9 ps **misses its limit** by 17.9 ps (R15: 99.3 ps). The top's registers run from 357.3 to 429.0 ps and the
-lanes' from 311.1 to 397.1 ps; the top's tree was balanced to the lane model's longest clock path, which is
-13.7 ps longer than in R15, and its lane clock pins spread over 30.7 ps (run R16, section 5.4). The FF figures
-were taken in a session of their own after the SS session failed. Insertion delay and skew were not
-measured at TT. The figures touch the macros' clock pins, so they are estimates (section 10).
+balance to this 595 ps figure. The block's latest sink arrives 208.4 ps before it at SS, and the skew of
+82.7 ps meets its limit with 17.3 ps to spare (R16: 117.9 ps). The top's registers run from 303.9 to 375.4 ps
+and the lanes' from 311.0 to 386.6 ps, the latest being load data registers of lane 2. The top's ECO stage
+took out five of the tree builder's delay buffers above the top's branch and lanes 1 and 2, which the routed
+wires did not need (R17 record, section 3), so the lane clock pins lie within 19.3 ps of each other at SS
+(R16: 30.7 ps). Insertion delay and skew were not measured at TT. The figures touch the macros' clock pins,
+so they are estimates (section 10).
 
 4.2 Reference of the port budgets
 ---------------------------------
@@ -194,13 +196,13 @@ measured at TT. The figures touch the macros' clock pins, so they are estimates 
 The port budgets count from the mean clock arrival at the block's registers (interface specification,
 Ports, section 1). In the block's sign-off and in its SDC this is the arrival at the register nearest the
 mean over the top's registers, ``u_issue.u_scoreboard.g_row[5].bits[20]_reg`` for ``clk`` (R16). The mean
-arrivals of the sign-off are given in the following table (R16; R15 gave 359.6, 277.1 and 234.1 ps for
-``clk``).
+arrivals of the sign-off are given in the following table (R17; R16 gave 388.9, 298.9 and 252.0 ps for
+``clk``, its top's branch then being delayed to the lane model's longest clock path).
 
 ========== ========== ========== ==========
 Clock      SS         TT         FF
 ========== ========== ========== ==========
-clk        388.9 ps   298.9 ps   252.0 ps
+clk        336.7 ps   258.1 ps   217.0 ps
 clk_reg    96.2 ps    72.6 ps    60.4 ps
 ========== ========== ========== ==========
 

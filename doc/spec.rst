@@ -601,11 +601,13 @@ leaf buffers that share a delay buffer with five others over 32 x 26 um, so thei
 their neighbours' 24. Trials with smaller sink clusters, gate groups of four and a weaker root and delay
 buffer gave the same or more skew after the tree (run R14), so the split was moved instead.
 
-The budgets are not met in run R16. Its lane measures 250.8 to 309.7 ps at SS from its clock pin, 59.0 ps of
-skew: the pipes' first stage comes earliest, and the load buffer, whose registers hang on the lane's root
-clock ahead of the block gate, latest (51.3 ps without it). Its lane clock pins lie within 30.7 ps of each
-other at SS, and the flat skew is 117.9 ps, over the 100 ps limit (R16 record, section 5.4). The budgets
-stand as set, and both levels' trees are to be brought back within them.
+The lane's budget is not met. The lane of run R16 measures 250.8 to 309.7 ps at SS from its clock pin, 59.0 ps
+of skew: the pipes' first stage comes earliest, and the load buffer, whose registers hang on the lane's root
+clock ahead of the block gate, latest (51.3 ps without it). In R16 the lane clock pins lay within 30.7 ps of
+each other at SS and the flat skew was 117.9 ps, over the 100 ps limit (R16 record, section 5.4). The top's
+ECO stage now takes out the tree builder's delay buffers that the routed wires do not need: on the same
+lanes, run R17's lane clock pins lie within 19.3 ps and its flat skew is 82.7 ps at SS (R17 record, section
+5.2). The budgets stand as set, and the lane's tree is to be brought back within its own.
 
 11.2 Ports
 ----------

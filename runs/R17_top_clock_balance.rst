@@ -1,6 +1,6 @@
-==============================================================
-R17 Top clock balance in the ECO stage (started, not finished)
-==============================================================
+======================================
+R17 Top clock balance in the ECO stage
+======================================
 
 1. Aim
 ======
@@ -55,8 +55,91 @@ branch) and ``delaybuf_2_clk`` (19.5 ps, above lane 2). The top's branch moves 6
 and 2 about 20 ps. The repair that follows read setup -33.0 ps as in R16 and repaired it to +11.5 ps; hold
 repair found 124 endpoints and put in 81 hold buffers (R16: 128 and 118), and 231 nets changed (R16: 302).
 
-The whole top was being routed again when this record was written. Its sign-off, the own checks and the
-comparison with R16 have not run, so nothing here shows yet that the flat skew and flat hold pass.
+The ECO stage's new route of the whole top took 3 hours 56 minutes to 0 violations (R16: 163 minutes); it
+shared the cores with run R18 for part of that time, and needed 16 passes against R16's 15, with 51
+violations left at the tenth against R16's 7. The wire length came out at 212,330 um (R16: 212,344 um).
+
+5. Results
+==========
+
+The run went on in the same clone from the ECO stage after the machine stopped it in its first new route,
+so the ECO stage ran twice from the same inputs; the second run repeated the first's figures up to the point
+where the first had stopped (5,119 violations at the route's third pass in both).
+
+5.1 Sign-off
+------------
+
+The lane's whole sign-off, on R16's lane databases, gave SIGNOFF PASS with 28 checks passed, with R16's
+figures. The top's whole sign-off gave SIGNOFF OPEN, 28 checks passed, open only on the outline goal (die
+40,208 um2 against 36,700 um2, in the pending list); the record check passed against R16's recorded figures.
+
+=================================== ============== ==============
+Figure (top sign-off)               R16            R17
+=================================== ============== ==============
+Setup, func SS                      +13.8 ps       +11.2 ps
+Hold, FF                            +7.7 ps        +7.5 ps
+Worst slew (limit 0.28 ns)          0.270 ns       0.276 ns
+IR drop VDD, VSS                    0.84%, 1.23%   0.84%, 1.23%
+Power                               62.25 mW       62.22 mW
+Wire length                         212,344 um     212,330 um
+Cell area                           2,807 um2      2,803 um2
+Clock skew (sign-off)               70.3 ps        70.1 ps
+Port register skew (sign-off)       35.7 ps        35.4 ps
+=================================== ============== ==============
+
+5.2 Own checks
+--------------
+
+Both own checks that R16 failed pass on R17's final netlists:
+
+=================================== ============== ==============
+Figure (flat, final netlists)       R16            R17
+=================================== ============== ==============
+Clock insertion, SS                 429.0 ps       386.6 ps
+Earliest sink, SS                   311.1 ps       303.9 ps
+Clock skew, SS (limit 100 ps)       117.9 ps       82.7 ps
+Clock insertion, FF                 278.2 ps       257.8 ps
+Clock skew, FF                      67.2 ps        62.2 ps
+Lane clock pins, SS                 101.8-132.5    101.8-121.1
+Skew inside each lane, SS           59.0 ps        59.0 ps
+Setup, func SS                      +13.8 ps       +11.2 ps
+Hold, func FF                       -3.3 ps        +7.5 ps
+Hold, shift FF                      +7.7 ps        +7.5 ps
+=================================== ============== ==============
+
+The flat skew is 17.3 ps inside its limit, and the lane clock pins lie within 19.3 ps of each other at SS,
+inside the 20 ps budget (specification, section 11.1). The latest sink is a load data register of lane 2
+and the earliest a destination register of the issue stage's head slot. The worst setup path runs from the
+issue stage's warp select register to its own head slot's clock gate (+11.2 ps), and the worst hold path at
+FF from one head slot's lane mask register to an issue slot's (+7.5 ps); ``scan_en`` no longer sets the flat
+hold. The flat timing check finds no slew miss at either level; 64 lane pins at SS and 32 at FF lie between
+the top's 280 ps and the lane's 320 ps on nets that the lane drives, as in R16.
+
+Scan shift, the four-state reset simulation, lane-input-slew, gating (whole block 99.7%), SLVT share (15.8%
+of 98,990 cells), utilization and the bank enables on the RTL and on the final netlists pass as in R16.
+
+``make power-ratios`` on R17's final netlists, at TT with the bench's activity (estimates on the fakeregfile
+macros' typical views):
+
+======================== ============== ==============
+Run                      R16 cells      R17 cells
+======================== ============== ==============
+Full load (workload)     39.895 mW      39.860 mW
+One pipe per lane        23.691 mW      23.658 mW
+Idle                     2.121 mW       2.075 mW
+One pipe / full load     59.4%          59.4%
+Idle / full load         5.3%           5.2%
+======================== ============== ==============
+
+The five delay buffers taken out of the top's tree and the 37 fewer hold buffers move each run by less
+than 0.05 mW; the one-pipe ratio stays short of the 58% goal (section 4).
+
+5.3 The make target
+-------------------
+
+``make -j3 signoff`` ended with every own check passing (16 of 16) and failed only because the top's
+sign-off is SIGNOFF OPEN on its outline goal: ``make signoff failed: signoff-flufftail``. The last run before
+it in which every own check passed is R12.
 
 4. One-pipe power: what a gate above one pipe could take
 ========================================================

@@ -19,7 +19,7 @@ R10's, and its third row is the ECO stage's reading of the extracted routing bef
 give the last setup that the flow read before each attempt stopped, and the hold after placement. R14's
 lane rows are from its whole sign-off run and from the sign-off's electrical and slack checks of the lane
 taken again from the tree with repair margins, and its top rows are the flow's at global route, the ECO
-stage's reading of the extracted routing, and its figures after repair, before its new route. R15's rows follow R14's, its lane row from the lane's second whole sign-off run and its last top row from the top's whole sign-off run. R16's rows follow R15's, its lane row from the lane's second whole sign-off run, with ``--record``, its last top row from the top's whole sign-off run, and its last lane row from a trial of the lane's tree stage and global route at 4 threads.
+stage's reading of the extracted routing, and its figures after repair, before its new route. R15's rows follow R14's, its lane row from the lane's second whole sign-off run and its last top row from the top's whole sign-off run. R16's rows follow R15's, its lane row from the lane's second whole sign-off run, with ``--record``, its last top row from the top's whole sign-off run, and its last lane row from a trial of the lane's tree stage and global route at 4 threads. R17's rows are the ECO stage's figures after its clock balance and repair, and the top's whole sign-off run. R18's rows follow R16's first two.
 
 ====== ========================= ============ ========== ========== ========== ============ ========== ============
 Run    Level, setting            Stage        WNS (ps)   TNS (ps)   Hold (ps)  Overflow     DRC        Area (um2)
@@ -75,6 +75,10 @@ R16    top, routed, extracted    detail route -33.0      -59.5      +4.5       0
 R16    top, ECO repair           ECO          +11.5      0          +8.2       not run      not run    see R16
 R16    top, after ECO            sign-off     +13.8      0          +7.7       0            0          2,807
 R16    lane, no BUFx12f in tree  global route +11.1      0          +15.1      0            not run    see R16
+R17    top, clock balance        ECO          +11.5      0          +8.0       not run      not run    see R17
+R17    top, after ECO            sign-off     +11.2      0          +7.5       0            0          2,803
+R18    lane, clean run           sign-off     +37.4      0          +13.2      0            0          2,779
+R18    top, clean run            global route +14.0      0          -2.2       0            not run    see R18
 ====== ========================= ============ ========== ========== ========== ============ ========== ============
 
 A WNS of 0 is given with the worst setup slack in parentheses. The hold figures are before clock tree

@@ -7,23 +7,22 @@ is four hardened lane partitions (`fma_lane`, instances `u_lane0` to `u_lane3`) 
 (`flufftail`) that holds the operation queues, the issue stage, the uniform register file and the
 register port. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`.
 
-<img src="runs/flufftail_route.png" width="480" alt="Routed top, run R16">
+<img src="runs/flufftail_route.png" width="480" alt="Routed top, run R17">
 
-The figures below come from run R16, `make -j3 signoff` from a clean clone of commit `1ca8a00` with an empty
-build folder; the machine stopped it once during the top's ECO route, and the same command in the same clone
-went on from that stage. Commit `1ca8a00` holds the lanes' load data at zero while `ld_valid` is low and gives
-the lane's single-load clock delay buffers a small cell, both for the one-pipe power ratio. The commits after
-it change only the documents, the run records, the record of sign-off figures, two report scripts with their
-make target, and the clock insertion check's report, which now also gives the skew inside each level.
+The figures below come from run R17, `make -j3 signoff` of commit `bb9801e`, whose stages up to the top's
+detailed route are R16's (a clean clone of commit `1ca8a00` with an empty build folder): the content stamps
+took them over, and R17 ran the top's ECO stage again with the clock balance of `bb9801e`, then the top's
+finish, both levels' whole sign-off and every own check. Commit `bb9801e` was merged into `main` at `140ef7c`;
+the commits after it change only the documents, the run records and a report script.
 
-In R16 the lane gave SIGNOFF PASS. The top gave SIGNOFF OPEN, open only on its outline goal, which is missed
+In R17 the lane gave SIGNOFF PASS. The top gave SIGNOFF OPEN, open only on its outline goal, which is missed
 (die 40,208 um2 against at most 36,700 um2 in the locked limits; four attempts within the goal missed it, run
-R13), after its moved figures were recorded again. So the block is not signed off at its frozen outline. Two
-own checks fail on R16's top, both from its clock tree: the flat clock skew is 117.9 ps against 100 ps at SS,
-and flat hold at FF misses by 3.3 ps at 14 scan enables (R16 record, section 5.4). The power ratios pass: one
-busy pipe per lane takes 59.4% of full-load standard-cell power against the 60% limit (R15: 60.1%), short of
-the 58% goal, and idle 5.3%. Release 1.0 has not been made. The last run in which both levels gave SIGNOFF
-PASS is R12, before the goal was locked.
+R13). So the block is not signed off at its frozen outline. The two own checks that failed on R16's top pass
+on R17's: the flat clock skew is 82.7 ps against 100 ps at SS (R16: 117.9 ps), and flat hold at FF is +7.5 ps
+(R16: -3.3 ps). The lane's own clock skew, 59.0 ps, stays over the specification's 50 ps lane budget.
+Release 1.0 has not been made: its run, R18 (`make -j3 signoff` of `140ef7c` from a clean clone), had given the
+lane's SIGNOFF PASS and was in the top's detailed route at this writing. The last run in which both levels
+gave SIGNOFF PASS is R12, before the goal was locked.
 
 ## RTL freeze
 
@@ -46,7 +45,8 @@ runs in CI from the freeze.
 ## Targets and results
 
 The figures below come from the runs and commits named in the last columns (records in `runs/`). R12 was built
-from commit `b4d7c47`, R14 from `ad3048f`, R15 from `fd6622d` and R16 from `1ca8a00`. Sign-off figures are from the whole
+from commit `b4d7c47`, R14 from `ad3048f`, R15 from `fd6622d`, R16 from `1ca8a00`, and R17 from `bb9801e` on R16's
+databases up to the top's detailed route. Sign-off figures are from the whole
 `signoff run` of each level.
 Figures that touch the fakeregfile macros rest on their typical-only views and are estimates.
 
@@ -56,7 +56,7 @@ Figures that touch the fakeregfile macros rest on their typical-only views and a
 | Testbench | every run passes | 8 of 8 runs at both levels, resets at their specified minimum lengths; the bench also checks the one-pipe run and a random collection block against the model's issue schedule | R16 | `1ca8a00` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels (top: 658 of 658 lines, 224 of 224 branches) | R16 | `1ca8a00` |
 | Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 15 of 20, top 28 of 30 and 18 of 20; the 12 survivors leave every port unchanged in every cycle of the 8 runs | R16 (figures), R12 and R14 (survivors) | `1ca8a00` |
-| Gate-level simulation | every run passes on the synthesized and final netlists | passes at both levels | R16 | `1ca8a00` |
+| Gate-level simulation | every run passes on the synthesized and final netlists | passes at both levels | R17 | `bb9801e` |
 | Latency, acceptance to bank write | at most 14 cycles | 12 (specification, section 4.1) | design | `73e1bdc` |
 | Lane cells | estimate 22,000 | 17,183 after synthesis, 19,785 routed | R16 | `1ca8a00` |
 | Top cells | estimate 11,500 | 17,026 after synthesis (R16), the scoreboard about 5,500 (R01) | R16, R01 | `1ca8a00` |
@@ -67,23 +67,23 @@ Figures that touch the fakeregfile macros rest on their typical-only views and a
 | Lane IR drop | 0.8% (lane share of 2.4%) | VDD 0.14%, VSS 0.20% at 13.16 mW (estimates: fakeregfile views) | R16 | `1ca8a00` |
 | Lane outline | at most 7,270 um2 | 7,036 um2 | R16 | `1ca8a00` |
 | Lane clock tree, lane alone | 300 ps and 50 ps budgets | 250.8 to 309.7 ps at SS, 59.0 ps of skew without derates, over the 50 ps budget: the pipes' first stage earliest, the load buffer on the root clock latest (R16 record, section 7); the lane's sign-off gives 59.4 ps and 29.8 ps of port register skew | R16 | `1ca8a00` |
-| Core clock insertion and skew, flat | 595 ps, 100 ps | **missed**: 429.0 ps and 117.9 ps at SS, 278.2 ps and 67.2 ps at FF (a session of its own after the SS miss), on the final netlists (estimates: fakeregfile views); R15 gave 99.3 ps at SS | R16 | `1ca8a00` |
+| Core clock insertion and skew, flat | 595 ps, 100 ps | 386.6 ps and 82.7 ps at SS, 257.8 ps and 62.2 ps at FF, on the final netlists (estimates: fakeregfile views); lane clock pins within 19.3 ps at SS; R16 gave 117.9 ps at SS | R17 | `bb9801e` |
 | Top outline | at most 36,700 um2 | 40,208 um2, open (four attempts within the goal missed) | R16, R13 | `1ca8a00`, `c2eb673` |
-| Top routing | routed, no violation | 0 global route overflow, 0 router violations after the route and after the ECO's new route | R16 | `1ca8a00` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, open only on the outline goal (in the pending list), on the second run over the same databases with `--record`; the first failed on the record as well (wire length 2.1% over R15's) | R16 | `1ca8a00` |
-| Top setup and hold | 0 or better at SS and FF | sign-off setup +13.8 ps (func, SS), hold +7.7 ps (FF); flat timing setup +13.8 ps, hold +2.1 ps (SS) and **-3.3 ps (FF)**, shift hold +30.6 and +7.7 ps | R16 | `1ca8a00` |
-| Flat timing check, own | no slack or slew miss in the flat block, each pin at its own level's slew limit | **FAIL**: hold -3.3 ps (TNS -35.6 ps) at FF in `func`, from `scan_en` to 14 scan enables of the queue's spare-pair registers; no top or lane slew miss, and 64 lane pins at SS (32 at FF) between the top's 280 ps and the lane's 320 ps on nets that the lane drives. On R15's netlists the same check passes | R16, R15 | `1ca8a00`, `fd6622d` |
-| Top setup after the ECO repair (flow) | - | extracted -33.0 ps, after repair +11.5 ps, hold +8.2 ps with 118 hold buffers; 302 nets changed, the whole top routed again to 0 violations in 163 minutes | R16 | `1ca8a00` |
+| Top routing | routed, no violation | 0 global route overflow, 0 router violations after the route and after the ECO's new route | R17 | `bb9801e` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, open only on the outline goal (in the pending list); the record check passed against R16's recorded figures | R17 | `bb9801e` |
+| Top setup and hold | 0 or better at SS and FF | sign-off setup +11.2 ps (func, SS), hold +7.5 ps (FF), worst slew 0.276 ns against 0.28 ns; flat timing setup +11.2 ps, hold +30.2 ps (SS) and +7.5 ps (FF), shift hold +30.2 and +7.5 ps | R17 | `bb9801e` |
+| Flat timing check, own | no slack or slew miss in the flat block, each pin at its own level's slew limit | passes in both modes at SS and FF; no top or lane slew miss, and 64 lane pins at SS (32 at FF) between the top's 280 ps and the lane's 320 ps on nets that the lane drives. R16's netlists missed hold by 3.3 ps at FF | R17, R16 | `bb9801e`, `1ca8a00` |
+| Top clock balance and setup in the ECO stage (flow) | - | five delay buffers taken out above the top's branch and lanes 1 and 2 (flat skew estimate 157.1 to 89.3 ps); extracted setup -33.0 ps, after repair +11.5 ps, hold repaired with 81 buffers; 231 nets changed, the whole top routed again to 0 violations in 3 hours 56 minutes, partly beside another run | R17 | `bb9801e` |
 | Top hold buffers at the tree | - | 1,065 with chains by clock gate and a 10 ps margin, against 3,506 in R12 | R16, R12 | `1ca8a00`, `b4d7c47` |
-| Top IR drop | 1.6% | VDD 0.84%, VSS 1.23% at 62.25 mW (estimates: fakeregfile views) | R16 | `1ca8a00` |
+| Top IR drop | 1.6% | VDD 0.84%, VSS 1.23% at 62.22 mW (estimates: fakeregfile views) | R17 | `bb9801e` |
 | Utilization at first placement | 53% lane and strip | lane 54.9%; strip 32.8% and die 44.8% at placement, the strip's 38.88 um height set by its routing | R16 | `1ca8a00` |
-| SLVT share | at most 25% of cells | lane 14.9% of 19,785 cells, whole block 15.8% of 99,032 cells, routed | R16 | `1ca8a00` |
-| Flops behind clock gates | at least 92% | lane 100% (each pipe 100%), top's own flops 98.6%, whole block 99.7% of 11,953, routed | R16 | `1ca8a00` |
-| Scan chains | 20 chains, shifted through | 20 chains, 11,949 flops, pass on the routed netlists | R16 | `1ca8a00` |
-| Four-state reset simulation | no control output unknown | passes on the routed netlists of both levels | R16 | `1ca8a00` |
+| SLVT share | at most 25% of cells | lane 14.9% of 19,785 cells, whole block 15.8% of 98,990 cells, routed | R17 | `bb9801e` |
+| Flops behind clock gates | at least 92% | lane 100% (each pipe 100%), top's own flops 98.6%, whole block 99.7% of 11,953, routed | R17 | `bb9801e` |
+| Scan chains | 20 chains, shifted through | 20 chains, 11,949 flops, pass on the routed netlists | R17 | `bb9801e` |
+| Four-state reset simulation | no control output unknown | passes on the routed netlists of both levels | R17 | `bb9801e` |
 | Hand-off views | built and read back | `make views-check` passes (16 of 16): GDS, LEF, Liberty, SDC and pin order of both levels, and the top on the lane's models against the flat top at SS and FF in both modes | R16 | `1ca8a00` |
-| Bank enables | none without an access | none at 19 macros (16 lane banks, 2 queues, uniform) in the bench runs, on the RTL and on the final netlists | R16 | `1ca8a00` |
-| Idle and one-pipe power | 15% and 60% of full load | idle 5.3% (2.121 mW), one pipe 59.4% (23.691 of 39.895 mW) of standard-cell power at TT on the final netlists, against R15's 6.5% and 60.1%; the goal of 58% is not met (estimates: fakeregfile views) | R16 | `1ca8a00` |
+| Bank enables | none without an access | none at 19 macros (16 lane banks, 2 queues, uniform) in the bench runs, on the RTL and on the final netlists | R17 | `bb9801e` |
+| Idle and one-pipe power | 15% and 60% of full load | idle 5.2% (2.075 mW), one pipe 59.4% (23.658 of 39.860 mW) of standard-cell power at TT on the final netlists, against R16's 5.3% and 59.4% (23.691 of 39.895 mW); the goal of 58% is not met (estimates: fakeregfile views) | R17 | `bb9801e` |
 
 ## Pending sign-off items
 
@@ -99,7 +99,8 @@ The flow needs the installed tools only: `signoff`, OpenROAD with the ASAP7 plat
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout and Python 3.11.
 `signoff` is the project's sign-off command and must be on the path. Every build stage runs at a thread
 count pinned in the Makefile (the lane with 10, the top to global route with 4, its routing and ECO with 14),
-so that a rebuild repeats a run.
+though the lane's clock tree stage does not repeat itself at that count (run R18), so a rebuild gives
+a run of its own rather than a copy.
 
 | Command | Result |
 |---|---|
@@ -121,28 +122,31 @@ so that a rebuild repeats a run.
 
 - The top's outline goal is missed (above). The top's cells need a strip about 39 um tall for their routing,
   clock tree and hold repair, and a smaller top would change the architecture (run R13).
-- The flat clock skew is 117.9 ps against 100 ps at SS, and flat hold misses by 3.3 ps at FF (R16; R15 gave
-  99.3 ps and +4.1 ps). Both come from the top's clock tree (R16 record, section 5.4): the top's branch is
-  delayed to the lane model's longest clock path, which rose from 266.5 to 280.2 ps with the lane's trimmed
-  delay buffers; the tree builder's delay buffers on lanes 1 and 2 spread the lane clock pins over 30.7 ps
-  at SS against the 20 ps budget; and the flat session's mean clock arrival, from which input budgets count,
-  lies 13.3 ps before the top's own at FF. The next top run needs its tree balanced to the lanes' routed
-  arrivals. No ECO was made on R16 alone. Run R17 (branch `top-clock-balance`, not in `main`) balances the
-  delay buffers above the top's branch and the lane clock pins in the ECO stage, on the extracted routing,
-  and repairs `scan_en`'s hold against the flat mean: on R16's routed top it took out five delay buffers for
-  a derated flat skew estimate of 89.3 ps against 157.1 ps. Its new route, sign-off and own checks had not
-  finished when this was written (run R17).
-- The one-pipe power ratio is 59.4% (23.691 of 39.895 mW) against the 60% limit (R16); the goal of 58% is not
-  met. `make power-breakdown` on R16 puts what holds it there in the lanes' clock trunk below the block gate
+- Release 1.0 is not made. Its run, R18 (`make -j3 signoff` of `140ef7c` from a clean clone with an empty
+  build folder), gave the lane's SIGNOFF PASS (setup +37.4 ps, hold +13.2 ps) and was in the top's detailed
+  route at this writing; its top, own checks and views are still to run (R18 record).
+- A rebuild at the pinned thread counts does not repeat a run bit for bit: R18's lane left R16's at the clock
+  tree stage, whose detailed placement mirrored one instance more, and its figures differ from there (R18
+  record, section 2.1). Each run's figures are its own.
+- The flat clock check passes on R17 (82.7 ps at SS) because the ECO stage now takes out the tree builder's
+  delay buffers that the routed wires do not need (R17 record). The tree builder itself still delays the
+  top's branch to the lane model's longest clock path and balances the lane clock pins on its own wire
+  estimate, and the same check on a placed top does not foretell the routed result (R16 record, section
+  5.4), so the figure is known only after the ECO stage's route.
+- The one-pipe power ratio is 59.4% (23.658 of 39.860 mW) against the 60% limit (R17; R16: 23.691 of 39.895
+  mW); the goal of 58% is not met. `make power-breakdown` on R16 puts what holds it there in the lanes' clock trunk below the block gate
   (1.997 of 2.077 mW with one pipe), the delay buffers of both trees (1.48 mW in every run, 0.30 mW less than
   R15's in the lanes) and the top's clock tree and registers (R16 record, section 5.6). A gate per pipe above
   its stage gates and a lane tree without BUFx12f (R16 record, section 8) are the next steps; neither is
-  made.
-- The top's ECO stage routes the whole top again (95 minutes in R15, 163 in R16). Routing only the changed
+  made. On R16's tree, the trunk that reaches only the idle pipe's stages and operand slots takes 0.395 mW
+  with one pipe busy, the most such a gate could take (58.4%), while the goal needs 0.552 mW from the
+  one-pipe run alone or 1.314 mW from every run (R17 record, section 4).
+- The top's ECO stage routes the whole top again (95 minutes in R15, 163 in R16, 3 hours 56 minutes in R17
+  beside another run). Routing only the changed
   nets beside the kept wires, with the extraction in a second session, left 276 router violations that 64
   passes did not remove (R16 record, section 4), so the flow was not changed.
-- The lane's clock skew is 59.0 ps at SS without derates (R16), over the specification's lane budget of 50 ps,
-  and the lane's sign-off gives 59.4 ps. The lane's pipes' first stage comes earliest and its load buffer,
+- The lane's clock skew is 59.0 ps at SS without derates (R16, and the flat check of R17), over the
+  specification's lane budget of 50 ps, and the lane's sign-off gives 59.4 ps (R18's lane: 60.3 ps). The lane's pipes' first stage comes earliest and its load buffer,
   which hangs on the lane's root clock, latest; without the load buffer the lane spans 51.3 ps (R16 record,
   section 7). The lane's tree was not changed. A trial without BUFx12f in the lane's tree gave 86.3 ps
   against 97.7 ps of derated skew at the tree stage and the same slack at global route (section 8).
