@@ -195,7 +195,8 @@ so they are estimates (section 10).
 
 The port budgets count from the mean clock arrival at the block's registers (interface specification,
 Ports, section 1). In the block's sign-off and in its SDC this is the arrival at the register nearest the
-mean over the top's registers, ``u_issue.u_scoreboard.g_row[5].bits[20]_reg`` for ``clk`` (R16). The mean
+mean over the top's registers, ``u_issue.u_scoreboard.g_row[8].bits[29]_reg`` for ``clk`` (R17; R16:
+``g_row[5].bits[20]_reg``). The mean
 arrivals of the sign-off are given in the following table (R17; R16 gave 388.9, 298.9 and 252.0 ps for
 ``clk``, its top's branch then being delayed to the lane model's longest clock path).
 
@@ -230,22 +231,23 @@ Test ports on ``clk``                25% of the ``clk`` period outside (294 ps i
 ==================================== =========================================================================
 
 The worst slack at each interface's ports, read with the hand-off SDC at SS in ``func``, is given in the
-following table (section 9), from R16's views by ``scripts/port_slack.py``.
+following table (section 9), from R17's views by ``scripts/port_slack.py`` (R16's worst was +51.8 ps at the
+load link inputs).
 
 ============================== ======= ============== ==============
 Interface                      Ports   Setup (ps)     Hold (ps)
 ============================== ======= ============== ==============
-Scheduler link, inputs         93      +295.3         +87.3
-``sched_ready``                1       +518.9         +125.5
-Load link and store credit,    144     +51.8          +67.6
+Scheduler link, inputs         93      +329.4         +79.2
+``sched_ready``                1       +519.6         +125.3
+Load link and store credit,    144     +100.9         +60.9
 inputs
-Load credit and store link,    130     +317.3         +76.1
+Load credit and store link,    130     +321.1         +125.1
 outputs
-Register port, inputs          42      +5,783.6       +42.0
-Register port, outputs         33      +5,808.7       +97.5
-Test inputs                    22      +57.8          +30.6
-Scan outputs                   20      +445.4         +97.8
-``rst_n``, ``rst_reg_n``       2       +753.6         not checked
+Register port, inputs          42      +5,783.1       +42.1
+Register port, outputs         33      +5,804.5       +97.5
+Test inputs                    22      +78.0          +62.3
+Scan outputs                   20      +387.8         +97.9
+``rst_n``, ``rst_reg_n``       2       +809.2         not checked
 ============================== ======= ============== ==============
 
 5.2 Timing models
@@ -275,28 +277,29 @@ its worst input slack was +69.2 ps at the load link.
 The top was timed on the lane's models and compared pin by pin with the flat top, in which the lanes are
 their netlists and SPEF views (section 9). The slack at the lane pins is given in the following table, for
 the pins at the lane's ports (port) and for those that top registers drive or read (register), where a
-positive difference means that the model reads more slack than the flat top (R16, ``func``).
+positive difference means that the model reads more slack than the flat top (R17, ``func``).
 
 ======= ========= ====== ============ ============ ===================== ==============================
 Corner  Group     Check  Flat worst   Model worst  Model minus flat      Most optimistic pin
 ======= ========= ====== ============ ============ ===================== ==============================
-SS      port      setup  +121.5 ps    +51.8 ps     -74.7 to +29.1 ps     ``u_lane0/scan_out[0]``
-SS      port      hold   +83.2 ps     +76.1 ps     -12.7 to +59.1 ps     ``u_lane0/ld_data[11]``
-SS      register  setup  +290.3 ps    +288.9 ps    -55.2 to +18.4 ps     ``u_lane2/read_enable[0]``
-SS      register  hold   +169.7 ps    +177.8 ps    -59.7 to +24.5 ps     ``u_lane3/read_address[10]``
-FF      port      setup  +313.0 ps    +273.7 ps    -41.8 to +11.8 ps     ``u_lane0/scan_out[3]``
-FF      port      hold   +29.2 ps     +38.3 ps     -3.4 to +29.0 ps      ``u_lane0/ld_data[11]``
-FF      register  setup  +534.5 ps    +528.5 ps    -29.3 to +6.6 ps      ``u_lane0/read_address[23]``
-FF      register  hold   +76.3 ps     +82.6 ps     -37.5 to +13.0 ps     ``u_lane3/read_address[10]``
+SS      port      setup  +112.7 ps    +104.6 ps    -36.3 to +16.2 ps     ``u_lane1/scan_in[2]``
+SS      port      hold   +84.3 ps     +102.6 ps    -26.9 to +33.3 ps     ``u_lane2/scan_out[3]``
+SS      register  setup  +368.3 ps    +344.6 ps    -55.5 to +16.4 ps     ``u_lane2/read_enable[0]``
+SS      register  hold   +130.1 ps    +141.8 ps    -55.2 to +24.8 ps     ``u_lane3/read_address[10]``
+FF      port      setup  +323.5 ps    +305.3 ps    -21.0 to +11.7 ps     ``u_lane1/scan_in[2]``
+FF      port      hold   +25.1 ps     +31.7 ps     -21.9 to +22.3 ps     ``u_lane1/scan_out[3]``
+FF      register  setup  +572.4 ps    +566.1 ps    -33.7 to +6.6 ps      ``u_lane0/read_address[23]``
+FF      register  hold   +48.9 ps     +57.2 ps     -39.1 to +13.3 ps     ``u_lane3/read_address[10]``
 ======= ========= ====== ============ ============ ===================== ==============================
 
-The model can read up to 59.1 ps more hold slack than the flat top, because it takes the lane's clock pin at
-an ideal edge and each check as a single value. The lane boundary is therefore judged by the flat timing of
-both levels (``make flat-timing``), which gives a hold slack of +2.1 ps at SS and **-3.3 ps at FF** in
-``func`` (R16; R15: +25.7 and +4.1 ps). The FF miss lies inside the top, from ``scan_en`` to the scan enables
-of 14 of the queue's spare-pair registers: input budgets count from the mean clock arrival, which in the
-flat session takes in the lanes' earlier registers, so the flat session starts ``scan_en`` 13.3 ps earlier
-against the top's registers than the top's own sign-off does, which gives hold +7.7 ps. The block's own models were not compared with a flat chip, and their accuracy at the block's
+The model can read up to 33.3 ps more hold slack than the flat top (R16: 59.1 ps), because it takes the
+lane's clock pin at an ideal edge and each check as a single value. The lane boundary is therefore judged by
+the flat timing of both levels (``make flat-timing``), which gives a hold slack of +30.2 ps at SS and +7.5 ps
+at FF in ``func`` (R17). On the whole design the top on the lane models reads the same setup and hold as the
+flat top at SS, and at FF the same hold with 8.3 ps more setup. In R16 flat hold missed by 3.3 ps at FF, from
+``scan_en`` to the scan enables of 14 of the queue's spare-pair registers, because input budgets count from
+the mean clock arrival, which in the flat session takes in the lanes' registers; the ECO stage now repairs
+``scan_en``'s hold against that flat mean as well (R17 record, section 2). The block's own models were not compared with a flat chip, and their accuracy at the block's
 ports was not measured.
 
 6. Resets
@@ -339,41 +342,42 @@ Port             Value
 ``rst_reg_n``    1
 ================ ========
 
-The shift simulation passes through every chain of the final netlists (``make scan-shift-flufftail``, R16).
-Flat timing in ``shift`` closes with a hold slack of +30.6 ps at SS and +7.7 ps at FF, and sign-off gives a
-setup slack of +1,014.3 ps at SS (R16).
+The shift simulation passes through every chain of the final netlists (``make scan-shift-flufftail``, R17).
+Flat timing in ``shift`` closes with a hold slack of +30.2 ps at SS and +7.5 ps at FF, and the SDC read-back
+gives a setup slack of +1,014.3 ps at SS (R17).
 
 8. Power
 ========
 
 The standard-cell power of the block at TT, from ``make power-ratios`` on the final netlists of both levels
-with the activity of the testbench's runs, is given in the following table (R16). The macros add 2.449 mW in
+with the activity of the testbench's runs, is given in the following table (R17). The macros add 2.449 mW in
 each run. Every figure is an estimate (section 10).
 
 ============================= ================ ============== ================
 Load                          Standard cells   With macros    Ratio
 ============================= ================ ============== ================
-Full load (sustained window)  39.895 mW        42.344 mW      100%
-One pipe per lane busy        23.691 mW        26.140 mW      59.4% (limit 60%)
-Idle                          2.121 mW         4.571 mW       5.3% (limit 15%)
+Full load (sustained window)  39.860 mW        42.309 mW      100%
+One pipe per lane busy        23.658 mW        26.107 mW      59.4% (limit 60%)
+Idle                          2.075 mW         4.524 mW       5.2% (limit 15%)
 ============================= ================ ============== ================
 
-Both ratios meet their limits (R15 gave 60.1% and 6.5% before the changes of commit ``1ca8a00``). The
+Both ratios meet their limits (R16 gave 59.4% and 5.3%, R15 60.1% and 6.5% before the changes of commit
+``1ca8a00``). The
 project's goal of 58% for one pipe is not met; ``make power-breakdown`` gives where each run's power goes.
 
 The sign-off's figure for the sustained workload at TT, on which the IR drop of section 3.2 rests, is
-62.25 mW for the block and 13.16 mW for a lane (R16), with each memory macro counted at 1.0 mW at one access
+62.22 mW for the block and 13.16 mW for a lane (R17), with each memory macro counted at 1.0 mW at one access
 per cycle. Power was not measured at SS or FF.
 
 9. Views read back
 ==================
 
 ``make views-check`` reads every view back in a fresh session of the tool named in the following table, and
-it fails if any check fails. Each check was seen to fail on a bad input. The results are those of the R16
+it fails if any check fails. Each check was seen to fail on a bad input. The results are those of the R17
 views, on which all 16 checks passed.
 
 ============= ========= ============================================ ============================================
-View          Tool      Compared with                                Result (R16)
+View          Tool      Compared with                                Result (R17)
 ============= ========= ============================================ ============================================
 Pin order     Python    the LEF's pins, edges, layers, directions    489 and 319 pins agree
                         and offsets
@@ -381,24 +385,24 @@ LEF           OpenROAD  the finished database: size, every pin's     both levels
                         shapes, supply pins, obstructions on every   and M6 (lane), obstructions on M1 to M9 and
                         layer that carries wiring                    M1 to M6
 GDS           KLayout   the DEF's instances of every master, the     one top cell each, 240.192 x 167.4 um and
-                        LEF's size, the lane's size, the obstructed  56.16 x 125.28 um, 55,581 and 45,814
+                        LEF's size, the lane's size, the obstructed  56.16 x 125.28 um, 55,563 and 45,814
                         metals                                       instances agree, 4 lanes merged, 50 and 34
                                                                      layers with shapes
 Liberty       OpenSTA   the pin order: every pin and direction, in   6 models per level load with 489 and 319
                         each corner and mode                         pins and both supplies
 SDC           OpenROAD  the project's constraints of each mode: the  identical in both modes at both levels, for
-                        slack figures and the slack at every port    example top setup +13.8 ps and hold +30.6 ps
+                        slack figures and the slack at every port    example top setup +11.2 ps and hold +30.2 ps
                                                                      (func, SS)
 Lane models,  OpenSTA   the flat top with the lane netlist and SPEF  section 5.2, within the 30 ps that the check
 top netlist                                                          allows at SS and FF in both modes
 and SPEF
 ============= ========= ============================================ ============================================
 
-The SDC read-back of R16 gives the same figures from the project's constraints and from the written SDC:
-setup +20.2 ps and hold +28.4 ps for the lane (with 280 ps at its data inputs), +13.8 ps and +30.6 ps for
-the top in ``func`` at SS, and +1,014.3 ps and +30.6 ps for the top in ``shift``. The flat session on the
-views gives the whole design the figures of ``make flat-timing`` (setup +13.8 ps and hold +2.1 ps at SS in
-``func``, and hold -3.3 ps at FF).
+The SDC read-back of R17 gives the same figures from the project's constraints and from the written SDC:
+setup +20.2 ps and hold +28.4 ps for the lane (with 280 ps at its data inputs), +11.2 ps and +30.2 ps for
+the top in ``func`` at SS, and +1,014.3 ps and +30.2 ps for the top in ``shift``. The flat session on the
+views gives the whole design the figures of ``make flat-timing`` (setup +11.2 ps and hold +30.2 ps at SS in
+``func``, and hold +7.5 ps at FF).
 
 10. Estimates on typical-only macro views
 =========================================

@@ -28,7 +28,7 @@ Top         SIGNOFF OPEN, 28 checks passed; open on the outline      R17, ``bb98
             goal (40,208 um2 against 36,700 um2)
 Own checks  all 16 pass: flat clock skew 82.7 ps at SS, flat hold    R17, ``bb9801e``
             +7.5 ps at FF, one pipe 59.4%, idle 5.2%
-Views       built and read back, 16 of 16 checks passed              R16, ``1ca8a00``
+Views       built and read back, 16 of 16 checks passed              R17, ``bb9801e``
 Both        SIGNOFF PASS, before the outline goal was locked         R12, ``b4d7c47``
 =========== ======================================================== ===================================
 

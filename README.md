@@ -81,7 +81,7 @@ Figures that touch the fakeregfile macros rest on their typical-only views and a
 | Flops behind clock gates | at least 92% | lane 100% (each pipe 100%), top's own flops 98.6%, whole block 99.7% of 11,953, routed | R17 | `bb9801e` |
 | Scan chains | 20 chains, shifted through | 20 chains, 11,949 flops, pass on the routed netlists | R17 | `bb9801e` |
 | Four-state reset simulation | no control output unknown | passes on the routed netlists of both levels | R17 | `bb9801e` |
-| Hand-off views | built and read back | `make views-check` passes (16 of 16): GDS, LEF, Liberty, SDC and pin order of both levels, and the top on the lane's models against the flat top at SS and FF in both modes | R16 | `1ca8a00` |
+| Hand-off views | built and read back | `make views-check` passes (16 of 16): GDS, LEF, Liberty, SDC and pin order of both levels, and the top on the lane's models against the flat top at SS and FF in both modes | R17 | `bb9801e` |
 | Bank enables | none without an access | none at 19 macros (16 lane banks, 2 queues, uniform) in the bench runs, on the RTL and on the final netlists | R17 | `bb9801e` |
 | Idle and one-pipe power | 15% and 60% of full load | idle 5.2% (2.075 mW), one pipe 59.4% (23.658 of 39.860 mW) of standard-cell power at TT on the final netlists, against R16's 5.3% and 59.4% (23.691 of 39.895 mW); the goal of 58% is not met (estimates: fakeregfile views) | R17 | `bb9801e` |
 
