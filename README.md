@@ -142,16 +142,17 @@ a run of its own rather than a copy.
   with one pipe busy, the most such a gate could take (58.4%), while the goal needs 0.552 mW from the
   one-pipe run alone or 1.314 mW from every run (R17 record, section 4).
 - The top's ECO stage routes the whole top again (95 minutes in R15, 163 in R16, 3 hours 56 minutes in R17
-  beside another run). Routing only the changed
-  nets beside the kept wires, with the extraction in a second session, left 276 router violations that 64
-  passes did not remove (R16 record, section 4), so the flow was not changed.
+  beside another run). Routing only the changed nets beside the kept wires, with the extraction in a second
+  session, left 276 router violations that 64 passes did not remove (R16 record, section 4), so the flow was
+  not changed.
 - The lane's clock skew is 59.0 ps at SS without derates (R16, and the flat check of R17), over the
-  specification's lane budget of 50 ps, and the lane's sign-off gives 59.4 ps (R18's lane: 60.3 ps). The lane's pipes' first stage comes earliest and its load buffer,
-  which hangs on the lane's root clock, latest; without the load buffer the lane spans 51.3 ps (R16 record,
-  section 7). The lane's tree was not changed. A trial without BUFx12f in the lane's tree gave 86.3 ps
+  specification's lane budget of 50 ps, and the lane's sign-off gives 59.4 ps (R18's lane: 60.3 ps). The
+  lane's pipes' first stage comes earliest and its load buffer, which hangs on the lane's root clock, latest;
+  without the load buffer the lane spans 51.3 ps (R16 record, section 7). The lane's tree was not changed. A trial without BUFx12f in the lane's tree gave 86.3 ps
   against 97.7 ps of derated skew at the tree stage and the same slack at global route (section 8).
 - `make -j3 signoff` from a clean checkout took 4 hours 6 minutes to the top's GDS and 4 hours 41 minutes in
-  all (R15). R16's top took longer, with a 141-minute route and a 163-minute ECO route.
+  all (R15). R16's top took longer, with a 141-minute route and a 163-minute ECO route. In R17 every own
+  check passed and `make -j3 signoff` failed only on the top's SIGNOFF OPEN (R17 record, section 5.3).
 - The lane's skew budget was moved from 40 ps to 50 ps and the lane pins' from 30 ps to 20 ps, after trials
   of the lane's tree gave no less skew (specification, section 11.1, run R14).
 - The 12 surviving mutants change no port in any cycle of the bench (reset held inactive, test pins, power
