@@ -52,5 +52,6 @@ after repair; hold repair put in 5 buffers and ended at +10.1 ps with its margin
 report reads -2.2 ps of hold after the legalization that follows (R16: +8.1 ps). The ECO stage repairs hold
 again on the extracted routing.
 
-The top's detailed route was running when this record was written. The top's ECO stage, sign-off, own checks
+The top's detailed route was down to 1 violation in its late passes, still running, when this record was
+written; a stage stopped before its end is run again from its start. The top's ECO stage, sign-off, own checks
 and views of R18 have not run.
