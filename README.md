@@ -137,10 +137,14 @@ a run of its own rather than a copy.
   mW); the goal of 58% is not met. `make power-breakdown` on R16 puts what holds it there in the lanes' clock trunk below the block gate
   (1.997 of 2.077 mW with one pipe), the delay buffers of both trees (1.48 mW in every run, 0.30 mW less than
   R15's in the lanes) and the top's clock tree and registers (R16 record, section 5.6). A gate per pipe above
-  its stage gates and a lane tree without BUFx12f (R16 record, section 8) are the next steps; neither is
-  made. On R16's tree, the trunk that reaches only the idle pipe's stages and operand slots takes 0.395 mW
+  its stage gates and a lane tree without BUFx12f (R16 record, section 8) were named as next steps. On R16's tree, the trunk that reaches only the idle pipe's stages and operand slots takes 0.395 mW
   with one pipe busy, the most such a gate could take (58.4%), while the goal needs 0.552 mW from the
-  one-pipe run alone or 1.314 mW from every run (R17 record, section 4).
+  one-pipe run alone or 1.314 mW from every run (R17 record, section 4). On branch `lane-clock-balance`
+  (R19 record), a gate level above the stage and slot gates failed at the lane's global route (29 more delay
+  buffers, `test_mode` 36.2 ps late at the new gates). A gate for each pipe side beside the block gate
+  instead gives a lane that signs off alone (SIGNOFF PASS, 28 checks), and under R17's top the one-pipe ratio
+  comes to 57.87% (23.057 of 39.843 mW), an estimate. That lane is not yet in a run of both levels, and the
+  branch is not merged.
 - The top's ECO stage routes the whole top again (95 minutes in R15, 163 in R16, 3 hours 56 minutes in R17
   beside another run). Routing only the changed nets beside the kept wires, with the extraction in a second
   session, left 276 router violations that 64 passes did not remove (R16 record, section 4), so the flow was
@@ -148,8 +152,12 @@ a run of its own rather than a copy.
 - The lane's clock skew is 59.0 ps at SS without derates (R16, and the flat check of R17), over the
   specification's lane budget of 50 ps, and the lane's sign-off gives 59.4 ps (R18's lane: 60.3 ps). The
   lane's pipes' first stage comes earliest and its load buffer, which hangs on the lane's root clock, latest;
-  without the load buffer the lane spans 51.3 ps (R16 record, section 7). The lane's tree was not changed. A trial without BUFx12f in the lane's tree gave 86.3 ps
-  against 97.7 ps of derated skew at the tree stage and the same slack at global route (section 8).
+  without the load buffer the lane spans 51.3 ps (R16 record, section 7). A trial without BUFx12f in the lane's tree gave 86.3 ps
+  against 97.7 ps of derated skew at the tree stage and the same slack at global route (section 8). On
+  branch `lane-clock-balance` the lane gets an ECO stage with the top's clock balance applied to its own
+  sinks: on R18's routed lane it takes out four delay buffers and the skew falls from 59.9 to 38.3 ps without
+  derates, and the side-gate lane's sign-off gives 46.0 ps (R19 record). Not merged, not yet in a run of
+  both levels.
 - `make -j3 signoff` from a clean checkout took 4 hours 6 minutes to the top's GDS and 4 hours 41 minutes in
   all (R15). R16's top took longer, with a 141-minute route and a 163-minute ECO route. In R17 every own
   check passed and `make -j3 signoff` failed only on the top's SIGNOFF OPEN (R17 record, section 5.3).
