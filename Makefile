@@ -26,7 +26,7 @@ ABSTRACT_STAGE ?= 6_finish
 
 .PHONY: FORCE kit scan-shift-fma_lane scan-shift-flufftail bank-enables bank-enables-final flat-timing clock-insertion lane-input-slew power-ratios power-breakdown \
         $(foreach check,gating vt utilization reset-sim,$(addprefix $(check)-,$(BLOCKS))) \
-        $(foreach stage,$(filter-out eco,$(STAGES)) check image,$(addprefix $(stage)-,$(BLOCKS))) eco-flufftail
+        $(foreach stage,$(STAGES) check image,$(addprefix $(stage)-,$(BLOCKS)))
 FORCE:
 
 # Stage databases are kept, though pattern rules chain them
@@ -114,19 +114,20 @@ build/%/stamps/route: FORCE build/%/5_1_global_route.odb
 build/%/5_2_route.odb: build/%/stamps/route
 	$(call run,route,$*,BLOCK=$* $(call STAGE_TOOL,$*,route) flow/lib/route.tcl)
 
-# The top's slew and hold are repaired once more on its extracted routing
-build/flufftail/stamps/eco: FORCE build/flufftail/5_2_route.odb
-	@$(PYTHON) scripts/stamp.py $@ flow/lib/eco.tcl flow/lib/clock_balance.tcl $(wildcard flow/flufftail/eco_setup.tcl) \
-	    $(call session,flufftail) build/flufftail/5_2_route.odb
+# Each level's clock, slew, setup and hold are repaired once more on its
+# extracted routing (flow/lib/eco.tcl, with the level's flow/BLOCK/eco_setup.tcl)
+define eco_rules
+build/$(1)/stamps/eco: FORCE build/$(1)/5_2_route.odb
+	@$$(PYTHON) scripts/stamp.py $$@ flow/lib/eco.tcl flow/lib/clock_balance.tcl flow/$(1)/eco_setup.tcl \
+	    $$(call session,$(1)) build/$(1)/5_2_route.odb
 
-build/flufftail/5_3_eco.odb: build/flufftail/stamps/eco
-	$(call run,eco,flufftail,BLOCK=flufftail $(call STAGE_TOOL,flufftail,eco) flow/lib/eco.tcl)
+build/$(1)/5_3_eco.odb: build/$(1)/stamps/eco
+	$$(call run,eco,$(1),BLOCK=$(1) $$(call STAGE_TOOL,$(1),eco) flow/lib/eco.tcl)
 
-build/flufftail/stamps/finish: FORCE build/flufftail/5_3_eco.odb
-	@$(PYTHON) scripts/stamp.py $@ flow/lib/finish.tcl $(call session,flufftail) build/flufftail/5_3_eco.odb
-
-build/%/stamps/finish: FORCE build/%/5_2_route.odb
-	@$(PYTHON) scripts/stamp.py $@ flow/lib/finish.tcl $(call session,$*) build/$*/5_2_route.odb
+build/$(1)/stamps/finish: FORCE build/$(1)/5_3_eco.odb
+	@$$(PYTHON) scripts/stamp.py $$@ flow/lib/finish.tcl $$(call session,$(1)) build/$(1)/5_3_eco.odb
+endef
+$(foreach block,$(BLOCKS),$(eval $(call eco_rules,$(block))))
 
 build/%/6_finish.odb: build/%/stamps/finish
 	$(call run,finish,$*,BLOCK=$* $(call STAGE_TOOL,$*,finish) flow/lib/finish.tcl)
@@ -391,7 +392,7 @@ $(addprefix place-,$(BLOCKS)): place-%: build/%/3_place.odb
 $(addprefix cts-,$(BLOCKS)): cts-%: build/%/4_cts.odb
 $(addprefix groute-,$(BLOCKS)): groute-%: build/%/5_1_global_route.odb
 $(addprefix route-,$(BLOCKS)): route-%: build/%/5_2_route.odb
-eco-flufftail: build/flufftail/5_3_eco.odb
+$(addprefix eco-,$(BLOCKS)): eco-%: build/%/5_3_eco.odb
 $(addprefix finish-,$(BLOCKS)): finish-%: build/%/6_finish.odb
 $(addprefix gds-,$(BLOCKS)): gds-%: build/%/6_finish.gds
 $(addprefix abstract-,$(BLOCKS)): abstract-%: build/%/abstract/ready

@@ -113,7 +113,6 @@ set repair_design_margins {-slew_margin 35 -cap_margin 20}
 # Repair on the extracted parasitics of the routed database (flow/lib/eco.tcl).
 # Its slews equal sign-off's, and its fast-corner hold read 4 ps better than
 # sign-off's on R07, so small margins leave alone a top that needs nothing.
-set eco_stage           1
 set eco_slew_margin     5
 set eco_cap_margin      5
 set eco_hold_margin     8

@@ -83,6 +83,11 @@ set setup_margin        10
 # where the global route's estimate had met the 0.32 ns limit (R14)
 set repair_design_margins {-slew_margin 35 -cap_margin 20}
 set hold_margin         15
+# Repair on the extracted parasitics of the routed database (flow/lib/eco.tcl),
+# with the top's small margins: extraction gives sign-off's slews
+set eco_slew_margin     5
+set eco_cap_margin      5
+set eco_hold_margin     8
 
 # ----------------------------------------------------------------------------
 # Routing and finish

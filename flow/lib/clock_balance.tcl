@@ -1,24 +1,36 @@
 # ============================================================================
-# clock_balance.tcl    Delay buffers above the partitions, on extracted wires
+# clock_balance.tcl    Delay buffers that the routed clock tree does not need
 # ============================================================================
-# The tree builder balances the top's branch and the four lane clock pins on
-# its own wire estimate, and delays the top's branch to the longest clock path
-# of the lane model. On R16's routed top that left the lane clock pins 30.7 ps
-# apart at SS and the top's registers so late that the flat clock skew was
-# 117.9 ps against 100 ps (R16 record, section 5.4).
+# The tree builder balances its sinks on its own wire estimate. On extracted
+# wires some of the delay buffers it put in make the skew worse:
+#
+# - At the top, on R16's routed top, they left the lane clock pins 30.7 ps
+#   apart at SS and the top's registers so late that the flat clock skew was
+#   117.9 ps against 100 ps (R16 record, section 5.4).
+# - In the lane, on R18's routed lane, the load buffer's branch on the lane's
+#   root clock ends 11.4 ps after the latest register under the block gate,
+#   and the lane spans 62.9 ps at SS against its 50 ps budget (R19 record).
 #
 # Sourced by eco.tcl inside its incremental routing window, with the extracted
-# parasitics read. The flat skew is estimated from the top's own sinks and,
-# for each lane, its clock pin plus the lane model's shortest and longest clock
-# paths. Delay buffers that the tree builder put above the top's branch root
-# and the lane clock pins are taken out one at a time, the one that lowers the
-# estimate most first, while the estimate falls by at least the step set in
-# the block's setup. A buffer's removal is counted as the delay from its input
-# to its output, moved off every group below it.
+# parasitics read. The sinks are split into groups, each with its earliest and
+# latest arrival and the delay buffers above it:
 #
-# Reads clock_balance_clock, clock_balance_roots (pins at the head of each
-# group: the top's branch root and the lane clock pins), clock_balance_model
-# (the lane's Liberty view at SS) and clock_balance_step (ps).
+# - With clock_balance_roots (the top): the top's own sinks below the branch
+#   root, and for each lane its clock pin plus the lane model's shortest and
+#   longest clock paths. The estimate is the flat skew.
+# - Without (a level with no partitions): every register and macro clock pin
+#   of the clock, grouped by the delay buffers above it. The estimate is the
+#   level's own skew.
+#
+# Delay buffers are taken out one at a time, the one that lowers the estimate
+# most first, while the estimate falls by at least the step set in the
+# block's setup. A buffer's removal is counted as the delay from its input to
+# its output, moved off every group below it.
+#
+# Reads clock_balance_clock, clock_balance_step (ps) and, at the top,
+# clock_balance_roots (pins at the head of each group: the top's branch root
+# and the lane clock pins) and clock_balance_model (the lane's Liberty view at
+# SS).
 
 proc balance_lib_path {file type} {
     set handle [open $file]
@@ -62,11 +74,10 @@ proc balance_top_sinks {} {
     return $sinks
 }
 
-# Delay buffers on the way from the clock port to a root pin
-proc balance_chain {root} {
-    set block [ord::get_db_block]
+# Delay buffers on the way from the clock port to a pin. A clock gate is
+# followed through its clock input.
+proc balance_chain_of {pin} {
     set found {}
-    set pin [balance_pin $root]
     for {set depth 0} {$depth < 64} {incr depth} {
         set net [get_nets -of_objects $pin]
         set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
@@ -75,22 +86,90 @@ proc balance_chain {root} {
         set name [get_full_name $inst]
         if {[string match delaybuf_* $name]} { lappend found $name }
         set pin [get_pins -of_objects $inst -filter "direction==input"]
-        if {[llength $pin] != 1} { error "clock balance: $name has [llength $pin] inputs" }
+        if {[llength $pin] > 1} { set pin [get_pins -quiet -of_objects $inst -filter "direction==input&&name==CLK"] }
+        if {[llength $pin] != 1} { error "clock balance: $name has no single clock input" }
     }
-    error "clock balance: no clock port above $root"
+    error "clock balance: no clock port above [get_full_name $pin]"
 }
 
+proc balance_chain {root} {
+    return [balance_chain_of [balance_pin $root]]
+}
+
+# Earliest and latest arrival over every group, each moved by its shift
 proc balance_estimate {shift} {
-    global balance_top_low balance_top_high balance_pins balance_lane_min balance_lane_max
-    set top [dict get $shift top]
-    set low  [expr {$balance_top_low + $top}]
-    set high [expr {$balance_top_high + $top}]
-    dict for {group pin_arrival} $balance_pins {
-        set arrival [expr {$pin_arrival + [dict get $shift $group]}]
-        set low  [expr {min($low,  $arrival + $balance_lane_min)}]
-        set high [expr {max($high, $arrival + $balance_lane_max)}]
+    global balance_groups
+    set low 1e30
+    set high -1e30
+    dict for {group range} $balance_groups {
+        lassign $range early late
+        set moved [dict get $shift $group]
+        set low  [expr {min($low,  $early + $moved)}]
+        set high [expr {max($high, $late + $moved)}]
     }
     return [expr {$high - $low}]
+}
+
+# Groups of the top: its own sinks, and each lane as its clock pin plus the
+# lane model's clock paths. Fills balance_groups and the delay buffers above
+# each group.
+proc balance_top_groups {} {
+    global clock_balance_roots clock_balance_model balance_groups balance_below
+    set lane_min [balance_lib_path $clock_balance_model min_clock_tree_path]
+    set lane_max [balance_lib_path $clock_balance_model max_clock_tree_path]
+    set top_arrivals {}
+    foreach pin [balance_top_sinks] { lappend top_arrivals [balance_arrival $pin] }
+    set top_low  [tcl::mathfunc::min {*}$top_arrivals]
+    set top_high [tcl::mathfunc::max {*}$top_arrivals]
+    puts [format "clock balance: top sinks %.1f to %.1f ps, lane paths %.1f to %.1f ps" \
+        $top_low $top_high $lane_min $lane_max]
+    dict set balance_groups top [list $top_low $top_high]
+    set lanes 0
+    foreach root $clock_balance_roots {
+        set group [expr {[regexp {^(u_lane\d+)/} $root -> lane] ? $lane : "top"}]
+        if {$group ne "top"} {
+            set arrival [balance_arrival [balance_pin $root]]
+            puts [format "clock balance: %s clock pin %.1f ps" $group $arrival]
+            dict set balance_groups $group [list [expr {$arrival + $lane_min}] [expr {$arrival + $lane_max}]]
+            incr lanes
+        }
+        foreach name [balance_chain $root] { dict lappend balance_below $name $group }
+    }
+    if {$lanes == 0} { error "clock balance: no lane clock pin among the roots" }
+}
+
+# Groups of a level without partitions: its register and macro clock pins on
+# the balanced clock, one group for each set of delay buffers above them
+proc balance_sink_groups {} {
+    global clock_balance_clock balance_groups balance_below
+    set clock [get_clocks $clock_balance_clock]
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {$clock in [get_property $pin clocks]} { lappend pins $pin }
+    }
+    foreach cell [get_cells -quiet -filter "ref_name =~ fakeregfile*" *] {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin is_clock] && $clock in [get_property $pin clocks]} { lappend pins $pin }
+        }
+    }
+    if {![llength $pins]} { error "clock balance: no sinks on $clock_balance_clock" }
+    set chains [dict create]
+    foreach pin $pins {
+        set arrival [balance_arrival $pin]
+        set chain [balance_chain_of $pin]
+        set group [expr {[llength $chain] ? [join $chain ,] : "(none)"}]
+        if {![dict exists $balance_groups $group]} {
+            dict set balance_groups $group [list $arrival $arrival]
+            dict set chains $group $chain
+        } else {
+            lassign [dict get $balance_groups $group] early late
+            dict set balance_groups $group [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
+        }
+    }
+    dict for {group chain} $chains {
+        foreach name $chain { dict lappend balance_below $name $group }
+    }
+    puts "clock balance: [llength $pins] sinks in [dict size $balance_groups] groups"
 }
 
 proc balance_remove {name} {
@@ -112,43 +191,28 @@ proc balance_remove {name} {
 }
 
 proc balance_clock {} {
-    global clock_balance_roots clock_balance_model clock_balance_step
-    global balance_top_low balance_top_high balance_pins balance_lane_min balance_lane_max
-
-    set balance_lane_min [balance_lib_path $clock_balance_model min_clock_tree_path]
-    set balance_lane_max [balance_lib_path $clock_balance_model max_clock_tree_path]
-    set top_arrivals {}
-    foreach pin [balance_top_sinks] { lappend top_arrivals [balance_arrival $pin] }
-    set balance_top_low  [tcl::mathfunc::min {*}$top_arrivals]
-    set balance_top_high [tcl::mathfunc::max {*}$top_arrivals]
-
-    # Groups and the delay buffers above them
-    set balance_pins [dict create]
-    set shift [dict create top 0.0]
-    set below [dict create]
-    foreach root $clock_balance_roots {
-        set group [expr {[regexp {^(u_lane\d+)/} $root -> lane] ? $lane : "top"}]
-        if {$group ne "top"} {
-            dict set balance_pins $group [balance_arrival [balance_pin $root]]
-            dict set shift $group 0.0
-        }
-        foreach name [balance_chain $root] { dict lappend below $name $group }
+    global clock_balance_step balance_groups balance_below
+    set balance_groups [dict create]
+    set balance_below [dict create]
+    if {[info exists ::clock_balance_roots]} {
+        balance_top_groups
+    } else {
+        balance_sink_groups
     }
-    if {[dict size $balance_pins] == 0} { error "clock balance: no lane clock pin among the roots" }
+    set shift [dict create]
+    foreach group [dict keys $balance_groups] { dict set shift $group 0.0 }
     set delay [dict create]
-    dict for {name groups} $below {
+    dict for {name groups} $balance_below {
         dict set delay $name [expr {[balance_arrival [balance_pin $name/Y]] - [balance_arrival [balance_pin $name/A]]}]
     }
 
     set estimate [balance_estimate $shift]
-    puts [format "clock balance: top sinks %.1f to %.1f ps, lane paths %.1f to %.1f ps, flat skew estimate %.1f ps" \
-        $balance_top_low $balance_top_high $balance_lane_min $balance_lane_max $estimate]
-    dict for {group arrival} $balance_pins { puts [format "clock balance: %s clock pin %.1f ps" $group $arrival] }
+    puts [format "clock balance: skew estimate %.1f ps" $estimate]
     set removed {}
     while 1 {
         set best ""
         set best_estimate $estimate
-        dict for {name groups} $below {
+        dict for {name groups} $balance_below {
             if {$name in $removed} continue
             set trial $shift
             foreach group [lsort -unique $groups] { dict set trial $group [expr {[dict get $trial $group] - [dict get $delay $name]}] }
@@ -156,14 +220,17 @@ proc balance_clock {} {
             if {$value < $best_estimate} { set best $name; set best_estimate $value; set best_shift $trial }
         }
         if {$best eq "" || $estimate - $best_estimate < $clock_balance_step} break
-        puts [format "clock balance: remove %s (%.1f ps, above %s): estimate %.1f ps" $best \
-            [dict get $delay $best] [join [lsort -unique [dict get $below $best]] ,] $best_estimate]
+        set above [lsort -unique [dict get $balance_below $best]]
+        puts [format "clock balance: remove %s (%.1f ps, above %d groups: %s): estimate %.1f ps" $best \
+            [dict get $delay $best] [llength $above] [string range [join $above " "] 0 160] $best_estimate]
         lappend removed $best
         set shift $best_shift
         set estimate $best_estimate
     }
     foreach name $removed { balance_remove $name }
-    dict for {group value} $shift { puts [format "clock balance: %s moves %.1f ps" $group $value] }
-    puts "clock balance: [llength $removed] delay buffers removed, flat skew estimate [format %.1f $estimate] ps"
+    if {[info exists ::clock_balance_roots]} {
+        dict for {group value} $shift { puts [format "clock balance: %s moves %.1f ps" $group $value] }
+    }
+    puts "clock balance: [llength $removed] delay buffers removed, skew estimate [format %.1f $estimate] ps"
     return $removed
 }

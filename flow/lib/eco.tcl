@@ -64,7 +64,7 @@ foreach inst [$block_db getInsts] {
 }
 
 global_route -start_incremental
-if {[info exists clock_balance_roots]} {
+if {[info exists clock_balance_clock]} {
     source flow/lib/clock_balance.tcl
     balance_clock
 }
@@ -72,8 +72,11 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 # Setup on the extracted routing, by sizing and threshold swaps only: new
 # buffers need a tree from the global routes, which stopped in R10 (RSZ-0074).
 # Extraction read -37 ps on the issue decision's path to uniform_read_enable,
-# where the global route's estimate gave +14 ps (R12).
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffering -repair_tns 100
+# where the global route's estimate gave +14 ps (R12). Taking buffers out
+# needs the same trees: on the lane's scan enable it stopped with RSZ-0074
+# (R19 record).
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -repair_tns 100
 # Flat timing counts port budgets from the mean arrival over every register of
 # the block, lanes included, which comes earlier than the mean over the top's
 # own registers. Input hold is repaired against an input that much earlier,

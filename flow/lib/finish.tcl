@@ -4,9 +4,8 @@
 
 source flow/lib/session.tcl
 set ::clock_tree_built 1
-# A block with an ECO stage finishes from its database
-set routed [expr {[info exists eco_stage] && $eco_stage ? "5_3_eco" : "5_2_route"}]
-load_stage $out/$routed.odb SS func
+# Every level finishes from its ECO stage's database
+load_stage $out/5_3_eco.odb SS func
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
