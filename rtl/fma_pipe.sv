@@ -48,20 +48,9 @@ module fma_pipe (
     // their clock.
     assign stage_enable = {valid[3:0], launch} | {5{reset}};
 
-    // One gate above the five stage gates, open while any of them is, so that
-    // the clock tree between it and the stage gates stops with the pipe
-    logic pipe_clock;
-
-    clock_gate u_pipe_gate (
-        .clk         (clk),
-        .enable      (|stage_enable),
-        .test_enable (test_enable),
-        .gated_clk   (pipe_clock)
-    );
-
     for (genvar s = 0; s < 5; s++) begin : g_gate
         clock_gate u_gate (
-            .clk         (pipe_clock),
+            .clk         (clk),
             .enable      (stage_enable[s]),
             .test_enable (test_enable),
             .gated_clk   (stage_clock[s])

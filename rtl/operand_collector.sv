@@ -59,28 +59,6 @@ module operand_collector #(
     assign bank_half = bank_data;
 
     // ========================================================================
-    // Slot clocks of each pipe
-    // ========================================================================
-    // One gate above the operand and reuse gates of each pipe's three slots,
-    // open while any of them is, so that the clock tree between it and those
-    // gates stops while the pipe collects nothing
-
-    logic [1:0] side_enable;
-    logic [1:0] side_clock;
-
-    for (genvar p = 0; p < 2; p++) begin : g_side
-        assign side_enable[p] = (|operand_load_q[3*p +: 3])
-                              | (|reuse_load_q[3*p*REUSE_ENTRIES +: 3*REUSE_ENTRIES]);
-
-        clock_gate u_side_gate (
-            .clk         (clk),
-            .enable      (side_enable[p]),
-            .test_enable (test_mode),
-            .gated_clk   (side_clock[p])
-        );
-    end
-
-    // ========================================================================
     // Operand slots s0a s0b s0c s1a s1b s1c
     // ========================================================================
 
@@ -121,7 +99,7 @@ module operand_collector #(
 
         // Operand register
         clock_gate u_operand_gate (
-            .clk         (side_clock[s/3]),
+            .clk         (clk),
             .enable      (operand_load_q[s]),
             .test_enable (test_mode),
             .gated_clk   (operand_clock)
@@ -139,7 +117,7 @@ module operand_collector #(
             logic [31:0] entry_q;
 
             clock_gate u_reuse_gate (
-                .clk         (side_clock[s/3]),
+                .clk         (clk),
                 .enable      (reuse_load_q[s*REUSE_ENTRIES+e]),
                 .test_enable (test_mode),
                 .gated_clk   (reuse_clock)
