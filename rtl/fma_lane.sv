@@ -49,6 +49,23 @@ module fma_lane #(
         reset <= lane_reset;
     end
 
+    // Each pipe side, its five stage gates and the operand and reuse gates of
+    // its three slots, has a gate of its own beside the block gate, open while
+    // the lane is enabled and any gate on that side is, so that the tree down
+    // to those gates stops while that pipe is idle
+    logic [1:0] pipe_active;
+    logic [1:0] slot_active;
+    logic [1:0] side_clock;
+
+    for (genvar p = 0; p < 2; p++) begin : g_side
+        clock_gate u_side_gate (
+            .clk         (clk),
+            .enable      (lane_enable & (pipe_active[p] | slot_active[p])),
+            .test_enable (test_mode),
+            .gated_clk   (side_clock[p])
+        );
+    end
+
     // Scan chains are stitched after synthesis
     /* verilator lint_off UNUSEDSIGNAL */
     logic [4:0] scan_unused;
@@ -93,6 +110,7 @@ module fma_lane #(
         .REUSE_ENTRIES (REUSE_ENTRIES)
     ) u_collector (
         .clk            (block_clock),
+        .side_clock     (side_clock),
         .reset          (reset),
         .test_mode      (test_mode),
         .operand_load   (operand_load),
@@ -102,7 +120,8 @@ module fma_lane #(
         .uniform_data   (uniform_data),
         .result         (result),
         .result_copy    (result_copy),
-        .operand        (operand)
+        .operand        (operand),
+        .side_active    (slot_active)
     );
 
     // ========================================================================
@@ -148,6 +167,7 @@ module fma_lane #(
 
         fma_pipe u_pipe (
             .clk            (block_clock),
+            .gate_clk       (side_clock[p]),
             .reset          (reset),
             .test_enable    (test_mode),
             .launch         (launch_q[p]),
@@ -160,7 +180,8 @@ module fma_lane #(
             .saturate       (control_q[p][6]),
             .move           (control_q[p][0]),
             .result         (result[p]),
-            .result_valid   (result_valid[p])
+            .result_valid   (result_valid[p]),
+            .active         (pipe_active[p])
         );
 
         clock_gate u_copy_gate (

@@ -4,6 +4,7 @@
 
 module fma_pipe (
     input  logic        clk,
+    input  logic        gate_clk,
     input  logic        reset,
     input  logic        test_enable,
     input  logic        launch,
@@ -16,7 +17,8 @@ module fma_pipe (
     input  logic        saturate,
     input  logic        move,
     output logic [31:0] result,
-    output logic        result_valid
+    output logic        result_valid,
+    output logic        active
 );
 
     typedef struct packed {
@@ -48,9 +50,13 @@ module fma_pipe (
     // their clock.
     assign stage_enable = {valid[3:0], launch} | {5{reset}};
 
+    // The stage gates take the pipe side's clock, which the lane gates with
+    // this pipe's activity
+    assign active = |stage_enable;
+
     for (genvar s = 0; s < 5; s++) begin : g_gate
         clock_gate u_gate (
-            .clk         (clk),
+            .clk         (gate_clk),
             .enable      (stage_enable[s]),
             .test_enable (test_enable),
             .gated_clk   (stage_clock[s])

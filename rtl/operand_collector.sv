@@ -6,6 +6,7 @@ module operand_collector #(
     parameter int REUSE_ENTRIES = 2
 ) (
     input  logic                       clk,
+    input  logic [1:0]                 side_clock,
     input  logic                       reset,
     input  logic                       test_mode,
     input  logic [5:0]                 operand_load,
@@ -15,7 +16,8 @@ module operand_collector #(
     input  logic [63:0]                uniform_data,
     input  logic [1:0][31:0]           result,
     input  logic [1:0][31:0]           result_copy,
-    output logic [5:0][31:0]           operand
+    output logic [5:0][31:0]           operand,
+    output logic [1:0]                 side_active
 );
 
     localparam logic [31:0] ONE           = 32'h3F80_0000;
@@ -59,6 +61,17 @@ module operand_collector #(
     assign bank_half = bank_data;
 
     // ========================================================================
+    // Pipe sides
+    // ========================================================================
+    // The operand and reuse gates of pipe p's slots take that pipe side's
+    // clock, which the lane gates with this activity
+
+    for (genvar p = 0; p < 2; p++) begin : g_side
+        assign side_active[p] = (|operand_load_q[3*p +: 3])
+                              | (|reuse_load_q[3*p*REUSE_ENTRIES +: 3*REUSE_ENTRIES]);
+    end
+
+    // ========================================================================
     // Operand slots s0a s0b s0c s1a s1b s1c
     // ========================================================================
 
@@ -99,7 +112,7 @@ module operand_collector #(
 
         // Operand register
         clock_gate u_operand_gate (
-            .clk         (clk),
+            .clk         (side_clock[s/3]),
             .enable      (operand_load_q[s]),
             .test_enable (test_mode),
             .gated_clk   (operand_clock)
@@ -117,7 +130,7 @@ module operand_collector #(
             logic [31:0] entry_q;
 
             clock_gate u_reuse_gate (
-                .clk         (clk),
+                .clk         (side_clock[s/3]),
                 .enable      (reuse_load_q[s*REUSE_ENTRIES+e]),
                 .test_enable (test_mode),
                 .gated_clk   (reuse_clock)
