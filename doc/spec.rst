@@ -345,7 +345,10 @@ flop has only QN. Every clock gate's SE pin is held by ``test_mode``. In ``shift
 
 Inside a lane a block-level gate at the clock pin is enabled by the top's lane enable register, which is set
 while the lanes have an operation in flight or a load to write. Each FMA stage is gated by the valid bit of
-the stage before. Every other register group with a load enable (operand registers, reuse entries, W copies,
+the stage before. Each pipe side, the five stage gates of one pipe and the operand and reuse gates of its
+three operand slots, takes its clock from a gate of its own beside the block gate, enabled by the lane enable
+and by any enable of that side's gates, so that with one busy pipe the tree down to the other side's gates
+stands still. Every other register group with a load enable (operand registers, reuse entries, W copies,
 load entries, the store register, the write controls) has a gate driven by that enable. The load entries sit
 ahead of the block gate, on gates enabled by the lane's ``ld_valid`` input, because a return can arrive while
 the lane is idle. At the top the scoreboard is gated by warp and the other registers by function. Only
