@@ -129,6 +129,8 @@ set route_adjustment    0.25
 set route_congestion_iterations 50
 set route_congestion_flags {}
 set route_end_iteration 64
+# Passes of the route ahead of the ECO stage, which routes every wire again
+set route_stage_end_iteration 12
 # Rows take the implant of their neighbours, so fill comes in every flavour
 set fill_cells          {}
 foreach flavour {L R SL} {

@@ -18,7 +18,12 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $out/reports/5_2_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+# Each level's ECO stage takes out every wire and routes the block again, so
+# this route serves only the ECO stage's extraction and stops after
+# route_stage_end_iteration passes, with whatever violations are left. R18's
+# top route spent passes 13 to 63 between 5 violations and 1, about three
+# hours (R18 record).
+detailed_route -output_drc $out/reports/5_2_route_drc.rpt -droute_end_iter $route_stage_end_iteration -verbose 1
 
 # The kit's LEF has no antenna rules, so this finds nothing unless they appear
 check_antennas -report_file $out/reports/5_2_antennas.rpt
