@@ -113,7 +113,6 @@ set repair_design_margins {-slew_margin 35 -cap_margin 20}
 # Repair on the extracted parasitics of the routed database (flow/lib/eco.tcl).
 # Its slews equal sign-off's, and its fast-corner hold read 4 ps better than
 # sign-off's on R07, so small margins leave alone a top that needs nothing.
-set eco_stage           1
 set eco_slew_margin     5
 set eco_cap_margin      5
 set eco_hold_margin     8
@@ -130,6 +129,8 @@ set route_adjustment    0.25
 set route_congestion_iterations 50
 set route_congestion_flags {}
 set route_end_iteration 64
+# Passes of the route ahead of the ECO stage, which routes every wire again
+set route_stage_end_iteration 12
 # Rows take the implant of their neighbours, so fill comes in every flavour
 set fill_cells          {}
 foreach flavour {L R SL} {

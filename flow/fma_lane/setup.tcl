@@ -83,6 +83,11 @@ set setup_margin        10
 # where the global route's estimate had met the 0.32 ns limit (R14)
 set repair_design_margins {-slew_margin 35 -cap_margin 20}
 set hold_margin         15
+# Repair on the extracted parasitics of the routed database (flow/lib/eco.tcl),
+# with the top's small margins: extraction gives sign-off's slews
+set eco_slew_margin     5
+set eco_cap_margin      5
+set eco_hold_margin     8
 
 # ----------------------------------------------------------------------------
 # Routing and finish
@@ -91,6 +96,8 @@ set route_adjustment    0.25
 set route_congestion_iterations 50
 set route_congestion_flags {}
 set route_end_iteration 64
+# Passes of the route ahead of the ECO stage, which routes every wire again
+set route_stage_end_iteration 12
 # Rows take the implant of their neighbours, so fill comes in every flavour
 set fill_cells          {}
 foreach flavour {L R SL} {
