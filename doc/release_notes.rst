@@ -5,18 +5,20 @@ Flufftail-FMA Release Notes
 1. Release 1.0 candidate
 ========================
 
-This release holds the RTL of both levels (frozen at commit ``73e1bdc``, changed once at ``1ca8a00`` to hold
-the lanes' load data at zero while ``ld_valid`` is low), the flow that builds the lane and the
-top to GDS with the top's ECO stage, the hand-off views and their read-back checks, the sign-off
+This release holds the RTL of both levels (frozen at commit ``73e1bdc``, changed at ``1ca8a00`` to hold
+the lanes' load data at zero while ``ld_valid`` is low and at ``df71539`` to give each pipe side a clock gate), the flow that builds the lane and the
+top to GDS with an ECO stage at each level, the hand-off views and their read-back checks, the sign-off
 configuration with the locked limits, the project's own checks and the integration datasheet. Every result
 is rebuilt by ``make -j3 signoff`` and ``make views`` from a clean checkout with the installed tools.
 
-Release 1.0 has not been made. Its run is R18, ``make -j3 signoff`` from a clean clone of commit ``140ef7c``
-with an empty build folder, which had given the lane's SIGNOFF PASS and was in the top's detailed route at
-this writing. The latest whole results are those of R17, ``make -j3 signoff`` of commit ``bb9801e`` (merged
-at ``140ef7c``), whose stages up to the top's detailed route are R16's (a clean clone of ``1ca8a00``) and
-whose top ECO stage, finish, sign-off and own checks ran anew. The commits after ``140ef7c`` change only the
-documents and the run records. The top is not signed off at its frozen outline. The results of each level
+Release 1.0 has not been made. Its first run, R18, ``make -j3 signoff`` from a clean clone of commit
+``140ef7c`` with an empty build folder, gave the lane's SIGNOFF PASS, and its top's detailed route was stopped
+twice before its end (R18 record). The latest whole results are those of R17, ``make -j3 signoff`` of commit
+``bb9801e`` (merged at ``140ef7c``), whose stages up to the top's detailed route are R16's (a clean clone of
+``1ca8a00``) and whose top ECO stage, finish, sign-off and own checks ran anew. Since commit ``0c5b55e``,
+``main`` holds R19's lane ECO stage with its clock balance, the pipe side gates and the shorter route ahead
+of the ECO stage, which have run on the lane alone (R19 record); the release run is to be made again from a
+clean checkout of ``main``. The top is not signed off at its frozen outline. The results of each level
 are given in the following table.
 
 =========== ======================================================== ===================================
@@ -57,6 +59,8 @@ Run records                     ``runs/``
 The open items are listed in the README and in ``signoff/pending``. The main ones are the following:
 
 1. The top's outline goal of 36,700 um2 is missed by 3,508 um2 after four attempts (run R13).
-2. The one-pipe power ratio is 59.4% against the 60% limit (R17), and its goal of 58% is not met.
-3. The lane's clock skew is 59.0 ps against its budget of 50 ps (R16 and R17).
+2. The one-pipe power ratio is 59.4% against the 60% limit (R17), and its goal of 58% is not met. With
+   R19's pipe side gates, an estimate under R17's top gives 57.87%; no run of both levels has them yet.
+3. The lane's clock skew is 59.0 ps against its budget of 50 ps (R16 and R17). R19's lane, with its own
+   ECO stage and clock balance, gives 46.0 ps in its sign-off; no run of both levels has it yet.
 4. A rebuild at the pinned thread counts does not repeat a run bit for bit (R18).

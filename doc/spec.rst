@@ -610,7 +610,10 @@ clock ahead of the block gate, latest (51.3 ps without it). In R16 the lane cloc
 each other at SS and the flat skew was 117.9 ps, over the 100 ps limit (R16 record, section 5.4). The top's
 ECO stage now takes out the tree builder's delay buffers that the routed wires do not need: on the same
 lanes, run R17's lane clock pins lie within 19.3 ps and its flat skew is 82.7 ps at SS (R17 record, section
-5.2). The budgets stand as set, and the lane's tree is to be brought back within its own.
+5.2). The lane's ECO stage now does the same for the lane's own sinks: on R18's routed lane it takes out four
+delay buffers and the lane spans 234.1 to 272.4 ps, 38.3 ps, and the lane with the pipe side gates spans
+222.3 to 270.1 ps, 47.8 ps, and gives 46.0 ps in its sign-off (R19 record, sections 2 and 4). The budgets
+stand as set; no run of both levels has the lane's ECO stage yet.
 
 11.2 Ports
 ----------

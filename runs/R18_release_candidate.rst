@@ -1,5 +1,5 @@
 ================================================================
-R18 Release candidate: make signoff from a clean clone (started)
+R18 Release candidate: make signoff from a clean clone (stopped)
 ================================================================
 
 1. Aim
@@ -52,6 +52,28 @@ after repair; hold repair put in 5 buffers and ended at +10.1 ps with its margin
 report reads -2.2 ps of hold after the legalization that follows (R16: +8.1 ps). The ECO stage repairs hold
 again on the extracted routing.
 
-The top's detailed route was down to 1 violation in its late passes, still running, when this record was
-written; a stage stopped before its end is run again from its start. The top's ECO stage, sign-off, own checks
-and views of R18 have not run.
+2.3 The top's detailed route
+----------------------------
+
+The top's detailed route (``flow/lib/route.tcl``, 14 threads, up to 64 passes) was stopped twice before its
+end, and a stage stopped before its end runs again from its start. The first time it was down to 1 violation
+in its late passes. The second time it ran again from the start beside the R19 trials (at the lowest priority,
+and beside the R19 top's route for an hour) and on its own after that:
+
+=================================== ======================= ===========
+Passes                              Violations at the end   Time
+=================================== ======================= ===========
+0 to 7                              17,943 to 72            1 h 44 min
+8 to 12                             70 to 13                0 h 54 min
+13 to 42                            5 to 1                  1 h 51 min
+43 to 45                            1                       0 h 27 min
+=================================== ======================= ===========
+
+It was past its 45th pass, at 1 violation, 5 hours after its start, when this record was last written. The
+late passes alternate short guide passes (about a minute) with passes over the stubborn tiles (7 to 23
+minutes) that never cleared the last violation. The ECO stage takes out every wire and routes the whole top
+again, so those passes serve only the ECO stage's extraction. The route ahead of the ECO stage now stops after
+12 passes (commit ``f8e4d25``, R19 record).
+
+The top's ECO stage, sign-off, own checks and views of R18 have not run. ``main`` has since taken R19's
+changes (commit ``0c5b55e``), so the release run is to be made again from a clean checkout of ``main``.

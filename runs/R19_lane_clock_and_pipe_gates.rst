@@ -186,5 +186,15 @@ up to global route are kept; its route runs again from its start.
   side-gate lane to global route.
 - Not run: the side-gate top's detailed route to its end (stopped, above), its ECO stage and sign-off, the own checks on
   both levels (flat timing, clock insertion, power ratios on the new top), and the views. The one-pipe ratio
-  of 57.87% and the lane's skew of 46.0 ps therefore rest on the lane alone and on R17's top; the branch is
-  not merged into ``main``, and release 1.0 rests on R18.
+  of 57.87% and the lane's skew of 46.0 ps therefore rest on the lane alone and on R17's top.
+
+8. Route ahead of the ECO stage, and the merge
+==============================================
+
+With an ECO stage at both levels, the route stage's wires are all taken out and routed again, and R18's top
+route spent its passes 13 to 63 between 5 violations and 1 (R18 record, section 2.3). Commit ``f8e4d25``
+stops the route ahead of the ECO stage after 12 passes (``route_stage_end_iteration``); the ECO stage's own
+route keeps 64. This was not run before the merge.
+
+The branch was merged into ``main`` at commit ``0c5b55e``, so that the release run is one clean run of
+``main`` with these changes.

@@ -12,24 +12,30 @@ register port. The specification is `doc/spec.rst`, the ports and registers are 
 The figures below come from run R17, `make -j3 signoff` of commit `bb9801e`, whose stages up to the top's
 detailed route are R16's (a clean clone of commit `1ca8a00` with an empty build folder): the content stamps
 took them over, and R17 ran the top's ECO stage again with the clock balance of `bb9801e`, then the top's
-finish, both levels' whole sign-off and every own check. Commit `bb9801e` was merged into `main` at `140ef7c`;
-the commits after it change only the documents, the run records and a report script.
+finish, both levels' whole sign-off and every own check. Commit `bb9801e` was merged into `main` at `140ef7c`.
+Since commit `0c5b55e`, `main` also holds the lane trials of run R19: a lane ECO stage with its own clock
+balance, a clock gate for each pipe side beside the lane's block gate, and a route ahead of the ECO stage cut
+to 12 passes. They are not yet in a run of both levels, so the figures below are of `140ef7c`'s flow and
+RTL (R17 and R18) unless a row names R19.
 
 In R17 the lane gave SIGNOFF PASS. The top gave SIGNOFF OPEN, open only on its outline goal, which is missed
 (die 40,208 um2 against at most 36,700 um2 in the locked limits; four attempts within the goal missed it, run
 R13). So the block is not signed off at its frozen outline. The two own checks that failed on R16's top pass
 on R17's: the flat clock skew is 82.7 ps against 100 ps at SS (R16: 117.9 ps), and flat hold at FF is +7.5 ps
 (R16: -3.3 ps). The lane's own clock skew, 59.0 ps, stays over the specification's 50 ps lane budget.
-Release 1.0 has not been made: its run, R18 (`make -j3 signoff` of `140ef7c` from a clean clone), had given the
-lane's SIGNOFF PASS and was in the top's detailed route at this writing. The last run in which both levels
+Release 1.0 has not been made: its first run, R18 (`make -j3 signoff` of `140ef7c` from a clean clone), gave the
+lane's SIGNOFF PASS, and its top's detailed route was stopped twice before its 64th pass (R18 record). The last run in which both levels
 gave SIGNOFF PASS is R12, before the goal was locked.
 
 ## RTL freeze
 
 The RTL was frozen at commit `73e1bdc` (the files under `rtl/` and `macros/`), on which both levels were built
-and signed off in R12. It has changed once since, at commit `1ca8a00`: the top holds the lanes' load data at
+and signed off in R12. It has changed twice since. At commit `1ca8a00` the top holds the lanes' load data at
 zero while `ld_valid` is low (specification, section 7.4), for the one-pipe power ratio that R15 missed
-(run R16). The lane's RTL is unchanged, and the cycle behaviour at the block's ports is the same.
+(run R16). At commit `df71539` each pipe side of a lane gets a clock gate of its own beside the block gate
+(specification, section 7.4), for the 58% one-pipe goal (run R19). Both leave every register's clock edges
+and the cycle behaviour at the block's ports as they were; the lane's design, bench, coverage and mutant
+checks passed on the second in the lane's own sign-off (R19).
 
 The locked limits give the outline as `die_area_um2` goals of at most 7,270 um2 for the
 lane and 36,700 um2 for the die (specification, section 10.5). The built outline is:
@@ -106,7 +112,7 @@ a run of its own rather than a copy.
 |---|---|
 | `bash .ci/run` | the test command: model test, locked limits, design, bench, coverage and mutants at both levels, the lane through global placement with its floorplan and scan checks, and the early sign-off of both levels |
 | `make -j3 signoff` | both levels to GDS with the ECO stage, the whole `signoff run` of the lane and then of the top, and every own check below; it fails at the end with the list of misses (logs and results in `build/signoff`) |
-| `make finish-BLOCK`, `make gds-BLOCK` | synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing, the top's ECO stage, extraction, and the GDS under `build/BLOCK/` |
+| `make finish-BLOCK`, `make gds-BLOCK` | synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing, each level's ECO stage, extraction, and the GDS under `build/BLOCK/` |
 | `make views`, `make views-check` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF in `func` and `shift`, netlist, SPEF for each corner, SDC for each mode, pin order), and each view read back in a fresh tool |
 | `make check-BLOCK` | constraint, macro, supply, floorplan, scan chain and layer checks on a placed database |
 | `make scan-shift-BLOCK`, `reset-sim-BLOCK` | patterns shifted through every chain, and the four-state reset simulation, on the final netlists |
@@ -122,9 +128,12 @@ a run of its own rather than a copy.
 
 - The top's outline goal is missed (above). The top's cells need a strip about 39 um tall for their routing,
   clock tree and hold repair, and a smaller top would change the architecture (run R13).
-- Release 1.0 is not made. Its run, R18 (`make -j3 signoff` of `140ef7c` from a clean clone with an empty
-  build folder), gave the lane's SIGNOFF PASS (setup +37.4 ps, hold +13.2 ps) and was in the top's detailed
-  route at this writing; its top, own checks and views are still to run (R18 record).
+- Release 1.0 is not made. Its first run, R18 (`make -j3 signoff` of `140ef7c` from a clean clone with an
+  empty build folder), gave the lane's SIGNOFF PASS (setup +37.4 ps, hold +13.2 ps). Its top's detailed route
+  runs to 64 passes, most of them at 1 to 5 violations, and was stopped twice before its end; its top's ECO
+  stage, sign-off, own checks and views have not run (R18 record). The route ahead of the ECO stage now
+  stops after 12 passes, since the ECO stage routes every wire again. The release run is to be made again
+  from a clean checkout of `main`, which now holds R19's changes.
 - A rebuild at the pinned thread counts does not repeat a run bit for bit: R18's lane left R16's at the clock
   tree stage, whose detailed placement mirrored one instance more, and its figures differ from there (R18
   record, section 2.1). Each run's figures are its own.
@@ -143,8 +152,8 @@ a run of its own rather than a copy.
   (R19 record), a gate level above the stage and slot gates failed at the lane's global route (29 more delay
   buffers, `test_mode` 36.2 ps late at the new gates). A gate for each pipe side beside the block gate
   instead gives a lane that signs off alone (SIGNOFF PASS, 28 checks), and under R17's top the one-pipe ratio
-  comes to 57.87% (23.057 of 39.843 mW), an estimate. That lane is not yet in a run of both levels, and the
-  branch is not merged.
+  comes to 57.87% (23.057 of 39.843 mW), an estimate. The branch was merged into `main` at `0c5b55e`; that
+  lane is not yet in a run of both levels.
 - The top's ECO stage routes the whole top again (95 minutes in R15, 163 in R16, 3 hours 56 minutes in R17
   beside another run). Routing only the changed nets beside the kept wires, with the extraction in a second
   session, left 276 router violations that 64 passes did not remove (R16 record, section 4), so the flow was
@@ -156,8 +165,8 @@ a run of its own rather than a copy.
   against 97.7 ps of derated skew at the tree stage and the same slack at global route (section 8). On
   branch `lane-clock-balance` the lane gets an ECO stage with the top's clock balance applied to its own
   sinks: on R18's routed lane it takes out four delay buffers and the skew falls from 59.9 to 38.3 ps without
-  derates, and the side-gate lane's sign-off gives 46.0 ps (R19 record). Not merged, not yet in a run of
-  both levels.
+  derates, and the side-gate lane's sign-off gives 46.0 ps (R19 record). Merged into `main` at `0c5b55e`,
+  not yet in a run of both levels.
 - `make -j3 signoff` from a clean checkout took 4 hours 6 minutes to the top's GDS and 4 hours 41 minutes in
   all (R15). R16's top took longer, with a 141-minute route and a 163-minute ECO route. In R17 every own
   check passed and `make -j3 signoff` failed only on the top's SIGNOFF OPEN (R17 record, section 5.3).
