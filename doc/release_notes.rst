@@ -17,8 +17,8 @@ twice before its end (R18 record). The latest whole results are those of R17, ``
 ``bb9801e`` (merged at ``140ef7c``), whose stages up to the top's detailed route are R16's (a clean clone of
 ``1ca8a00``) and whose top ECO stage, finish, sign-off and own checks ran anew. Since commit ``0c5b55e``,
 ``main`` holds R19's lane ECO stage with its clock balance, the pipe side gates and the shorter route ahead
-of the ECO stage, which have run on the lane alone (R19 record); the release run is to be made again from a
-clean checkout of ``main``. The top is not signed off at its frozen outline. The results of each level
+of the ECO stage, which have run on the lane alone (R19 record); the release run is R20, ``make -j3
+signoff`` of ``388aec2`` from a clean clone, which had started at this writing (R20 record). The top is not signed off at its frozen outline. The results of each level
 are given in the following table.
 
 =========== ======================================================== ===================================

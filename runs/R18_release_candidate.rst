@@ -69,7 +69,8 @@ Passes                              Violations at the end   Time
 43 to 45                            1                       0 h 27 min
 =================================== ======================= ===========
 
-It was past its 45th pass, at 1 violation, 5 hours after its start, when this record was last written. The
+It was stopped in its 46th pass, at 1 violation, 5 hours after its start, once ``main`` had taken R19's
+changes, so that R18 could no longer be the release run. The
 late passes alternate short guide passes (about a minute) with passes over the stubborn tiles (7 to 23
 minutes) that never cleared the last violation. The ECO stage takes out every wire and routes the whole top
 again, so those passes serve only the ECO stage's extraction. The route ahead of the ECO stage now stops after

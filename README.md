@@ -132,8 +132,9 @@ a run of its own rather than a copy.
   empty build folder), gave the lane's SIGNOFF PASS (setup +37.4 ps, hold +13.2 ps). Its top's detailed route
   runs to 64 passes, most of them at 1 to 5 violations, and was stopped twice before its end; its top's ECO
   stage, sign-off, own checks and views have not run (R18 record). The route ahead of the ECO stage now
-  stops after 12 passes, since the ECO stage routes every wire again. The release run is to be made again
-  from a clean checkout of `main`, which now holds R19's changes.
+  stops after 12 passes, since the ECO stage routes every wire again. The release run, R20, is `make -j3
+  signoff` of `388aec2` of `main`, which holds R19's changes, from a clean clone with an empty build folder;
+  it had started the lane's stages at this writing (R20 record).
 - A rebuild at the pinned thread counts does not repeat a run bit for bit: R18's lane left R16's at the clock
   tree stage, whose detailed placement mirrored one instance more, and its figures differ from there (R18
   record, section 2.1). Each run's figures are its own.
