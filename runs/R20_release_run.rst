@@ -15,7 +15,15 @@ change only documents and run records.
 ======
 
 ``make -j3 signoff`` in a fresh clone of ``388aec2`` with an empty build folder, at the pinned thread counts.
-It had started the lane's stages when this record was written. A stage stopped before its end runs again
-from its start; the stages that end are kept by their content stamps.
+A stage stopped before its end runs again from its start; the stages that end are kept by their content
+stamps. When this record was written the lane was in its detailed route (pass 5, 6 violations), after these
+stage figures:
 
-Nothing of R20 has been measured yet.
+=================================== ==============
+Figure (lane, flow)                 R20
+=================================== ==============
+Delay buffers after the tree stage  32
+Global route: setup, hold           +13.3, +15.0 ps
+=================================== ==============
+
+The top's synthesis gave 17,026 cells. Nothing of R20 has been signed off or checked yet.

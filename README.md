@@ -35,7 +35,8 @@ zero while `ld_valid` is low (specification, section 7.4), for the one-pipe powe
 (run R16). At commit `df71539` each pipe side of a lane gets a clock gate of its own beside the block gate
 (specification, section 7.4), for the 58% one-pipe goal (run R19). Both leave every register's clock edges
 and the cycle behaviour at the block's ports as they were; the lane's design, bench, coverage and mutant
-checks passed on the second in the lane's own sign-off (R19).
+checks passed on the second in the lane's own sign-off (R19), and both levels' in the test command's run on
+commit `0c5b55e`.
 
 The locked limits give the outline as `die_area_um2` goals of at most 7,270 um2 for the
 lane and 36,700 um2 for the die (specification, section 10.5). The built outline is:
