@@ -16,3 +16,7 @@ set clock_balance_step  2
 # enables (R16), since scan_en was not among the inputs repaired against the
 # earlier flat mean arrival
 lappend eco_input_hold_ports scan_en
+
+# A register clock pin further than this from its leaf buffer gets a buffer
+# halfway (flow/lib/clock_balance.tcl, stray clock sinks)
+set clock_stray_um 45

@@ -11,3 +11,7 @@
 # delay buffers of its own.
 set clock_balance_clock clk
 set clock_balance_step  2
+
+# A register clock pin further than this from its leaf buffer gets a buffer
+# halfway (flow/lib/clock_balance.tcl, stray clock sinks)
+set clock_stray_um 45

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_balance.tcl    Delay buffers that the routed clock tree does not need
+# clock_balance.tcl    Stray clock sinks and delay buffers on the routed tree
 # ============================================================================
 # The tree builder balances its sinks on its own wire estimate. On extracted
 # wires some of the delay buffers it put in make the skew worse:
@@ -233,4 +233,67 @@ proc balance_clock {} {
     }
     puts "clock balance: [llength $removed] delay buffers removed, skew estimate [format %.1f $estimate] ps"
     return $removed
+}
+
+# ----------------------------------------------------------------------------
+# Stray clock sinks
+# ----------------------------------------------------------------------------
+# The tree builder moves each clock gate towards its registers and builds the
+# gate's tree over where most of them are. A register left far from the rest
+# of its gate's registers can then hang on a long leaf wire. In R20's lane one
+# register sat 64.3 um from the leaf buffer that drove it, with every other
+# leaf of its gate further still, and its clock pin's slew at TT was 63.8 ps
+# against the 60 ps that sign-off allows for a clock pin; every other register
+# was within 40 um of its leaf buffer, at 38 ps or less (R20 record).
+#
+# A register clock pin more than clock_stray_um from the buffer that drives it
+# gets a buffer of its own (the smallest of the tree's buffers) halfway along,
+# on the same leaf net, so the pin keeps its clock and its gate. The buffers
+# go in before the delay buffers are balanced; the new nets have no extracted
+# parasitics until the new route.
+
+proc stray_distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {double(abs($ax - $bx) + abs($ay - $by)) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc balance_strays {} {
+    global clock_stray_um cts_buffers
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster [lindex $cts_buffers 0]]
+    set clock [get_clocks $::clock_balance_clock]
+    set strays {}
+    foreach pin [all_registers -clock_pins] {
+        if {$clock ni [get_property $pin clocks]} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {$driver eq ""} continue
+        if {![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set leaf [[sta::sta_to_db_pin $driver] getInst]
+        set distance [stray_distance [$iterm getInst] $leaf]
+        if {$distance <= $clock_stray_um} continue
+        lappend strays [list $iterm $leaf $distance [get_full_name $pin] [get_full_name $driver]]
+    }
+    set count 0
+    foreach stray $strays {
+        lassign $stray iterm leaf distance pin_name driver_name
+        set name "straybuf_${count}_$::clock_balance_clock"
+        set inst [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block "${name}_out"]
+        $net setSigType CLOCK
+        lassign [$leaf getLocation] lx ly
+        lassign [[$iterm getInst] getLocation] sx sy
+        $inst setLocation [expr {($lx + $sx) / 2}] [expr {($ly + $sy) / 2}]
+        $inst setPlacementStatus PLACED
+        set leaf_net [$iterm getNet]
+        $iterm disconnect
+        [$inst findITerm A] connect $leaf_net
+        [$inst findITerm Y] connect $net
+        $iterm connect $net
+        puts [format "clock strays: %s, %.1f um from %s, gets %s halfway" $pin_name $distance $driver_name $name]
+        incr count
+    }
+    puts "clock strays: $count stray clock pins buffered"
+    return $count
 }

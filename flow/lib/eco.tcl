@@ -66,6 +66,7 @@ foreach inst [$block_db getInsts] {
 global_route -start_incremental
 if {[info exists clock_balance_clock]} {
     source flow/lib/clock_balance.tcl
+    balance_strays
     balance_clock
 }
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
