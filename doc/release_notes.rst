@@ -17,15 +17,17 @@ twice before its end (R18 record). The latest whole results are those of R17, ``
 ``bb9801e`` (merged at ``140ef7c``), whose stages up to the top's detailed route are R16's (a clean clone of
 ``1ca8a00``) and whose top ECO stage, finish, sign-off and own checks ran anew. Since commit ``0c5b55e``,
 ``main`` holds R19's lane ECO stage with its clock balance, the pipe side gates and the shorter route ahead
-of the ECO stage, which have run on the lane alone (R19 record); the release run is R20, ``make -j3
-signoff`` of ``388aec2`` from a clean clone, which had started at this writing (R20 record). The top is not signed off at its frozen outline. The results of each level
+of the ECO stage (R19 record). The release run is R20, ``make -j3 signoff`` of ``388aec2`` from a clean
+clone. Its lane's first sign-off failed on one clock pin's slew; the ECO stage buffers such stray clock
+pins since ``e283fdb``, and R20 was run again in its clone at that commit, where its lane gave SIGNOFF PASS
+(R20 record). The top of R20 had not been signed off at this writing. The top is not signed off at its frozen outline. The results of each level
 are given in the following table.
 
 =========== ======================================================== ===================================
 Level       Result                                                   Run
 =========== ======================================================== ===================================
 Lane        SIGNOFF PASS, 28 checks passed                           R17 (R16's lane), ``bb9801e``;
-                                                                     R18, ``140ef7c``
+                                                                     R18, ``140ef7c``; R20, ``e283fdb``
 Top         SIGNOFF OPEN, 28 checks passed; open on the outline      R17, ``bb9801e``
             goal (40,208 um2 against 36,700 um2)
 Own checks  all 16 pass: flat clock skew 82.7 ps at SS, flat hold    R17, ``bb9801e``

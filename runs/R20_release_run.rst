@@ -1,6 +1,6 @@
-===================================================
-R20 Release run: make signoff of main (started)
-===================================================
+=====================================================
+R20 Release run: make signoff of main (in progress)
+=====================================================
 
 1. Aim
 ======
@@ -14,16 +14,133 @@ change only documents and run records.
 2. Run
 ======
 
-``make -j3 signoff`` in a fresh clone of ``388aec2`` with an empty build folder, at the pinned thread counts.
-A stage stopped before its end runs again from its start; the stages that end are kept by their content
-stamps. When this record was written the lane was in its detailed route (pass 5, 6 violations), after these
-stage figures:
+``make -j3 signoff`` in a fresh clone of ``388aec2`` with an empty build folder, at the pinned thread counts,
+started at 22:45 UTC on 2026-12-26. A stage stopped before its end runs again from its start; the stages
+that end are kept by their content stamps. The lane's first sign-off failed (section 3). The flow was fixed
+at ``e283fdb`` of ``main``, the clone was moved to that commit and ``make -j3 signoff`` was run again in it.
+By the content stamps, only the stages whose inputs changed ran again: the lane's ECO stage and everything
+after it, and every stage of the top from its floorplan (the top reads the lane's abstract). The stages
+kept from ``388aec2`` (the lane's synthesis to detailed route, the top's synthesis) have the same inputs
+at ``e283fdb``. So R20 is not one uninterrupted run from an empty build folder; section 5 says what that
+leaves open.
 
-=================================== ==============
+3. Lane
+=======
+
+3.1 Flow figures
+----------------
+
+=================================== ===============
 Figure (lane, flow)                 R20
-=================================== ==============
+=================================== ===============
 Delay buffers after the tree stage  32
 Global route: setup, hold           +13.3, +15.0 ps
-=================================== ==============
+Detailed route                      0 violations after 8 passes
+=================================== ===============
 
-The top's synthesis gave 17,026 cells. Nothing of R20 has been signed off or checked yet.
+3.2 First sign-off: FAIL on one clock pin's slew
+------------------------------------------------
+
+The ECO stage of ``388aec2`` took out one delay buffer (``delaybuf_16_clk``, skew estimate 52.9 to 47.5 ps),
+repaired setup from -8.3 ps extracted to +29.5 ps, put in 50 hold buffers, changed 103 nets and routed the lane again to 0 violations. The lane's
+whole sign-off then gave SIGNOFF FAIL, 27 checks passed, failed on ``clocks``:
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed, 275 s
+           fail slew/func/TT: 63.753 ps (at most 60), g_pipe[1].u_pipe.control_e1[3]_reg/CLK; 1 of 2321 pins over
+           fail slew/shift/TT: 63.753 ps (at most 60), g_pipe[1].u_pipe.control_e1[3]_reg/CLK; 1 of 2321 pins over
+
+Its other figures: setup +45.1 ps (func, SS), hold +10.1 ps (FF), clock skew 45.6 ps, port skew 26.0 ps, IR
+0.18%, 13.16 mW.
+
+Cause, read from the final database at TT with its extracted parasitics:
+
+- The register hangs on the leaf net of ``clkbuf_4_15_0`` below the first stage gate of pipe 1. It sits
+  64.3 um from that leaf buffer. The other seven registers of that net are within 35 um, at 14 to 38 ps of
+  slew. Every other register of the lane is within 40 um of its leaf buffer.
+- The register was placed beside its clock gate (both at about y = 91 to 95 um after placement). The tree
+  stage moved that gate about 49 um south, towards most of its registers, and built the gate's 16 leaves there.
+  Every leaf of that gate is 64 um or more from the register.
+- The tree builder moved 54 of the lane's 64 clock gates by more than 5 um. Only this register was left
+  far out.
+- The side gates of R19 changed the tree. R19's side-gate lane passed with a worst clock-pin slew of
+  45.3 ps; the lanes before the side gates gave 26 to 36 ps.
+
+3.3 Fix in the ECO stage (``e283fdb``)
+--------------------------------------
+
+A register clock pin that lies more than 45 um from the buffer that drives it gets a buffer of its own
+(BUFx4, the tree's smallest) halfway along the same leaf net. The pin keeps its clock and its gate. This
+happens in the ECO stage before the delay buffers are balanced (``flow/lib/clock_balance.tcl``, stray clock
+sinks; the distance is set in each level's ``eco_setup.tcl``). The rest of the tree is left as built: the
+other leaves of that gate are further from the register than the one that drives it.
+
+A trial session on R20's routed lane, before the change was committed, buffered that pin alone. Before the new
+route, the pin read 10.7 ps of slew at SS and arrived at 257.4 ps, with wire parasitics missing on the two new
+nets.
+
+3.4 Second ECO stage and sign-off: PASS
+---------------------------------------
+
+The ECO stage of ``e283fdb`` gave these figures:
+
+- It buffered the one stray pin (``straybuf_0_clk``).
+- It took out the same delay buffer as the first ECO stage.
+- It changed 105 nets and routed the lane again to 0 violations.
+- Setup read -8.3 ps extracted before repair and +29.5 ps after repair, before the new route, with 50
+  hold buffers put in, as in the first ECO stage.
+- The finish stage gave setup +13.4 ps and hold +29.3 ps at SS, scan enable paths included.
+
+The lane's whole sign-off in ``make signoff`` gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS fma_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+========================================= ===================== =====================
+Figure (lane, whole sign-off)             First (``388aec2``)   Second (``e283fdb``)
+========================================= ===================== =====================
+Result                                    FAIL (clocks)         PASS, 28 checks
+Setup, func SS                            +45.1 ps              +46.6 ps
+Hold, FF                                  +10.1 ps              +8.6 ps
+Worst clock-pin slew, TT                  63.8 ps               24.3 ps
+Clock skew                                45.6 ps               45.0 ps
+Port skew                                 26.0 ps               25.5 ps
+Clock insertion, SS                       240.0 ps              240.2 ps
+IR drop                                   0.18%                 0.18%
+Power                                     13.16 mW              13.16 mW
+Cell area                                 2,770 um2             2,770 um2
+Wire length                               136,317 um            136,291 um
+========================================= ===================== =====================
+
+The record check passed against the lane figures in ``runs/signoff.csv`` (22 of 22). The lane's clock skew in
+sign-off, 45.0 ps, is within the specification's 50 ps lane budget, the first time in a run of both levels.
+The layout picture ``runs/fma_lane_route.png`` is R20's final lane
+(``make image-fma_lane IMAGE_STAGE=6_finish IMAGE_WIDTH=600``).
+
+4. Top
+======
+
+The top's stages ran again on the second lane:
+
+=================================== =================
+Figure (top, flow)                  R20
+=================================== =================
+Cells after synthesis               17,026
+Delay buffers after the tree stage  51
+Hold buffers at the tree stage      790
+Global route: overflow              0
+Global route: setup, hold           +7.7, +7.6 ps
+=================================== =================
+
+The top's detailed route (12 passes) ran next. The top's ECO stage, its sign-off, the own checks and the
+views have not run yet.
+
+5. Open
+=======
+
+- The top's ECO stage, finish, sign-off, every own check, the views and their read-back.
+- R20 was run again in its own clone after a flow change (section 2). The stages it kept have the same
+  inputs at ``e283fdb``, but a rebuild is not repeatable bit for bit at pinned threads (R18 record). So
+  R20 is not the uninterrupted run from an empty build folder that release 1.0 asks for.

@@ -134,8 +134,16 @@ a run of its own rather than a copy.
   runs to 64 passes, most of them at 1 to 5 violations, and was stopped twice before its end; its top's ECO
   stage, sign-off, own checks and views have not run (R18 record). The route ahead of the ECO stage now
   stops after 12 passes, since the ECO stage routes every wire again. The release run, R20, is `make -j3
-  signoff` of `388aec2` of `main`, which holds R19's changes, from a clean clone with an empty build folder;
-  it had started the lane's stages at this writing (R20 record).
+  signoff` of `388aec2` of `main`, which holds R19's changes, from a clean clone with an empty build folder.
+  Its lane's first sign-off failed on one register's clock-pin slew at TT (63.8 ps against 60 ps), left
+  64.3 um from its leaf buffer when the tree builder moved its clock gate. Since `e283fdb` the ECO stage gives
+  a register clock pin more than 45 um from its leaf buffer a buffer halfway. R20 was run again in its clone
+  at that commit, where by the content stamps only the lane's ECO stage onwards and the top's stages from its
+  floorplan ran again. Its lane then gave SIGNOFF PASS, 28 checks (setup +46.6 ps, hold +8.6 ps, skew
+  45.0 ps, worst clock-pin slew 24.3 ps), and its top reached global route with 0 overflow at setup +7.7 ps
+  and hold +7.6 ps. The top's route, ECO stage, sign-off, own checks and views had not run at this writing
+  (R20 record). Because it was resumed after a flow change, R20 is not one uninterrupted run from an empty
+  build folder.
 - A rebuild at the pinned thread counts does not repeat a run bit for bit: R18's lane left R16's at the clock
   tree stage, whose detailed placement mirrored one instance more, and its figures differ from there (R18
   record, section 2.1). Each run's figures are its own.
@@ -167,8 +175,8 @@ a run of its own rather than a copy.
   against 97.7 ps of derated skew at the tree stage and the same slack at global route (section 8). On
   branch `lane-clock-balance` the lane gets an ECO stage with the top's clock balance applied to its own
   sinks: on R18's routed lane it takes out four delay buffers and the skew falls from 59.9 to 38.3 ps without
-  derates, and the side-gate lane's sign-off gives 46.0 ps (R19 record). Merged into `main` at `0c5b55e`,
-  not yet in a run of both levels.
+  derates, and the side-gate lane's sign-off gives 46.0 ps (R19 record). Merged into `main` at `0c5b55e`.
+  R20's lane gives 45.0 ps in its sign-off (R20 record); the top on that lane has not been signed off yet.
 - `make -j3 signoff` from a clean checkout took 4 hours 6 minutes to the top's GDS and 4 hours 41 minutes in
   all (R15). R16's top took longer, with a 141-minute route and a 163-minute ECO route. In R17 every own
   check passed and `make -j3 signoff` failed only on the top's SIGNOFF OPEN (R17 record, section 5.3).
