@@ -17,6 +17,11 @@ set clock_balance_step  2
 # earlier flat mean arrival
 lappend eco_input_hold_ports scan_en
 
-# A register clock pin further than this from its leaf buffer gets a buffer
-# halfway (flow/lib/clock_balance.tcl, stray clock sinks)
-set clock_stray_um 45
+# Stray clock sinks (flow/lib/clock_balance.tcl) stay unbuffered at the top:
+# the distance is set beyond any in the die. On R20's routed top, before its
+# ECO stage, the top's registers read at most 41.6 ps of clock-pin slew at TT
+# against the 60 ps that sign-off allows, yet a 45 um threshold would buffer
+# ten of them and, since the step takes the lanes' clock pins for registers
+# and measures from each instance's origin, all four lane clock pins, which
+# the clock balance of this file must keep as they are (R20 record).
+set clock_stray_um 1000
