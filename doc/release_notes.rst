@@ -20,7 +20,8 @@ twice before its end (R18 record). The latest whole results are those of R17, ``
 of the ECO stage (R19 record). The release run is R20, ``make -j3 signoff`` of ``388aec2`` from a clean
 clone. Its lane's first sign-off failed on one clock pin's slew; the ECO stage buffers such stray clock
 pins since ``e283fdb``, and R20 was run again in its clone at that commit, where its lane gave SIGNOFF PASS
-(R20 record). The top of R20 had not been signed off at this writing. The top is not signed off at its frozen outline. The results of each level
+(R20 record). The top of R20 had reached the end of its detailed route, and its ECO stage, sign-off, own
+checks and views had not run at this writing. The top is not signed off at its frozen outline. The results of each level
 are given in the following table.
 
 =========== ======================================================== ===================================

@@ -612,8 +612,8 @@ ECO stage now takes out the tree builder's delay buffers that the routed wires d
 lanes, run R17's lane clock pins lie within 19.3 ps and its flat skew is 82.7 ps at SS (R17 record, section
 5.2). The lane's ECO stage now does the same for the lane's own sinks: on R18's routed lane it takes out four
 delay buffers and the lane spans 234.1 to 272.4 ps, 38.3 ps, and the lane with the pipe side gates spans
-222.3 to 270.1 ps, 47.8 ps, and gives 46.0 ps in its sign-off (R19 record, sections 2 and 4). The ECO
-stage also gives a register clock pin more than 45 um from its leaf buffer a buffer halfway, since the
+222.3 to 270.1 ps, 47.8 ps, and gives 46.0 ps in its sign-off (R19 record, sections 2 and 4). The lane's
+ECO stage also gives a register clock pin more than 45 um from its leaf buffer a buffer halfway, since the
 tree builder moves each clock gate towards most of its registers and can leave one far out (R20 record,
 section 3). The lane of the release run R20 gives 45.0 ps in its sign-off. The budgets stand as set; the
 top on that lane has not been signed off yet.

@@ -21,8 +21,9 @@ at ``e283fdb`` of ``main``, the clone was moved to that commit and ``make -j3 si
 By the content stamps, only the stages whose inputs changed ran again: the lane's ECO stage and everything
 after it, and every stage of the top from its floorplan (the top reads the lane's abstract). The stages
 kept from ``388aec2`` (the lane's synthesis to detailed route, the top's synthesis) have the same inputs
-at ``e283fdb``. So R20 is not one uninterrupted run from an empty build folder; section 5 says what that
-leaves open.
+at ``e283fdb``. The top's detailed route ended, and ``make`` was stopped as the top's ECO stage began. The
+clone was then moved to ``f7e8e6b``, which changes only the top's ECO settings (section 4.2). So R20 is not
+one uninterrupted run from an empty build folder; section 5 says what that leaves open.
 
 3. Lane
 =======
@@ -122,25 +123,67 @@ The layout picture ``runs/fma_lane_route.png`` is R20's final lane
 4. Top
 ======
 
+4.1 Flow to the detailed route
+------------------------------
+
 The top's stages ran again on the second lane:
 
-=================================== =================
+=================================== ==================================
 Figure (top, flow)                  R20
-=================================== =================
+=================================== ==================================
 Cells after synthesis               17,026
 Delay buffers after the tree stage  51
 Hold buffers at the tree stage      790
 Global route: overflow              0
 Global route: setup, hold           +7.7, +7.6 ps
-=================================== =================
+Detailed route                      0 violations after 13 passes
+=================================== ==================================
 
-The top's detailed route (12 passes) ran next. The top's ECO stage, its sign-off, the own checks and the
-views have not run yet.
+The detailed route ran from 02:10 to 03:43 UTC and passed these violation counts: 16,975, 6,071, 4,991, 926,
+260, 155, 101, 34, 4, 3, 1, 1, 0. R18's route on the same flow, without the 12-pass limit, never cleared its
+last violation in 46 passes. ``make`` was stopped when the ECO stage began, so that the ECO stage starts
+whole in the next working period. The stage databases up to ``5_2_route.odb`` are kept in the run's clone.
+
+4.2 The stray clock step at the top (``f7e8e6b``)
+-------------------------------------------------
+
+A trial session of the top's ECO stage on R20's routed top ran up to the new route, in a separate clone
+with a copy of the database. It found that the stray clock step of ``e283fdb`` would have given buffers to
+14 clock pins:
+
+- the four lane clock pins, measured from each lane's origin, at 159 to 227 um from the tree buffers that
+  drive them. The step takes a lane's clock pin for a register's, since the lane's timing model makes it one.
+- ten of the top's registers, at 45.4 to 52.1 um, whose clock-pin slew at TT on the extracted routing was at most
+  41.6 ps, within the 60 ps that sign-off allows.
+
+A buffer at a lane clock pin moves that lane's whole clock and undoes the balance of the lane clock pins. So
+at ``f7e8e6b`` the top's ``eco_setup.tcl`` sets the distance beyond any in the die, and the step buffers
+nothing at the top. Only the top's ECO stamp changed; the clone was moved to that commit. The step's
+weakness stays: it takes partition and macro clock pins driven by a buffer for register clock pins and
+measures from instance origins. It is run only in the lane, where in R20 no such pin hung on a buffer.
+
+The same trial with ``f7e8e6b`` gave these figures, before the new route (``flow/lib/eco.tcl`` cut before its
+fill and route; these are not R20's ECO figures):
+
+========================================= =========================================
+Figure (top ECO stage, trial)             R20's routed top
+========================================= =========================================
+Stray clock pins buffered                 0
+Clock balance                             ``delaybuf_47_clk`` out (21.1 ps, above
+                                          the top's branch and lane 1); flat skew
+                                          estimate 111.7 to 90.6 ps
+Extracted, before repair                  setup -32.0 ps, hold +3.9 ps; one slew
+                                          miss, 282.6 ps at ``u_lane0/operand_load[2]``
+                                          against 280 ps
+After repair, before the new route        setup +12.5 ps, hold +8.1 ps
+Nets changed                              400
+========================================= =========================================
 
 5. Open
 =======
 
-- The top's ECO stage, finish, sign-off, every own check, the views and their read-back.
-- R20 was run again in its own clone after a flow change (section 2). The stages it kept have the same
-  inputs at ``e283fdb``, but a rebuild is not repeatable bit for bit at pinned threads (R18 record). So
+- The top's ECO stage (a whole new route of the top), finish, sign-off, every own check, the views and their
+  read-back. ``make -j3 signoff`` goes on from the top's ECO stage in the run's clone.
+- R20 was run again in its own clone after flow changes (section 2). The stages it kept have the same
+  inputs at the later commits, but a rebuild is not repeatable bit for bit at pinned threads (R18 record). So
   R20 is not the uninterrupted run from an empty build folder that release 1.0 asks for.
