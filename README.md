@@ -142,8 +142,9 @@ a run of its own rather than a copy.
   floorplan ran again. Its lane then gave SIGNOFF PASS, 28 checks (setup +46.6 ps, hold +8.6 ps, skew
   45.0 ps, worst clock-pin slew 24.3 ps). Its top reached global route with 0 overflow at setup +7.7 ps
   and hold +7.6 ps, and its detailed route ended at 0 violations after 13 passes. `make` was stopped as the
-  top's ECO stage began. At the top the stray clock step stays off since `f7e8e6b`, as it would have buffered
-  the lane clock pins (R20 record, section 4.2). The top's ECO stage, sign-off, own checks and views had not
+  top's ECO stage began. At the top the stray clock step stays off since `f7e8e6b`: it takes the lane clock pins
+  for register clock pins, measures from each instance's origin, and would have buffered all four (R20
+  record, section 4.2); that weakness of the step is not fixed. The top's ECO stage, sign-off, own checks and views had not
   run at this writing. Because it was resumed after flow changes, R20 is not one uninterrupted run from an
   empty build folder.
 - A rebuild at the pinned thread counts does not repeat a run bit for bit: R18's lane left R16's at the clock
