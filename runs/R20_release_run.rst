@@ -141,8 +141,8 @@ Detailed route                      0 violations after 13 passes
 
 The detailed route ran from 02:10 to 03:43 UTC and passed these violation counts: 16,975, 6,071, 4,991, 926,
 260, 155, 101, 34, 4, 3, 1, 1, 0. R18's route on the same flow, without the 12-pass limit, never cleared its
-last violation in 46 passes. ``make`` was stopped when the ECO stage began, so that the ECO stage starts
-whole in the next working period. The stage databases up to ``5_2_route.odb`` are kept in the run's clone.
+last violation in 46 passes. ``make`` was stopped when the ECO stage began, so that the ECO stage
+later runs whole, from its start. The stage databases up to ``5_2_route.odb`` are kept in the run's clone.
 
 4.2 The stray clock step at the top (``f7e8e6b``)
 -------------------------------------------------
