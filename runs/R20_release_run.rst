@@ -1,5 +1,5 @@
 =====================================================
-R20 Release run: make signoff of main (in progress)
+R20 Release run: make signoff of main
 =====================================================
 
 1. Aim
@@ -179,11 +179,148 @@ After repair, before the new route        setup +12.5 ps, hold +8.1 ps
 Nets changed                              400
 ========================================= =========================================
 
-5. Open
+
+4.3 ECO stage
+-------------
+
+``make -j3 signoff`` went on in the run's clone at ``f7e8e6b`` at 04:45 UTC on 2026-12-27, from the top's
+ECO stage; every earlier stage was kept by its content stamp. The ECO stage gave the trial's figures up to
+its new route:
+
+- no stray clock pin buffered; ``delaybuf_47_clk`` taken out, flat skew estimate 111.7 to 90.6 ps;
+- extracted, before repair: setup -32.0 ps, hold +3.9 ps, one slew miss (282.6 ps at
+  ``u_lane0/operand_load[2]`` against 280 ps);
+- repair: 2 buffers in 3 nets for slew, 11 cells resized (4 up, 7 to another threshold voltage), 185 hold
+  buffers at 157 endpoints; setup +12.5 ps and hold +8.1 ps after repair;
+- 400 nets changed, so every wire of the top was routed again.
+
+The new route took 2 hours 10 minutes at 14 threads and ended at 0 violations after 12 passes: 17,319, 6,063,
+5,050, 860, 219, 137, 60, 15, 4, 4, 4, 0. The finish stage's report of the top on the lane's models gave
+setup +3.1 ps and hold +32.1 ps at SS in ``func``, and +1,027.3 ps and +41.7 ps in ``shift``. Its worst
+setup path is the maximum delay from ``scan_en`` to the register port's registers on ``clk_reg``, which runs
+through three of the ECO stage's hold buffers on ``scan_en``; the sign-off's slack check reads +11.2 ps
+(below). Why the two readings differ on that path was not traced.
+
+4.4 Sign-off
+------------
+
+The top's whole sign-off in ``make signoff`` gave:
+
+.. code-block:: text
+
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail die_area_um2: 40208 (at most 36700) [open: ...]
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF OPEN flufftail (not signed off): 28 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+========================================= =====================
+Figure (top, whole sign-off)              R20
+========================================= =====================
+Result                                    OPEN, 28 checks passed; open only on the outline goal
+Setup, func SS                            +11.2 ps
+Hold, FF                                  +8.0 ps (SS +32.1 ps)
+Setup, shift SS                           +1,012.4 ps
+Clock skew                                82.6 ps
+Port register skew                        43.6 ps
+Worst clock-pin slew                      41.1 ps
+Mean clock arrival, SS                    305.6 ps
+IR drop                                   VDD 0.84% (5.85 mV), VSS 1.23% (8.62 mV)
+Power                                     62.14 mW (macros 56.10 mW, each lane at 13.16 mW)
+Cell area (top's own cells)               2,789 um2
+Wire length                               212,031 um
+Router violations, DRC                    0, 0 (84,016 markers in the rules that stock blocks
+                                          break, not judged)
+Mutants                                   28 of 30, 18 of 20 in control
+Die                                       40,208 um2 against the goal of 36,700 um2
+========================================= =====================
+
+The record check passed against the top figures in ``runs/signoff.csv`` (23 of 23), which are R16's; the
+file was not renewed. The mutant check's survivors are the four of earlier runs: a bank enable of the
+collector pair forced on (survivor 0), a test enable of a lane write-port gate forced on (24), ``lane_reset[2]``
+held inactive (92) and ``head_valid`` forced on in the lane enable (107).
+
+5. Own checks
+=============
+
+Every own check of ``make signoff`` passed, 16 of 16, after the two sign-offs; ``make signoff`` ended at 07:52
+UTC and failed only on the top's SIGNOFF OPEN:
+
+.. code-block:: text
+
+   make signoff failed: signoff-flufftail (logs in build/signoff)
+
+================================ ===================================================================
+Check                            R20
+================================ ===================================================================
+Flat timing, func                setup +11.2 ps at SS, hold +29.3 ps (SS) and +8.0 ps (FF); no top or
+                                 lane slew miss; 76 lane pins at SS (60 at FF) between the top's
+                                 280 ps and the lane's 320 ps on nets the lane drives, worst 304.8 ps
+Flat timing, shift               setup +1,012.4 ps (SS), hold +29.3 ps (SS) and +8.0 ps (FF)
+Clock insertion and skew, flat   351.4 ps and 83.7 ps at SS (267.7 ps earliest), 243.4 ps and 71.5 ps at
+                                 FF; lane clock pins 94.2 to 113.5 ps at SS (19.3 ps apart); inside
+                                 each lane 45.5 ps at SS and 36.5 ps at FF; register port clock 2.3 ps
+Lane at the top's slew           282 inputs at 280 ps: setup +10.6 ps (SS), hold +8.6 ps (FF), no slew miss
+Power ratios (TT, final)         full load 39.775 mW of standard cells; idle 5.2% (2.069 mW); one pipe
+                                 57.8% (22.998 mW); macros 2.449 mW in each run
+Gating                           lane 100% (each pipe 100%), top's own flops 98.6% (2,632 of 2,669),
+                                 whole block 99.7% (11,916 of 11,953)
+SLVT share                       lane 15.6% of 19,658 cells, whole block 16.4% of 98,304 cells
+Utilization at placement         lane 54.9%, strip 32.8% (die 44.8%)
+Scan shift                       lane 4 chains of 2,321 flops; block 20 chains of 11,949 flops
+Reset simulation                 no control output, block control input, macro enable or gate enable
+                                 unknown after reset at either level
+Bank enables, RTL and final      no read or write enable without an access at the 19 macros
+================================ ===================================================================
+
+The one-pipe ratio, 57.8%, meets the goal of 58% for the first time in a run of both levels (R17: 59.4%),
+with the pipe side gates of ``df71539``. It rests on the macros' typical-only views and is an estimate.
+
+6. Views
+========
+
+``make views`` and ``make views-check`` ran in the run's clone after ``make signoff``, on the same final
+databases. All 16 read-back checks passed:
+
+========================== =================================================================================
+Check                      R20
+========================== =================================================================================
+Pin order                  489 pins at the top (north 96, east 42, south 274, west 77), 319 at the lane
+                           (north 253, south 66), each agreeing with its LEF
+LEF                        both levels agree with their databases; top 240.192 x 167.4 um, supplies on
+                           M1, M2, M6, M8, M9; lane supplies on M6
+GDS                        55,609 of 55,609 top instances and 45,779 of 45,779 lane instances, 4 lanes merged
+Liberty                    6 models per level, 489 and 319 signal pins
+SDC                        the same figures from the project's constraints and from the written SDC: top
+                           func +11.2 / +32.1 ps, shift +1,012.4 / +32.1 ps; lane func +10.6 / +29.3 ps at
+                           280 ps input slew
+Lane models against flat   the four sessions (func and shift, SS and FF) pass; whole design at SS in func:
+                           flat +11.2 / +29.3 ps, on the models +11.2 / +32.1 ps; the model reads up to
+                           34.1 ps more hold slack at a lane pin in func and 45.7 ps in shift
+========================== =================================================================================
+
+The worst port slack, read by ``scripts/port_slack.py`` from the written SDC at SS in ``func``, is +19.2 ps
+at ``scan_en`` (R17: +78.0 ps at the test inputs), on its maximum delay to the register port's registers
+through the ECO stage's hold buffers; the load link's inputs give +90.0 ps (R17: +100.9 ps).
+
+The layout picture ``runs/flufftail_route.png`` is R20's final top
+(``make image-flufftail IMAGE_STAGE=6_finish IMAGE_HIDE=M8,M9,V7,V8``).
+
+7. The README against R20
+=========================
+
+Every figure of the README's target table and outline table, the datasheet (``doc/integration.rst``) and
+the release notes was taken from this run's logs and reports, except the rows that name another run: the
+latency (design), the mutant survivors' analysis (R12, R14), the top's outline attempts (R13) and R12's
+hold buffer count. No figure of R20 differs from the README, since the README was written from it.
+
+8. Open
 =======
 
-- The top's ECO stage (a whole new route of the top), finish, sign-off, every own check, the views and their
-  read-back. ``make -j3 signoff`` goes on from the top's ECO stage in the run's clone.
-- R20 was run again in its own clone after flow changes (section 2). The stages it kept have the same
-  inputs at the later commits, but a rebuild is not repeatable bit for bit at pinned threads (R18 record). So
-  R20 is not the uninterrupted run from an empty build folder that release 1.0 asks for.
+- R20 is not one uninterrupted run from an empty build folder: it was resumed at ``e283fdb`` and at
+  ``f7e8e6b`` (section 2). The stages it kept have the same inputs at those commits, but a rebuild is not
+  repeatable bit for bit at pinned threads (R18 record), so a fresh run would give figures of its own.
+- The top is SIGNOFF OPEN on its outline goal, so ``make -j3 signoff`` fails.
+- The finish stage's +3.1 ps on the ``scan_en`` maximum delay against the sign-off's +11.2 ps worst setup
+  (section 4.3) was not traced.
+- ``runs/signoff.csv`` still holds R16's figures; R20 passed the record check against them at both levels
+  and the file was not renewed.
