@@ -10,18 +10,18 @@ four lane partitions (``fma_lane``, instances ``u_lane0`` to ``u_lane3`` from we
 (``flufftail``), and it is placed in the chip as one macro. Its function, ports and registers are given in the
 specification and in the interface specification.
 
-The figures below come from run R17 unless another run is named: ``make -j3 signoff`` of commit ``bb9801e``,
-whose stages up to the top's detailed route are those of run R16 (a clean checkout of commit ``1ca8a00``),
-and whose top ECO stage, with the clock balance of section 4.1, finish, sign-off and own checks ran anew. In
-R17 the lane gave SIGNOFF PASS. The top gave SIGNOFF OPEN, open only on its outline goal. The block is
-therefore not signed off at its frozen outline, because its die of 40,208 um2 exceeds the outline goal of
-36,700 um2. Every one of the project's own checks passes on R17, the flat clock skew at SS (section 4.1) and
-flat hold at FF (section 5.2) among them, which failed on R16. The last run in which both levels gave SIGNOFF
-PASS is R12, before the goal was locked. Figures that rest on the memory macros' typical-only views are
-marked as estimates (section 10).
+The figures below come from run R20, the release run, unless another run is named: ``make -j3 signoff``
+from a clean checkout of commit ``388aec2`` with an empty build folder, resumed in its clone at ``e283fdb``
+(from the lane's ECO stage) and at ``f7e8e6b`` (from the top's ECO stage), followed by ``make views`` and
+``make views-check``. In R20 the lane gave SIGNOFF PASS. The top gave SIGNOFF OPEN, open only on its outline
+goal. The block is therefore not signed off at its frozen outline, because its die of 40,208 um2 exceeds the
+outline goal of 36,700 um2. Every one of the project's 16 own checks passes on R20. The last run in which
+both levels gave SIGNOFF PASS is R12, before the goal was locked. Figures that rest on the memory macros'
+typical-only views are marked as estimates (section 10).
 
-Commit ``1ca8a00`` changes the top's RTL once since the freeze: the top holds the lanes' load data at zero
-while ``ld_valid`` is low, with the same cycle behaviour at the ports.
+The RTL has changed twice since the freeze, with the same cycle behaviour at the ports: at ``1ca8a00`` the
+top holds the lanes' load data at zero while ``ld_valid`` is low, and at ``df71539`` each pipe side of a lane
+gets a clock gate beside the lane's block gate.
 
 1.1 Hand-off views
 ------------------
@@ -153,10 +153,10 @@ grid at three points across each pad on every M9 strap beneath it.
 ======= ========================= ========== ============= ==========
 Level   Power (sign-off, TT)      Rail       Drop          Limit
 ======= ========================= ========== ============= ==========
-Top     62.25 mW                  VDD        0.84%         1.6%
-Top     62.25 mW                  VSS        1.23%         1.6%
-Lane    13.16 mW                  VDD        0.14%         0.8%
-Lane    13.16 mW                  VSS        0.20%         0.8%
+Top     62.14 mW                  VDD        0.84%         1.6%
+Top     62.14 mW                  VSS        1.23%         1.6%
+Lane    13.16 mW                  VDD        0.18%         0.8%
+Lane    13.16 mW                  VSS        0.18%         0.8%
 ======= ========================= ========== ============= ==========
 
 4. Clocks
@@ -173,21 +173,21 @@ following table.
 =================== ========== ========== ========== ==========
 Figure              clk SS     clk FF     clk_reg SS clk_reg FF
 =================== ========== ========== ========== ==========
-Earliest sink       303.9 ps   195.6 ps   98.5 ps    60.9 ps
-Mean                347.3 ps   230.8 ps   99.6 ps    61.9 ps
-Latest sink         386.6 ps   257.8 ps   100.5 ps   63.2 ps
-Skew                82.7 ps    62.2 ps    2.0 ps     2.3 ps
-Lane clock pins     101.8 to   76.8 to    -          -
-                    121.1 ps   88.0 ps
+Earliest sink       267.7 ps   171.9 ps   96.8 ps    60.0 ps
+Mean                319.7 ps   213.0 ps   98.3 ps    61.1 ps
+Latest sink         351.4 ps   243.4 ps   99.1 ps    62.2 ps
+Skew                83.7 ps    71.5 ps    2.3 ps     2.3 ps
+Lane clock pins     94.2 to    69.8 to    -          -
+                    113.5 ps   87.1 ps
 =================== ========== ========== ========== ==========
 
 The limits are 595 ps of insertion delay and 100 ps of skew for ``clk`` at SS, and the neighbouring blocks
-balance to this 595 ps figure. The block's latest sink arrives 208.4 ps before it at SS, and the skew of
-82.7 ps meets its limit with 17.3 ps to spare (R16: 117.9 ps). The top's registers run from 303.9 to 375.4 ps
-and the lanes' from 311.0 to 386.6 ps, the latest being load data registers of lane 2. The top's ECO stage
-took out five of the tree builder's delay buffers above the top's branch and lanes 1 and 2, which the routed
-wires did not need (R17 record, section 3), so the lane clock pins lie within 19.3 ps of each other at SS
-(R16: 30.7 ps). Insertion delay and skew were not measured at TT. The figures touch the macros' clock pins,
+balance to this 595 ps figure. The block's latest sink arrives 243.6 ps before it at SS, and the skew of
+83.7 ps meets its limit with 16.3 ps to spare (R17: 82.7 ps). The top's registers run from 267.7 to 351.4 ps,
+the latest in the issue stage, and the lanes' from 283.3 to 350.6 ps; inside each lane the registers span
+45.5 ps at SS and 36.5 ps at FF. The top's ECO stage took out one of the tree builder's delay buffers above
+the top's branch and lane 1, which the routed wires did not need (R20 record, section 4.3), and the lane
+clock pins lie within 19.3 ps of each other at SS. Insertion delay and skew were not measured at TT. The figures touch the macros' clock pins,
 so they are estimates (section 10).
 
 4.2 Reference of the port budgets
@@ -195,16 +195,15 @@ so they are estimates (section 10).
 
 The port budgets count from the mean clock arrival at the block's registers (interface specification,
 Ports, section 1). In the block's sign-off and in its SDC this is the arrival at the register nearest the
-mean over the top's registers, ``u_issue.u_scoreboard.g_row[8].bits[29]_reg`` for ``clk`` (R17; R16:
-``g_row[5].bits[20]_reg``). The mean
-arrivals of the sign-off are given in the following table (R17; R16 gave 388.9, 298.9 and 252.0 ps for
-``clk``, its top's branch then being delayed to the lane model's longest clock path).
+mean over the top's registers, ``u_issue.u_scoreboard.g_row[3].bits[55]_reg`` for ``clk`` at SS (R20; each
+corner picks its own register, and R17 picked ``g_row[8].bits[29]_reg``). The mean arrivals of the sign-off
+are given in the following table (R20; R17 gave 336.7, 258.1 and 217.0 ps for ``clk``).
 
 ========== ========== ========== ==========
 Clock      SS         TT         FF
 ========== ========== ========== ==========
-clk        336.7 ps   258.1 ps   217.0 ps
-clk_reg    96.2 ps    72.6 ps    60.4 ps
+clk        305.6 ps   235.2 ps   198.3 ps
+clk_reg    94.8 ps    71.6 ps    59.6 ps
 ========== ========== ========== ==========
 
 5. Port timing
@@ -231,24 +230,28 @@ Test ports on ``clk``                25% of the ``clk`` period outside (294 ps i
 ==================================== =========================================================================
 
 The worst slack at each interface's ports, read with the hand-off SDC at SS in ``func``, is given in the
-following table (section 9), from R17's views by ``scripts/port_slack.py`` (R16's worst was +51.8 ps at the
-load link inputs).
+following table (section 9), from R20's views by ``scripts/port_slack.py`` (R17's worst was +78.0 ps at the
+test inputs).
 
 ============================== ======= ============== ==============
 Interface                      Ports   Setup (ps)     Hold (ps)
 ============================== ======= ============== ==============
-Scheduler link, inputs         93      +329.4         +79.2
-``sched_ready``                1       +519.6         +125.3
-Load link and store credit,    144     +100.9         +60.9
+Scheduler link, inputs         93      +322.4         +78.8
+``sched_ready``                1       +517.6         +126.0
+Load link and store credit,    144     +90.0          +63.2
 inputs
-Load credit and store link,    130     +321.1         +125.1
+Load credit and store link,    130     +281.8         +128.3
 outputs
-Register port, inputs          42      +5,783.1       +42.1
-Register port, outputs         33      +5,804.5       +97.5
-Test inputs                    22      +78.0          +62.3
-Scan outputs                   20      +387.8         +97.9
-``rst_n``, ``rst_reg_n``       2       +809.2         not checked
+Register port, inputs          42      +5,787.0       +41.7
+Register port, outputs         33      +5,822.6       +94.5
+Test inputs                    22      +19.2          +50.6
+Scan outputs                   20      +394.1         +102.0
+``rst_n``, ``rst_reg_n``       2       +840.4         not checked
 ============================== ======= ============== ==============
+
+The test inputs' worst setup, +19.2 ps at ``scan_en``, is its maximum delay to the register port's registers
+on ``clk_reg``; the ECO stage puts hold buffers on ``scan_en`` for its hold against the flat mean arrival
+(section 5.2), which lengthen that path.
 
 5.2 Timing models
 -----------------
@@ -277,26 +280,27 @@ its worst input slack was +69.2 ps at the load link.
 The top was timed on the lane's models and compared pin by pin with the flat top, in which the lanes are
 their netlists and SPEF views (section 9). The slack at the lane pins is given in the following table, for
 the pins at the lane's ports (port) and for those that top registers drive or read (register), where a
-positive difference means that the model reads more slack than the flat top (R17, ``func``).
+positive difference means that the model reads more slack than the flat top (R20, ``func``).
 
 ======= ========= ====== ============ ============ ===================== ==============================
 Corner  Group     Check  Flat worst   Model worst  Model minus flat      Most optimistic pin
 ======= ========= ====== ============ ============ ===================== ==============================
-SS      port      setup  +112.7 ps    +104.6 ps    -36.3 to +16.2 ps     ``u_lane1/scan_in[2]``
-SS      port      hold   +84.3 ps     +102.6 ps    -26.9 to +33.3 ps     ``u_lane2/scan_out[3]``
-SS      register  setup  +368.3 ps    +344.6 ps    -55.5 to +16.4 ps     ``u_lane2/read_enable[0]``
-SS      register  hold   +130.1 ps    +141.8 ps    -55.2 to +24.8 ps     ``u_lane3/read_address[10]``
-FF      port      setup  +323.5 ps    +305.3 ps    -21.0 to +11.7 ps     ``u_lane1/scan_in[2]``
-FF      port      hold   +25.1 ps     +31.7 ps     -21.9 to +22.3 ps     ``u_lane1/scan_out[3]``
-FF      register  setup  +572.4 ps    +566.1 ps    -33.7 to +6.6 ps      ``u_lane0/read_address[23]``
-FF      register  hold   +48.9 ps     +57.2 ps     -39.1 to +13.3 ps     ``u_lane3/read_address[10]``
+SS      port      setup  +46.1 ps     +40.3 ps     -36.6 to +12.4 ps     ``u_lane1/scan_in[2]``
+SS      port      hold   +70.7 ps     +83.9 ps     -26.3 to +34.1 ps     ``u_lane2/st_data[9]``
+SS      register  setup  +359.9 ps    +355.4 ps    -41.6 to +16.2 ps     ``u_lane1/read_enable[2]``
+SS      register  hold   +138.9 ps    +129.2 ps    -59.4 to +18.4 ps     ``u_lane3/load_entry[1]``
+FF      port      setup  +299.9 ps    +285.8 ps    -20.5 to +13.2 ps     ``u_lane1/scan_in[2]``
+FF      port      hold   +24.0 ps     +25.8 ps     -23.1 to +24.5 ps     ``u_lane2/st_data[9]``
+FF      register  setup  +562.0 ps    +554.7 ps    -31.3 to +4.3 ps      ``u_lane1/operand_source[15]``
+FF      register  hold   +54.5 ps     +51.7 ps     -38.1 to +11.3 ps     ``u_lane3/load_entry[1]``
 ======= ========= ====== ============ ============ ===================== ==============================
 
-The model can read up to 33.3 ps more hold slack than the flat top (R16: 59.1 ps), because it takes the
-lane's clock pin at an ideal edge and each check as a single value. The lane boundary is therefore judged by
-the flat timing of both levels (``make flat-timing``), which gives a hold slack of +30.2 ps at SS and +7.5 ps
-at FF in ``func`` (R17). On the whole design the top on the lane models reads the same setup and hold as the
-flat top at SS, and at FF the same hold with 8.3 ps more setup. In R16 flat hold missed by 3.3 ps at FF, from
+The model can read up to 34.1 ps more hold slack than the flat top in ``func`` and 45.7 ps in ``shift``
+(R17: 33.3 ps in ``func``), because it takes the lane's clock pin at an ideal edge and each check as a single
+value. The lane boundary is therefore judged by the flat timing of both levels (``make flat-timing``), which
+gives a hold slack of +29.3 ps at SS and +8.0 ps at FF in ``func`` (R20). On the whole design the top on the
+lane models reads the same setup as the flat top at SS with 2.8 ps more hold, and at FF the same hold with
+3.1 ps more setup. In R16 flat hold missed by 3.3 ps at FF, from
 ``scan_en`` to the scan enables of 14 of the queue's spare-pair registers, because input budgets count from
 the mean clock arrival, which in the flat session takes in the lanes' registers; the ECO stage now repairs
 ``scan_en``'s hold against that flat mean as well (R17 record, section 2). The block's own models were not compared with a flat chip, and their accuracy at the block's
@@ -311,8 +315,8 @@ synchronizer of its own. Either reset may be asserted alone or together with the
 lengths, the effects of each reset alone and the first edges at which transfers are taken again are given in
 the specification (Resets, section 7.2) and in the interface specification (Resets,
 section 6, and Ordering and outcomes, section 5). ``rst_n`` is shared with the warp scheduler and the
-load-store unit, and no credit is owed around it. The testbench passes 8 of 8 runs at both levels with the
-resets at their minimum lengths (R16).
+load-store unit, and no credit is owed around it. The testbench passes every run at both levels with the
+resets at their minimum lengths (R16; the bench items of both levels' sign-off pass in R20).
 
 7. Scan
 =======
@@ -342,42 +346,42 @@ Port             Value
 ``rst_reg_n``    1
 ================ ========
 
-The shift simulation passes through every chain of the final netlists (``make scan-shift-flufftail``, R17).
-Flat timing in ``shift`` closes with a hold slack of +30.2 ps at SS and +7.5 ps at FF, and the SDC read-back
-gives a setup slack of +1,014.3 ps at SS (R17).
+The shift simulation passes through every chain of the final netlists (``make scan-shift-flufftail``, R20).
+Flat timing in ``shift`` closes with a hold slack of +29.3 ps at SS and +8.0 ps at FF, and the SDC read-back
+gives a setup slack of +1,012.4 ps at SS (R20).
 
 8. Power
 ========
 
 The standard-cell power of the block at TT, from ``make power-ratios`` on the final netlists of both levels
-with the activity of the testbench's runs, is given in the following table (R17). The macros add 2.449 mW in
+with the activity of the testbench's runs, is given in the following table (R20). The macros add 2.449 mW in
 each run. Every figure is an estimate (section 10).
 
 ============================= ================ ============== ================
 Load                          Standard cells   With macros    Ratio
 ============================= ================ ============== ================
-Full load (sustained window)  39.860 mW        42.309 mW      100%
-One pipe per lane busy        23.658 mW        26.107 mW      59.4% (limit 60%)
-Idle                          2.075 mW         4.524 mW       5.2% (limit 15%)
+Full load (sustained window)  39.775 mW        42.224 mW      100%
+One pipe per lane busy        22.998 mW        25.447 mW      57.8% (limit 60%)
+Idle                          2.069 mW         4.519 mW       5.2% (limit 15%)
 ============================= ================ ============== ================
 
-Both ratios meet their limits (R16 gave 59.4% and 5.3%, R15 60.1% and 6.5% before the changes of commit
-``1ca8a00``). The
-project's goal of 58% for one pipe is not met; ``make power-breakdown`` gives where each run's power goes.
+Both ratios meet their limits, and the one-pipe ratio meets the project's goal of 58% by 0.2 points with the
+pipe side gates of ``df71539`` (R17, without them, gave 59.4% and 5.2%; R15 60.1% and 6.5% before the change
+of commit ``1ca8a00``). ``make power-breakdown`` gives where each run's power goes.
 
 The sign-off's figure for the sustained workload at TT, on which the IR drop of section 3.2 rests, is
-62.22 mW for the block and 13.16 mW for a lane (R17), with each memory macro counted at 1.0 mW at one access
+62.14 mW for the block and 13.16 mW for a lane (R20), with each memory macro counted at 1.0 mW at one access
 per cycle. Power was not measured at SS or FF.
 
 9. Views read back
 ==================
 
 ``make views-check`` reads every view back in a fresh session of the tool named in the following table, and
-it fails if any check fails. Each check was seen to fail on a bad input. The results are those of the R17
+it fails if any check fails. Each check was seen to fail on a bad input. The results are those of the R20
 views, on which all 16 checks passed.
 
 ============= ========= ============================================ ============================================
-View          Tool      Compared with                                Result (R17)
+View          Tool      Compared with                                Result (R20)
 ============= ========= ============================================ ============================================
 Pin order     Python    the LEF's pins, edges, layers, directions    489 and 319 pins agree
                         and offsets
@@ -385,24 +389,24 @@ LEF           OpenROAD  the finished database: size, every pin's     both levels
                         shapes, supply pins, obstructions on every   and M6 (lane), obstructions on M1 to M9 and
                         layer that carries wiring                    M1 to M6
 GDS           KLayout   the DEF's instances of every master, the     one top cell each, 240.192 x 167.4 um and
-                        LEF's size, the lane's size, the obstructed  56.16 x 125.28 um, 55,563 and 45,814
+                        LEF's size, the lane's size, the obstructed  56.16 x 125.28 um, 55,609 and 45,779
                         metals                                       instances agree, 4 lanes merged, 50 and 34
                                                                      layers with shapes
 Liberty       OpenSTA   the pin order: every pin and direction, in   6 models per level load with 489 and 319
                         each corner and mode                         pins and both supplies
 SDC           OpenROAD  the project's constraints of each mode: the  identical in both modes at both levels, for
-                        slack figures and the slack at every port    example top setup +11.2 ps and hold +30.2 ps
+                        slack figures and the slack at every port    example top setup +11.2 ps and hold +32.1 ps
                                                                      (func, SS)
 Lane models,  OpenSTA   the flat top with the lane netlist and SPEF  section 5.2, within the 30 ps that the check
 top netlist                                                          allows at SS and FF in both modes
 and SPEF
 ============= ========= ============================================ ============================================
 
-The SDC read-back of R17 gives the same figures from the project's constraints and from the written SDC:
-setup +20.2 ps and hold +28.4 ps for the lane (with 280 ps at its data inputs), +11.2 ps and +30.2 ps for
-the top in ``func`` at SS, and +1,014.3 ps and +30.2 ps for the top in ``shift``. The flat session on the
-views gives the whole design the figures of ``make flat-timing`` (setup +11.2 ps and hold +30.2 ps at SS in
-``func``, and hold +7.5 ps at FF).
+The SDC read-back of R20 gives the same figures from the project's constraints and from the written SDC:
+setup +10.6 ps and hold +29.3 ps for the lane (with 280 ps at its data inputs), +11.2 ps and +32.1 ps for
+the top in ``func`` at SS, and +1,012.4 ps and +32.1 ps for the top in ``shift``. The flat session on the
+views gives the whole design the figures of ``make flat-timing`` (setup +11.2 ps and hold +29.3 ps at SS in
+``func``, and hold +8.0 ps at FF).
 
 10. Estimates on typical-only macro views
 =========================================

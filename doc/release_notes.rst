@@ -2,38 +2,42 @@
 Flufftail-FMA Release Notes
 =============================
 
-1. Release 1.0 candidate
-========================
+1. Release 1.0
+==============
 
 This release holds the RTL of both levels (frozen at commit ``73e1bdc``, changed at ``1ca8a00`` to hold
-the lanes' load data at zero while ``ld_valid`` is low and at ``df71539`` to give each pipe side a clock gate), the flow that builds the lane and the
-top to GDS with an ECO stage at each level, the hand-off views and their read-back checks, the sign-off
-configuration with the locked limits, the project's own checks and the integration datasheet. Every result
-is rebuilt by ``make -j3 signoff`` and ``make views`` from a clean checkout with the installed tools.
+the lanes' load data at zero while ``ld_valid`` is low and at ``df71539`` to give each pipe side a clock
+gate), the flow that builds the lane and the top to GDS with an ECO stage at each level, the hand-off views
+and their read-back checks, the sign-off configuration with the locked limits, the project's own checks and
+the integration datasheet. Every result is rebuilt by ``make -j3 signoff`` and ``make views`` from a clean
+checkout with the installed tools.
 
-Release 1.0 has not been made. Its first run, R18, ``make -j3 signoff`` from a clean clone of commit
-``140ef7c`` with an empty build folder, gave the lane's SIGNOFF PASS, and its top's detailed route was stopped
-twice before its end (R18 record). The latest whole results are those of R17, ``make -j3 signoff`` of commit
-``bb9801e`` (merged at ``140ef7c``), whose stages up to the top's detailed route are R16's (a clean clone of
-``1ca8a00``) and whose top ECO stage, finish, sign-off and own checks ran anew. Since commit ``0c5b55e``,
-``main`` holds R19's lane ECO stage with its clock balance, the pipe side gates and the shorter route ahead
-of the ECO stage (R19 record). The release run is R20, ``make -j3 signoff`` of ``388aec2`` from a clean
-clone. Its lane's first sign-off failed on one clock pin's slew; the ECO stage buffers such stray clock
-pins since ``e283fdb``, and R20 was run again in its clone at that commit, where its lane gave SIGNOFF PASS
-(R20 record). The top of R20 had reached the end of its detailed route, and its ECO stage, sign-off, own
-checks and views had not run at this writing. The top is not signed off at its frozen outline. The results of each level
-are given in the following table.
+The release rests on run R20, ``make -j3 signoff`` from a clean clone of commit ``388aec2`` with an empty
+build folder (R20 record). R20 was resumed twice in its clone after flow changes, so it is not one
+uninterrupted run from an empty build folder:
+
+- at ``e283fdb``, after the lane's first sign-off failed on one register's clock-pin slew (63.8 ps at TT
+  against 60 ps); the ECO stage since buffers a register clock pin more than 45 um from its leaf buffer.
+  By the content stamps the lane's ECO stage onwards and the top from its floorplan ran again.
+- at ``f7e8e6b``, before the top's ECO stage, which turns that step off at the top; the top's ECO stage
+  onwards ran again.
+
+The stages it kept have the same inputs at those commits. The release commit differs from ``f7e8e6b`` in
+documents and run records only. The block is not signed off at its frozen outline: the top is SIGNOFF OPEN
+on its outline goal alone, and ``make -j3 signoff`` fails on that. The results of each level are given in
+the following table.
 
 =========== ======================================================== ===================================
 Level       Result                                                   Run
 =========== ======================================================== ===================================
-Lane        SIGNOFF PASS, 28 checks passed                           R17 (R16's lane), ``bb9801e``;
-                                                                     R18, ``140ef7c``; R20, ``e283fdb``
-Top         SIGNOFF OPEN, 28 checks passed; open on the outline      R17, ``bb9801e``
-            goal (40,208 um2 against 36,700 um2)
-Own checks  all 16 pass: flat clock skew 82.7 ps at SS, flat hold    R17, ``bb9801e``
-            +7.5 ps at FF, one pipe 59.4%, idle 5.2%
-Views       built and read back, 16 of 16 checks passed              R17, ``bb9801e``
+Lane        SIGNOFF PASS, 28 checks passed: setup +46.6 ps, hold     R20, ``e283fdb``
+            +8.6 ps, clock skew 45.0 ps
+Top         SIGNOFF OPEN, 28 checks passed; open only on the         R20, ``f7e8e6b``
+            outline goal (40,208 um2 against 36,700 um2): setup
+            +11.2 ps, hold +8.0 ps
+Own checks  all 16 pass: flat clock skew 83.7 ps at SS, flat hold    R20, ``f7e8e6b``
+            +8.0 ps at FF, one pipe 57.8%, idle 5.2%
+Views       built and read back, 16 of 16 checks passed               R20, ``f7e8e6b``
 Both        SIGNOFF PASS, before the outline goal was locked         R12, ``b4d7c47``
 =========== ======================================================== ===================================
 
@@ -62,8 +66,9 @@ Run records                     ``runs/``
 The open items are listed in the README and in ``signoff/pending``. The main ones are the following:
 
 1. The top's outline goal of 36,700 um2 is missed by 3,508 um2 after four attempts (run R13).
-2. The one-pipe power ratio is 59.4% against the 60% limit (R17), and its goal of 58% is not met. With
-   R19's pipe side gates, an estimate under R17's top gives 57.87%; no run of both levels has them yet.
-3. The lane's clock skew is 59.0 ps against its budget of 50 ps (R16 and R17). R19's lane, with its own
-   ECO stage and clock balance, gives 46.0 ps in its sign-off; no run of both levels has it yet.
-4. A rebuild at the pinned thread counts does not repeat a run bit for bit (R18).
+2. R20 is not one uninterrupted run from an empty build folder (section 1).
+3. A rebuild at the pinned thread counts does not repeat a run bit for bit (R18).
+4. The ECO stage's stray clock step takes partition and macro clock pins for register clock pins and is off
+   at the top (R20 record, section 4.2).
+5. The one-pipe ratio meets its 58% goal by 0.2 points, and it, the power and IR figures and the paths
+   through the macros rest on the macros' typical-only views; they are estimates.

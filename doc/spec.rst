@@ -604,7 +604,7 @@ leaf buffers that share a delay buffer with five others over 32 x 26 um, so thei
 their neighbours' 24. Trials with smaller sink clusters, gate groups of four and a weaker root and delay
 buffer gave the same or more skew after the tree (run R14), so the split was moved instead.
 
-The lane's budget is not met. The lane of run R16 measures 250.8 to 309.7 ps at SS from its clock pin, 59.0 ps
+The lane of run R16 missed the budget: it measures 250.8 to 309.7 ps at SS from its clock pin, 59.0 ps
 of skew: the pipes' first stage comes earliest, and the load buffer, whose registers hang on the lane's root
 clock ahead of the block gate, latest (51.3 ps without it). In R16 the lane clock pins lay within 30.7 ps of
 each other at SS and the flat skew was 117.9 ps, over the 100 ps limit (R16 record, section 5.4). The top's
@@ -615,8 +615,9 @@ delay buffers and the lane spans 234.1 to 272.4 ps, 38.3 ps, and the lane with t
 222.3 to 270.1 ps, 47.8 ps, and gives 46.0 ps in its sign-off (R19 record, sections 2 and 4). The lane's
 ECO stage also gives a register clock pin more than 45 um from its leaf buffer a buffer halfway, since the
 tree builder moves each clock gate towards most of its registers and can leave one far out (R20 record,
-section 3). The lane of the release run R20 gives 45.0 ps in its sign-off. The budgets stand as set; the
-top on that lane has not been signed off yet.
+section 3). The lane of the release run R20 gives 45.0 ps in its sign-off, and in R20's flat check each
+lane spans 45.5 ps at SS, its four clock pins lie within 19.3 ps and the flat skew is 83.7 ps (R20 record,
+section 5). The budgets stand as set.
 
 11.2 Ports
 ----------

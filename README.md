@@ -7,25 +7,23 @@ is four hardened lane partitions (`fma_lane`, instances `u_lane0` to `u_lane3`) 
 (`flufftail`) that holds the operation queues, the issue stage, the uniform register file and the
 register port. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`.
 
-<img src="runs/flufftail_route.png" width="480" alt="Routed top, run R17">
+<img src="runs/flufftail_route.png" width="480" alt="Routed top, run R20">
 
-The figures below come from run R17, `make -j3 signoff` of commit `bb9801e`, whose stages up to the top's
-detailed route are R16's (a clean clone of commit `1ca8a00` with an empty build folder): the content stamps
-took them over, and R17 ran the top's ECO stage again with the clock balance of `bb9801e`, then the top's
-finish, both levels' whole sign-off and every own check. Commit `bb9801e` was merged into `main` at `140ef7c`.
-Since commit `0c5b55e`, `main` also holds the lane trials of run R19: a lane ECO stage with its own clock
-balance, a clock gate for each pipe side beside the lane's block gate, and a route ahead of the ECO stage cut
-to 12 passes. They are not yet in a run of both levels, so the figures below are of `140ef7c`'s flow and
-RTL (R17 and R18) unless a row names R19.
+The figures below come from run R20, the release run: `make -j3 signoff` from a clean clone of commit
+`388aec2` with an empty build folder. R20 was resumed twice in its clone after flow changes: at `e283fdb`
+(the ECO stage buffers a register clock pin far from its leaf buffer), from which the lane's ECO stage
+onwards and the top from its floorplan ran again, and at `f7e8e6b` (that step off at the top), from which
+the top's ECO stage onwards ran again. The stages it kept have the same inputs at the later commits, and the
+commits after `f7e8e6b` change only documents and run records. So R20 is not one uninterrupted run from an
+empty build folder (R20 record, section 2).
 
-In R17 the lane gave SIGNOFF PASS. The top gave SIGNOFF OPEN, open only on its outline goal, which is missed
-(die 40,208 um2 against at most 36,700 um2 in the locked limits; four attempts within the goal missed it, run
-R13). So the block is not signed off at its frozen outline. The two own checks that failed on R16's top pass
-on R17's: the flat clock skew is 82.7 ps against 100 ps at SS (R16: 117.9 ps), and flat hold at FF is +7.5 ps
-(R16: -3.3 ps). The lane's own clock skew, 59.0 ps, stays over the specification's 50 ps lane budget.
-Release 1.0 has not been made: its first run, R18 (`make -j3 signoff` of `140ef7c` from a clean clone), gave the
-lane's SIGNOFF PASS, and its top's detailed route was stopped twice before its 64th pass (R18 record). The last run in which both levels
-gave SIGNOFF PASS is R12, before the goal was locked.
+In R20 the lane gave SIGNOFF PASS, 28 checks. The top gave SIGNOFF OPEN, 28 checks passed, open only on its
+outline goal, which is missed (die 40,208 um2 against at most 36,700 um2 in the locked limits; four attempts
+within the goal missed it, run R13). So the block is not signed off at its frozen outline, and `make -j3
+signoff` fails on the top's SIGNOFF OPEN alone. Every one of the 16 own checks passes. The one-pipe power
+ratio is 57.8%, within its 58% goal, and the lane's clock skew in sign-off is 45.0 ps, within its 50 ps
+budget, both for the first time in a run of both levels. The last run in which both levels gave SIGNOFF PASS
+is R12, before the goal was locked.
 
 ## RTL freeze
 
@@ -34,63 +32,62 @@ and signed off in R12. It has changed twice since. At commit `1ca8a00` the top h
 zero while `ld_valid` is low (specification, section 7.4), for the one-pipe power ratio that R15 missed
 (run R16). At commit `df71539` each pipe side of a lane gets a clock gate of its own beside the block gate
 (specification, section 7.4), for the 58% one-pipe goal (run R19). Both leave every register's clock edges
-and the cycle behaviour at the block's ports as they were; the lane's design, bench, coverage and mutant
-checks passed on the second in the lane's own sign-off (R19), and both levels' in the test command's run on
-commit `0c5b55e`.
+and the cycle behaviour at the block's ports as they were; both levels' design, bench, coverage and mutant
+checks pass on them in R20's sign-off.
 
 The locked limits give the outline as `die_area_um2` goals of at most 7,270 um2 for the
 lane and 36,700 um2 for the die (specification, section 10.5). The built outline is:
 
 | Outline | Size | Area | Utilization |
 |---|---|---|---|
-| Die (`flufftail`) | 240.192 x 167.4 um | 40,208 um2 (core 240.192 x 166.32 um, 39,949 um2) | strip 32.8%, die 44.8% placed (R16) |
-| Lane (`fma_lane`) | 56.16 x 125.28 um | 7,036 um2 (core 6,781 um2) | 54.9% placed (R16) |
+| Die (`flufftail`) | 240.192 x 167.4 um | 40,208 um2 (core 240.192 x 166.32 um, 39,949 um2) | strip 32.8%, die 44.8% placed (R20) |
+| Lane (`fma_lane`) | 56.16 x 125.28 um | 7,036 um2 (core 6,781 um2) | 54.9% placed (R20) |
 
 The strip stands below 53% because its height is set by its routing (specification, section 10.4). Coverage
 runs in CI from the freeze.
 
 ## Targets and results
 
-The figures below come from the runs and commits named in the last columns (records in `runs/`). R12 was built
-from commit `b4d7c47`, R14 from `ad3048f`, R15 from `fd6622d`, R16 from `1ca8a00`, and R17 from `bb9801e` on R16's
-databases up to the top's detailed route. Sign-off figures are from the whole
-`signoff run` of each level.
+The figures below come from the runs and commits named in the last columns (records in `runs/`). R20's lane
+figures are from its stages at `e283fdb` (the lane's sign-off ran there) and its top and flat figures from
+its stages at `f7e8e6b`; R12 was built from commit `b4d7c47`, R13's outline attempts from `c2eb673` and R14 from `ad3048f`.
+Sign-off figures are from the whole `signoff run` of each level within `make -j3 signoff`.
 Figures that touch the fakeregfile macros rest on their typical-only views and are estimates.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Sustained rate | at least 7.0 lane-FMAs per cycle | 7.111 (bench run workload), 3.556 with one pipe per lane | R16 | `1ca8a00` |
-| Testbench | every run passes | 8 of 8 runs at both levels, resets at their specified minimum lengths; the bench also checks the one-pipe run and a random collection block against the model's issue schedule | R16 | `1ca8a00` |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels (top: 658 of 658 lines, 224 of 224 branches) | R16 | `1ca8a00` |
-| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 15 of 20, top 28 of 30 and 18 of 20; the 12 survivors leave every port unchanged in every cycle of the 8 runs | R16 (figures), R12 and R14 (survivors) | `1ca8a00` |
-| Gate-level simulation | every run passes on the synthesized and final netlists | passes at both levels | R17 | `bb9801e` |
+| Sustained rate | at least 7.0 lane-FMAs per cycle | 7.111 (bench run workload), 3.556 with one pipe per lane | R20 | `f7e8e6b` |
+| Testbench | every run passes | the bench items of both levels' sign-off pass (lane 11 of 11, top 12 of 12), resets at their specified minimum lengths; the bench also checks the one-pipe run and a random collection block against the model's issue schedule | R20 | `f7e8e6b` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | R20 | `f7e8e6b` |
+| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 15 of 20, top 28 of 30 and 18 of 20; the 12 survivors leave every port unchanged in every cycle of the bench runs | R20 (figures), R12 and R14 (survivors) | `f7e8e6b` |
+| Gate-level simulation | every run passes on the synthesized and final netlists | passes at both levels | R20 | `f7e8e6b` |
 | Latency, acceptance to bank write | at most 14 cycles | 12 (specification, section 4.1) | design | `73e1bdc` |
-| Lane cells | estimate 22,000 | 17,183 after synthesis, 19,785 routed | R16 | `1ca8a00` |
-| Top cells | estimate 11,500 | 17,026 after synthesis (R16), the scoreboard about 5,500 (R01) | R16, R01 | `1ca8a00` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, in `make signoff`'s run after the figures were recorded from R16 (the first run failed only on the record, wire length 2.0% over R12's) | R16 | `1ca8a00` |
-| Lane setup and hold, func and shift | 0 or better at SS and FF | setup +48.8 ps (func, SS), hold +12.7 ps (FF); worst slew 0.296 ns against 0.32 ns | R16 | `1ca8a00` |
-| Lane layout, DRC, LVS, equivalence | pass | pass (the kit has no antenna rules) | R16 | `1ca8a00` |
-| Lane at the top's slew guarantee | 0 or better with 280 ps at every data input, no slew miss | setup +20.2 ps (SS), hold +12.7 ps (FF), no slew miss | R16 | `1ca8a00` |
-| Lane IR drop | 0.8% (lane share of 2.4%) | VDD 0.14%, VSS 0.20% at 13.16 mW (estimates: fakeregfile views) | R16 | `1ca8a00` |
-| Lane outline | at most 7,270 um2 | 7,036 um2 | R16 | `1ca8a00` |
-| Lane clock tree, lane alone | 300 ps and 50 ps budgets | 250.8 to 309.7 ps at SS, 59.0 ps of skew without derates, over the 50 ps budget: the pipes' first stage earliest, the load buffer on the root clock latest (R16 record, section 7); the lane's sign-off gives 59.4 ps and 29.8 ps of port register skew | R16 | `1ca8a00` |
-| Core clock insertion and skew, flat | 595 ps, 100 ps | 386.6 ps and 82.7 ps at SS, 257.8 ps and 62.2 ps at FF, on the final netlists (estimates: fakeregfile views); lane clock pins within 19.3 ps at SS; R16 gave 117.9 ps at SS | R17 | `bb9801e` |
-| Top outline | at most 36,700 um2 | 40,208 um2, open (four attempts within the goal missed) | R16, R13 | `1ca8a00`, `c2eb673` |
-| Top routing | routed, no violation | 0 global route overflow, 0 router violations after the route and after the ECO's new route | R17 | `bb9801e` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, open only on the outline goal (in the pending list); the record check passed against R16's recorded figures | R17 | `bb9801e` |
-| Top setup and hold | 0 or better at SS and FF | sign-off setup +11.2 ps (func, SS), hold +7.5 ps (FF), worst slew 0.276 ns against 0.28 ns; flat timing setup +11.2 ps, hold +30.2 ps (SS) and +7.5 ps (FF), shift hold +30.2 and +7.5 ps | R17 | `bb9801e` |
-| Flat timing check, own | no slack or slew miss in the flat block, each pin at its own level's slew limit | passes in both modes at SS and FF; no top or lane slew miss, and 64 lane pins at SS (32 at FF) between the top's 280 ps and the lane's 320 ps on nets that the lane drives. R16's netlists missed hold by 3.3 ps at FF | R17, R16 | `bb9801e`, `1ca8a00` |
-| Top clock balance and setup in the ECO stage (flow) | - | five delay buffers taken out above the top's branch and lanes 1 and 2 (flat skew estimate 157.1 to 89.3 ps); extracted setup -33.0 ps, after repair +11.5 ps, hold repaired with 81 buffers; 231 nets changed, the whole top routed again to 0 violations in 3 hours 56 minutes, partly beside another run | R17 | `bb9801e` |
-| Top hold buffers at the tree | - | 1,065 with chains by clock gate and a 10 ps margin, against 3,506 in R12 | R16, R12 | `1ca8a00`, `b4d7c47` |
-| Top IR drop | 1.6% | VDD 0.84%, VSS 1.23% at 62.22 mW (estimates: fakeregfile views) | R17 | `bb9801e` |
-| Utilization at first placement | 53% lane and strip | lane 54.9%; strip 32.8% and die 44.8% at placement, the strip's 38.88 um height set by its routing | R16 | `1ca8a00` |
-| SLVT share | at most 25% of cells | lane 14.9% of 19,785 cells, whole block 15.8% of 98,990 cells, routed | R17 | `bb9801e` |
-| Flops behind clock gates | at least 92% | lane 100% (each pipe 100%), top's own flops 98.6%, whole block 99.7% of 11,953, routed | R17 | `bb9801e` |
-| Scan chains | 20 chains, shifted through | 20 chains, 11,949 flops, pass on the routed netlists | R17 | `bb9801e` |
-| Four-state reset simulation | no control output unknown | passes on the routed netlists of both levels | R17 | `bb9801e` |
-| Hand-off views | built and read back | `make views-check` passes (16 of 16): GDS, LEF, Liberty, SDC and pin order of both levels, and the top on the lane's models against the flat top at SS and FF in both modes | R17 | `bb9801e` |
-| Bank enables | none without an access | none at 19 macros (16 lane banks, 2 queues, uniform) in the bench runs, on the RTL and on the final netlists | R17 | `bb9801e` |
-| Idle and one-pipe power | 15% and 60% of full load | idle 5.2% (2.075 mW), one pipe 59.4% (23.658 of 39.860 mW) of standard-cell power at TT on the final netlists, against R16's 5.3% and 59.4% (23.691 of 39.895 mW); the goal of 58% is not met (estimates: fakeregfile views) | R17 | `bb9801e` |
+| Lane cells | estimate 22,000 | 17,179 after synthesis, 19,658 routed | R20 | `e283fdb` |
+| Top cells | estimate 11,500 | 17,019 after synthesis in sign-off (the flow's synthesis report: 17,026), 19,672 routed; the scoreboard about 5,500 (R01) | R20, R01 | `f7e8e6b` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; the first sign-off of R20, before the stray clock buffer, failed on one clock pin's slew (63.8 ps at TT against 60 ps) | R20 | `e283fdb` |
+| Lane setup and hold, func and shift | 0 or better at SS and FF | setup +46.6 ps (func, SS), hold +8.6 ps (FF) | R20 | `e283fdb` |
+| Lane layout, DRC, LVS, equivalence | pass | pass (the kit has no antenna rules) | R20 | `e283fdb` |
+| Lane at the top's slew guarantee | 0 or better with 280 ps at every data input, no slew miss | setup +10.6 ps (SS), hold +8.6 ps (FF), no slew miss | R20 | `f7e8e6b` |
+| Lane IR drop | 0.8% (lane share of 2.4%) | 0.18% at 13.16 mW (estimates: fakeregfile views) | R20 | `e283fdb` |
+| Lane outline | at most 7,270 um2 | 7,036 um2 | R20 | `e283fdb` |
+| Lane clock tree | 300 ps and 50 ps budgets | sign-off: mean arrival 240.2 ps at SS, skew 45.0 ps, port register skew 25.5 ps, worst clock-pin slew 24.3 ps at TT; flat: 45.5 ps inside each lane at SS | R20 | `e283fdb` |
+| Core clock insertion and skew, flat | 595 ps, 100 ps | 351.4 ps and 83.7 ps at SS, 243.4 ps and 71.5 ps at FF, on the final netlists (estimates: fakeregfile views); lane clock pins within 19.3 ps at SS | R20 | `f7e8e6b` |
+| Top outline | at most 36,700 um2 | 40,208 um2, open (four attempts within the goal missed) | R20, R13 | `f7e8e6b`, `c2eb673` |
+| Top routing | routed, no violation | 0 global route overflow, 0 router violations after the route (13 passes) and after the ECO stage's new route (12 passes) | R20 | `f7e8e6b` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, open only on the outline goal (in the pending list); the record check passed against R16's recorded figures | R20 | `f7e8e6b` |
+| Top setup and hold | 0 or better at SS and FF | sign-off setup +11.2 ps (func, SS), hold +8.0 ps (FF); flat timing setup +11.2 ps, hold +29.3 ps (SS) and +8.0 ps (FF), shift the same hold; the finish stage's report on the lane's models reads +3.1 ps, on a maximum delay from `scan_en` | R20 | `f7e8e6b` |
+| Flat timing check, own | no slack or slew miss in the flat block, each pin at its own level's slew limit | passes in both modes at SS and FF; no top or lane slew miss, and 76 lane pins at SS (60 at FF) between the top's 280 ps and the lane's 320 ps on nets that the lane drives, worst 304.8 ps | R20 | `f7e8e6b` |
+| Top ECO stage (flow) | - | one delay buffer taken out above the top's branch and lane 1 (flat skew estimate 111.7 to 90.6 ps); extracted setup -32.0 ps, after repair +12.5 ps, 185 hold buffers; 400 nets changed, the whole top routed again to 0 violations in 2 hours 10 minutes | R20 | `f7e8e6b` |
+| Top hold buffers at the tree | - | 790 with chains by clock gate and a 10 ps margin, against 3,506 in R12 | R20, R12 | `e283fdb`, `b4d7c47` |
+| Top IR drop | 1.6% | VDD 0.84%, VSS 1.23% at 62.14 mW (estimates: fakeregfile views) | R20 | `f7e8e6b` |
+| Utilization at first placement | 53% lane and strip | lane 54.9%; strip 32.8% and die 44.8% at placement, the strip's 38.88 um height set by its routing | R20 | `e283fdb` |
+| SLVT share | at most 25% of cells | lane 15.6% of 19,658 cells, whole block 16.4% of 98,304 cells, routed | R20 | `f7e8e6b` |
+| Flops behind clock gates | at least 92% | lane 100% (each pipe 100%), top's own flops 98.6%, whole block 99.7% of 11,953, routed | R20 | `f7e8e6b` |
+| Scan chains | 20 chains, shifted through | 20 chains, 11,949 flops, pass on the routed netlists | R20 | `f7e8e6b` |
+| Four-state reset simulation | no control output unknown | passes on the routed netlists of both levels | R20 | `f7e8e6b` |
+| Hand-off views | built and read back | `make views-check` passes (16 of 16): GDS, LEF, Liberty, SDC and pin order of both levels, and the top on the lane's models against the flat top at SS and FF in both modes; worst port slack +19.2 ps at `scan_en`, +90.0 ps at the load link inputs | R20 | `f7e8e6b` |
+| Bank enables | none without an access | none at 19 macros (16 lane banks, 2 queues, uniform) in the bench runs, on the RTL and on the final netlists | R20 | `f7e8e6b` |
+| Idle and one-pipe power | 15% and 60% of full load | idle 5.2% (2.069 mW), one pipe 57.8% (22.998 of 39.775 mW) of standard-cell power at TT on the final netlists, within the 58% goal (R17: 59.4%) (estimates: fakeregfile views) | R20 | `f7e8e6b` |
 
 ## Pending sign-off items
 
@@ -98,7 +95,7 @@ The rows of `signoff/pending` are the following.
 
 | Item | Figure |
 |---|---|
-| `flufftail:goals` | die 40,208 um2 against at most 36,700 um2 (R12, R13) |
+| `flufftail:goals` | die 40,208 um2 against at most 36,700 um2 (R12, R13, R20) |
 
 ## Building
 
@@ -129,65 +126,43 @@ a run of its own rather than a copy.
 
 - The top's outline goal is missed (above). The top's cells need a strip about 39 um tall for their routing,
   clock tree and hold repair, and a smaller top would change the architecture (run R13).
-- Release 1.0 is not made. Its first run, R18 (`make -j3 signoff` of `140ef7c` from a clean clone with an
-  empty build folder), gave the lane's SIGNOFF PASS (setup +37.4 ps, hold +13.2 ps). Its top's detailed route
-  runs to 64 passes, most of them at 1 to 5 violations, and was stopped twice before its end; its top's ECO
-  stage, sign-off, own checks and views have not run (R18 record). The route ahead of the ECO stage now
-  stops after 12 passes, since the ECO stage routes every wire again. The release run, R20, is `make -j3
-  signoff` of `388aec2` of `main`, which holds R19's changes, from a clean clone with an empty build folder.
-  Its lane's first sign-off failed on one register's clock-pin slew at TT (63.8 ps against 60 ps), left
-  64.3 um from its leaf buffer when the tree builder moved its clock gate. Since `e283fdb` the ECO stage gives
-  a register clock pin more than 45 um from its leaf buffer a buffer halfway. R20 was run again in its clone
-  at that commit, where by the content stamps only the lane's ECO stage onwards and the top's stages from its
-  floorplan ran again. Its lane then gave SIGNOFF PASS, 28 checks (setup +46.6 ps, hold +8.6 ps, skew
-  45.0 ps, worst clock-pin slew 24.3 ps). Its top reached global route with 0 overflow at setup +7.7 ps
-  and hold +7.6 ps, and its detailed route ended at 0 violations after 13 passes. `make` was stopped as the
-  top's ECO stage began. At the top the stray clock step stays off since `f7e8e6b`: it takes the lane clock pins
-  for register clock pins, measures from each instance's origin, and would have buffered all four (R20
-  record, section 4.2); that weakness of the step is not fixed. The top's ECO stage, sign-off, own checks and views had not
-  run at this writing. Because it was resumed after flow changes, R20 is not one uninterrupted run from an
-  empty build folder.
+- Release 1.0 rests on R20, which is not one uninterrupted `make -j3 signoff` from an empty build folder: it
+  was resumed in its clone at `e283fdb` after its lane's first sign-off failed on one register's clock-pin
+  slew (63.8 ps at TT against 60 ps, the register left 64.3 um from its leaf buffer when the tree builder
+  moved its clock gate), and at `f7e8e6b` before the top's ECO stage (R20 record, sections 2 to 4). The
+  stages it kept have the same inputs at those commits.
+- The ECO stage's stray clock step (a register clock pin more than 45 um from its leaf buffer gets a buffer
+  halfway) is off at the top since `f7e8e6b`: it takes partition and macro clock pins driven by a buffer
+  for register clock pins, measures from each instance's origin, and would have buffered all four lane
+  clock pins (R20 record, section 4.2). That weakness of the step is not fixed; in the lane no such pin
+  hangs on a buffer.
 - A rebuild at the pinned thread counts does not repeat a run bit for bit: R18's lane left R16's at the clock
   tree stage, whose detailed placement mirrored one instance more, and its figures differ from there (R18
   record, section 2.1). Each run's figures are its own.
-- The flat clock check passes on R17 (82.7 ps at SS) because the ECO stage now takes out the tree builder's
+- The top's finish-stage report on the lane's models reads +3.1 ps of setup on the maximum delay from
+  `scan_en` to the register port's registers, through three hold buffers that the ECO stage put on
+  `scan_en`, where the sign-off's slack check and the flat check read +11.2 ps as the worst setup. Why the
+  readings differ on that path was not traced (R20 record, section 4.3).
+- The flat clock check passes (83.7 ps at SS in R20) because the ECO stage takes out the tree builder's
   delay buffers that the routed wires do not need (R17 record). The tree builder itself still delays the
   top's branch to the lane model's longest clock path and balances the lane clock pins on its own wire
   estimate, and the same check on a placed top does not foretell the routed result (R16 record, section
   5.4), so the figure is known only after the ECO stage's route.
-- The one-pipe power ratio is 59.4% (23.658 of 39.860 mW) against the 60% limit (R17; R16: 23.691 of 39.895
-  mW); the goal of 58% is not met. `make power-breakdown` on R16 puts what holds it there in the lanes' clock trunk below the block gate
-  (1.997 of 2.077 mW with one pipe), the delay buffers of both trees (1.48 mW in every run, 0.30 mW less than
-  R15's in the lanes) and the top's clock tree and registers (R16 record, section 5.6). A gate per pipe above
-  its stage gates and a lane tree without BUFx12f (R16 record, section 8) were named as next steps. On R16's tree, the trunk that reaches only the idle pipe's stages and operand slots takes 0.395 mW
-  with one pipe busy, the most such a gate could take (58.4%), while the goal needs 0.552 mW from the
-  one-pipe run alone or 1.314 mW from every run (R17 record, section 4). On branch `lane-clock-balance`
-  (R19 record), a gate level above the stage and slot gates failed at the lane's global route (29 more delay
-  buffers, `test_mode` 36.2 ps late at the new gates). A gate for each pipe side beside the block gate
-  instead gives a lane that signs off alone (SIGNOFF PASS, 28 checks), and under R17's top the one-pipe ratio
-  comes to 57.87% (23.057 of 39.843 mW), an estimate. The branch was merged into `main` at `0c5b55e`; that
-  lane is not yet in a run of both levels.
-- The top's ECO stage routes the whole top again (95 minutes in R15, 163 in R16, 3 hours 56 minutes in R17
-  beside another run). Routing only the changed nets beside the kept wires, with the extraction in a second
-  session, left 276 router violations that 64 passes did not remove (R16 record, section 4), so the flow was
-  not changed.
-- The lane's clock skew is 59.0 ps at SS without derates (R16, and the flat check of R17), over the
-  specification's lane budget of 50 ps, and the lane's sign-off gives 59.4 ps (R18's lane: 60.3 ps). The
-  lane's pipes' first stage comes earliest and its load buffer, which hangs on the lane's root clock, latest;
-  without the load buffer the lane spans 51.3 ps (R16 record, section 7). A trial without BUFx12f in the lane's tree gave 86.3 ps
-  against 97.7 ps of derated skew at the tree stage and the same slack at global route (section 8). On
-  branch `lane-clock-balance` the lane gets an ECO stage with the top's clock balance applied to its own
-  sinks: on R18's routed lane it takes out four delay buffers and the skew falls from 59.9 to 38.3 ps without
-  derates, and the side-gate lane's sign-off gives 46.0 ps (R19 record). Merged into `main` at `0c5b55e`.
-  R20's lane gives 45.0 ps in its sign-off (R20 record); the top on that lane has not been signed off yet.
-- `make -j3 signoff` from a clean checkout took 4 hours 6 minutes to the top's GDS and 4 hours 41 minutes in
-  all (R15). R16's top took longer, with a 141-minute route and a 163-minute ECO route. In R17 every own
-  check passed and `make -j3 signoff` failed only on the top's SIGNOFF OPEN (R17 record, section 5.3).
+- The one-pipe power ratio, 57.8% in R20, is within its 58% goal by 0.2 points, with the pipe side gates of
+  `df71539` (R19 record); R17, without them, gave 59.4%. It rests on the macros' typical-only views.
+- The top's ECO stage routes the whole top again (95 minutes in R15, 163 in R16, 2 hours 10 minutes in R20).
+  Routing only the changed nets beside the kept wires left 276 router violations that 64 passes did not
+  remove (R16 record, section 4), so the flow was not changed.
 - The lane's skew budget was moved from 40 ps to 50 ps and the lane pins' from 30 ps to 20 ps, after trials
-  of the lane's tree gave no less skew (specification, section 11.1, run R14).
+  of the lane's tree gave no less skew (specification, section 11.1, run R14). R20's lane gives 45.0 ps in
+  its sign-off, with the lane's own ECO-stage clock balance (R19 record).
+- `make -j3 signoff` from a clean checkout took 4 hours 6 minutes to the top's GDS and 4 hours 41 minutes in
+  all (R15). R20's top took 1 hour 33 minutes for its route and 2 hours 10 minutes for the ECO stage's route.
+- The record of sign-off figures (`runs/signoff.csv`) holds R16's figures; R20's are within its 2% and the
+  file was not renewed.
 - The 12 surviving mutants change no port in any cycle of the bench (reset held inactive, test pins, power
   only), so no port-level test can catch them; the bank-enable check catches three of them.
 - Figures that touch the fakeregfile macros rest on their typical-only timing views and are estimates: power,
   IR drop, the power ratios, and the slack and clock figures of paths through the macros.
 - The lane's utilization after routing is 58.4%, above the 48 to 58% window, which the specification sets
-  for the first placement (R12).
+  for the first placement (R12, R20).
