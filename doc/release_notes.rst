@@ -23,7 +23,10 @@ uninterrupted run from an empty build folder:
   onwards ran again.
 
 The stages it kept have the same inputs at those commits. The release commit differs from ``f7e8e6b`` in
-documents and run records only. The block is not signed off at its frozen outline: the top is SIGNOFF OPEN
+documents and run records only. The run that release 1.0 asks for, one ``make -j3 signoff`` from a clean
+checkout of the release commit with an empty build folder, is R21 (R21 record); the tag ``v1.0`` is set on
+that commit once R21 has ended and its figures have been compared with the README. R21 had not ended at
+this writing. The block is not signed off at its frozen outline: the top is SIGNOFF OPEN
 on its outline goal alone, and ``make -j3 signoff`` fails on that. The results of each level are given in
 the following table.
 
