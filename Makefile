@@ -97,7 +97,7 @@ build/%/3_place.odb: build/%/stamps/place
 # Clock tree, routing and finish
 # ----------------------------------------------------------------------------
 build/%/stamps/cts: FORCE build/%/3_place.odb
-	@$(PYTHON) scripts/stamp.py $@ flow/lib/cts.tcl $(call session,$*) build/$*/3_place.odb
+	@$(PYTHON) scripts/stamp.py $@ flow/lib/cts.tcl flow/lib/mirror.tcl $(call session,$*) build/$*/3_place.odb
 
 build/%/4_cts.odb: build/%/stamps/cts
 	$(call run,cts,$*,BLOCK=$* $(call STAGE_TOOL,$*,cts) flow/lib/cts.tcl)

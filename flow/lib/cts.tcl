@@ -72,7 +72,10 @@ repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 20
 detailed_placement
-optimize_mirroring
+# Mirroring runs in a new process, whose orientations are taken back, since in
+# this session it did not repeat itself (flow/lib/mirror.tcl).
+source flow/lib/mirror.tcl
+mirror_in_new_session $out
 check_placement -verbose
 estimate_parasitics -placement
 global_connect
