@@ -23,7 +23,8 @@ uninterrupted run from an empty build folder:
   onwards ran again.
 
 The stages it kept have the same inputs at those commits. The release commit differs from ``f7e8e6b`` in
-documents and run records only. The run that release 1.0 asks for, one ``make -j3 signoff`` from a clean
+documents, run records and one change to the clock tree stage, whose cell mirroring now runs in a new process
+so that the stage repeats itself (R21 record); R20 was built without it. The run that release 1.0 asks for, one ``make -j3 signoff`` from a clean
 checkout of the release commit with an empty build folder, is R21 (R21 record); the tag ``v1.0`` is set on
 that commit once R21 has ended and its figures have been compared with the README. R21 had not ended at
 this writing. The block is not signed off at its frozen outline: the top is SIGNOFF OPEN
@@ -70,7 +71,8 @@ The open items are listed in the README and in ``signoff/pending``. The main one
 
 1. The top's outline goal of 36,700 um2 is missed by 3,508 um2 after four attempts (run R13).
 2. R20 is not one uninterrupted run from an empty build folder (section 1).
-3. A rebuild at the pinned thread counts does not repeat a run bit for bit (R18).
+3. A rebuild at the pinned thread counts did not repeat a run bit for bit (R18, R21). The clock tree stage's
+   mirroring, which caused it, now runs in a new process; the later stages have not been shown to repeat.
 4. The ECO stage's stray clock step takes partition and macro clock pins for register clock pins and is off
    at the top (R20 record, section 4.2).
 5. The one-pipe ratio meets its 58% goal by 0.2 points, and it, the power and IR figures and the paths

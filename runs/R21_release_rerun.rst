@@ -8,18 +8,57 @@ R21 Release run of the release commit (in progress)
 Release 1.0 asks for one ``make -j3 signoff`` from a clean checkout of the release commit with an empty
 build folder, and for every README figure to be compared with that run. R20 (R20 record) was resumed after
 flow changes at ``e283fdb`` and ``f7e8e6b``, so it is not that run. R21 is: ``make -j3 signoff`` of the
-commit that adds this record, in a fresh clone with an empty build folder, at the pinned thread counts,
-with nothing changed in the clone while it runs.
+release commit in a fresh clone with an empty build folder, at the pinned thread counts, with nothing
+changed in the clone while it runs.
 
-2. Run
+2. First start: the clock tree stage does not repeat itself
+===========================================================
+
+R21 was first started on 2026-12-27 at ``9f23e88``, whose flow is R20's at ``f7e8e6b``. Its lane's stages
+were compared file by file with R20's, which have the same inputs:
+
+================================= ========================
+Lane stage output                 R21 against R20
+================================= ========================
+``1_synth.v``                     identical
+``2_floorplan.odb``               identical
+``3_1_global.odb``                identical
+``3_place.odb``                   identical
+``4_cts.odb``                     differs
+================================= ========================
+
+The two clock tree stage logs agree line for line except in the last cell mirroring (``optimize_mirroring``
+after the hold repair): R20 mirrored 5,966 cells and R21 5,967. The two databases have the same cells,
+locations and nets; 5 cells differ in orientation only. R18's lane left R16's in the same way (R18 record,
+section 2.1). In that session the mirroring breaks ties between equal mirrorings in an order that changes
+from run to run. Run in a new process, the same mirroring repeated itself: on the placed lane in six runs at
+1 and 10 threads, with and without address-space randomization, and on the tree stage's database before its
+mirroring in six runs at 1 to 12 threads.
+
+R21 was stopped in the lane's route, and the stage was changed: after the hold repair and the detailed
+placement it writes the database, runs ``optimize_mirroring`` in a new OpenROAD process
+(``flow/lib/mirror.tcl``) and takes that process's orientations back. The stage stops if the orientation
+file names another set of instances or holds a line it cannot read; this was seen to fail on four bad files
+(an instance left out, a line of other text, an unknown orientation, a wrong name). Mirroring keeps its gain
+of about 1.3% of the lane's wire length (110,691.6 to 109,238.4 um at the tree stage).
+
+Trials on the lane's placement from the first start, at the pinned 10 threads:
+
+- without any mirroring in the stage, two runs gave the same ``4_cts.odb``;
+- with the new mirroring, three runs gave the same ``4_cts.odb``, byte for byte, with 5,967 cells mirrored;
+- two runs of the global route stage on the same ``4_cts.odb`` gave the same ``5_1_global_route.odb``.
+
+Whether the detailed route, the ECO stage, the finish stage and the top repeat themselves has not been
+shown; that takes two whole runs of one commit. R21 against a later run of the same commit will show it.
+
+3. Run
 ======
 
-R21 started on 2026-12-27. A stage stopped before its end runs again from its start, and the
-stages that have ended are kept by their content stamps, so the run can be taken up again in its clone
-with the same commit. Its figures are compared with R20's in the README when it has ended; a rebuild at
-pinned threads is not repeatable bit for bit (R18 record), so they are not expected to be identical.
+R21 was started again on 2026-12-27 from a new clean clone of the release commit with an empty build folder.
+A stage stopped before its end runs again from its start, and the stages that have ended are kept by their
+content stamps, so the run can be taken up again in its clone with the same commit.
 
-3. Results
+4. Results
 ==========
 
 None yet.

@@ -14,8 +14,9 @@ The figures below come from run R20, the release run: `make -j3 signoff` from a 
 (the ECO stage buffers a register clock pin far from its leaf buffer), from which the lane's ECO stage
 onwards and the top from its floorplan ran again, and at `f7e8e6b` (that step off at the top), from which
 the top's ECO stage onwards ran again. The stages it kept have the same inputs at the later commits, and the
-commits after `f7e8e6b` change only documents and run records. So R20 is not one uninterrupted run from an
-empty build folder (R20 record, section 2).
+commits after `f7e8e6b` change only documents and run records, except one change to the clock tree stage:
+its cell mirroring now runs in a new process so that the stage repeats itself (R21 record). So R20 is not one
+uninterrupted run from an empty build folder of the release commit (R20 record, section 2).
 
 In R20 the lane gave SIGNOFF PASS, 28 checks. The top gave SIGNOFF OPEN, 28 checks passed, open only on its
 outline goal, which is missed (die 40,208 um2 against at most 36,700 um2 in the locked limits; four attempts
@@ -102,9 +103,9 @@ The rows of `signoff/pending` are the following.
 The flow needs the installed tools only: `signoff`, OpenROAD with the ASAP7 platform of
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout and Python 3.11.
 `signoff` is the project's sign-off command and must be on the path. Every build stage runs at a thread
-count pinned in the Makefile (the lane with 10, the top to global route with 4, its routing and ECO with 14),
-though the lane's clock tree stage does not repeat itself at that count (run R18), so a rebuild gives
-a run of its own rather than a copy.
+count pinned in the Makefile (the lane with 10, the top to global route with 4, its routing and ECO with 14).
+The lane's stages up to its global route repeat themselves exactly at those counts (R21 record); the later
+stages have not been shown to.
 
 | Command | Result |
 |---|---|
@@ -136,9 +137,14 @@ a run of its own rather than a copy.
   for register clock pins, measures from each instance's origin, and would have buffered all four lane
   clock pins (R20 record, section 4.2). That weakness of the step is not fixed; in the lane no such pin
   hangs on a buffer.
-- A rebuild at the pinned thread counts does not repeat a run bit for bit: R18's lane left R16's at the clock
-  tree stage, whose detailed placement mirrored one instance more, and its figures differ from there (R18
-  record, section 2.1). Each run's figures are its own.
+- A rebuild at the pinned thread counts did not repeat a run bit for bit: R18's lane left R16's, and the first
+  start of R21 left R20's, at the clock tree stage, whose cell mirroring broke ties in an order that changed
+  from run to run (5 cells' orientation between R20 and R21). The stage now mirrors in a new process and takes
+  its orientations back (`flow/lib/mirror.tcl`, since the commit that adds it); three runs of the lane's
+  clock tree stage from the same placement then gave the same database, and two global routes from it the
+  same database (R21 record, section 2). Whether the detailed route, the ECO stage and the top repeat
+  themselves has not been shown: that takes two whole runs of one commit. R20's figures were built with the
+  earlier mirroring.
 - The top's finish-stage report on the lane's models reads +3.1 ps of setup on the maximum delay from
   `scan_en` to the register port's registers, through three hold buffers that the ECO stage put on
   `scan_en`, where the sign-off's slack check and the flat check read +11.2 ps as the worst setup. Why the
