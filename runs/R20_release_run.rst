@@ -199,7 +199,12 @@ The new route took 2 hours 10 minutes at 14 threads and ended at 0 violations af
 setup +3.1 ps and hold +32.1 ps at SS in ``func``, and +1,027.3 ps and +41.7 ps in ``shift``. Its worst
 setup path is the maximum delay from ``scan_en`` to the register port's registers on ``clk_reg``, which runs
 through three of the ECO stage's hold buffers on ``scan_en``; the sign-off's slack check reads +11.2 ps
-(below). Why the two readings differ on that path was not traced.
+(below). The finish stage read the SDC before the extracted wires, so its port budgets counted from the mean
+clock arrival without them: the input delay of ``scan_en`` was 638.0 ps, 294 ps after a mean of 344.0 ps,
+against the sign-off's mean of 305.6 ps. A session on the finished top that reads the SDC again after the
+extracted wires gives +19.2 ps on that path, as the views' port slack does (section 6), and +11.2 ps and
++32.1 ps as the worst setup and hold. The finish stage now reads the SDC again after its extraction (R21
+record, section 3).
 
 4.4 Sign-off
 ------------
@@ -320,7 +325,5 @@ hold buffer count. No figure of R20 differs from the README, since the README wa
   ``f7e8e6b`` (section 2). The stages it kept have the same inputs at those commits, but a rebuild is not
   repeatable bit for bit at pinned threads (R18 record), so a fresh run would give figures of its own.
 - The top is SIGNOFF OPEN on its outline goal, so ``make -j3 signoff`` fails.
-- The finish stage's +3.1 ps on the ``scan_en`` maximum delay against the sign-off's +11.2 ps worst setup
-  (section 4.3) was not traced.
 - ``runs/signoff.csv`` still holds R16's figures; R20 passed the record check against them at both levels
   and the file was not renewed.

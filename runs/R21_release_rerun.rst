@@ -48,17 +48,31 @@ Trials on the lane's placement from the first start, at the pinned 10 threads:
 - with the new mirroring, three runs gave the same ``4_cts.odb``, byte for byte, with 5,967 cells mirrored;
 - two runs of the global route stage on the same ``4_cts.odb`` gave the same ``5_1_global_route.odb``.
 
+The second start of R21, at the commit with the new mirroring, built the same ``4_cts.odb`` as these trials,
+byte for byte, from a lane placement that was again identical to R20's.
+
 Whether the detailed route, the ECO stage, the finish stage and the top repeat themselves has not been
 shown; that takes two whole runs of one commit. R21 against a later run of the same commit will show it.
 
-3. Run
+3. Finish stage report
+======================
+
+R20's finish stage read the SDC before the extracted wires, so its report counted the port budgets from the
+mean clock arrival without them, 38 ps later than the sign-off's, and read +3.1 ps on ``scan_en``'s maximum
+delay where the same session with the SDC read after the wires reads +19.2 ps (R20 record, section 4.3). The
+finish stage now reads the SDC again after its extraction. On R20's finished top this gives +11.2 ps and
++32.1 ps as the worst setup and hold, the sign-off's figures. The change alters only the stage's report, not
+its database, netlist or extraction. R21's second start was stopped in the lane's route for it.
+
+4. Run
 ======
 
-R21 was started again on 2026-12-27 from a new clean clone of the release commit with an empty build folder.
+R21 was started a third time on 2026-12-27 from a new clean clone of the release commit with an empty build
+folder.
 A stage stopped before its end runs again from its start, and the stages that have ended are kept by their
 content stamps, so the run can be taken up again in its clone with the same commit.
 
-4. Results
+5. Results
 ==========
 
 None yet.

@@ -76,7 +76,7 @@ Figures that touch the fakeregfile macros rest on their typical-only views and a
 | Top outline | at most 36,700 um2 | 40,208 um2, open (four attempts within the goal missed) | R20, R13 | `f7e8e6b`, `c2eb673` |
 | Top routing | routed, no violation | 0 global route overflow, 0 router violations after the route (13 passes) and after the ECO stage's new route (12 passes) | R20 | `f7e8e6b` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, open only on the outline goal (in the pending list); the record check passed against R16's recorded figures | R20 | `f7e8e6b` |
-| Top setup and hold | 0 or better at SS and FF | sign-off setup +11.2 ps (func, SS), hold +8.0 ps (FF); flat timing setup +11.2 ps, hold +29.3 ps (SS) and +8.0 ps (FF), shift the same hold; the finish stage's report on the lane's models reads +3.1 ps, on a maximum delay from `scan_en` | R20 | `f7e8e6b` |
+| Top setup and hold | 0 or better at SS and FF | sign-off setup +11.2 ps (func, SS), hold +8.0 ps (FF); flat timing setup +11.2 ps, hold +29.3 ps (SS) and +8.0 ps (FF), shift the same hold; R20's finish-stage report read +3.1 ps on a maximum delay from `scan_en`, with its SDC read before the extracted wires (open items) | R20 | `f7e8e6b` |
 | Flat timing check, own | no slack or slew miss in the flat block, each pin at its own level's slew limit | passes in both modes at SS and FF; no top or lane slew miss, and 76 lane pins at SS (60 at FF) between the top's 280 ps and the lane's 320 ps on nets that the lane drives, worst 304.8 ps | R20 | `f7e8e6b` |
 | Top ECO stage (flow) | - | one delay buffer taken out above the top's branch and lane 1 (flat skew estimate 111.7 to 90.6 ps); extracted setup -32.0 ps, after repair +12.5 ps, 185 hold buffers; 400 nets changed, the whole top routed again to 0 violations in 2 hours 10 minutes | R20 | `f7e8e6b` |
 | Top hold buffers at the tree | - | 790 with chains by clock gate and a 10 ps margin, against 3,506 in R12 | R20, R12 | `e283fdb`, `b4d7c47` |
@@ -145,10 +145,12 @@ stages have not been shown to.
   same database (R21 record, section 2). Whether the detailed route, the ECO stage and the top repeat
   themselves has not been shown: that takes two whole runs of one commit. R20's figures were built with the
   earlier mirroring.
-- The top's finish-stage report on the lane's models reads +3.1 ps of setup on the maximum delay from
-  `scan_en` to the register port's registers, through three hold buffers that the ECO stage put on
-  `scan_en`, where the sign-off's slack check and the flat check read +11.2 ps as the worst setup. Why the
-  readings differ on that path was not traced (R20 record, section 4.3).
+- R20's finish-stage report read +3.1 ps of setup on the maximum delay from `scan_en` to the register port's
+  registers, where the sign-off and the flat check read +11.2 ps as the worst setup. The stage read the SDC
+  before the extracted wires, so its port budgets counted from a mean clock arrival 38 ps later than the
+  sign-off's; read after them, the same path gives +19.2 ps, as in the views' port slack (R20 record, section
+  4.3). The finish stage now reads the SDC again after the extraction (R21 record, section 3); R20's report
+  was written before that change.
 - The flat clock check passes (83.7 ps at SS in R20) because the ECO stage takes out the tree builder's
   delay buffers that the routed wires do not need (R17 record). The tree builder itself still delays the
   top's branch to the lane model's longest clock path and balances the lane clock pins on its own wire
