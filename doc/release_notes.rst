@@ -23,8 +23,9 @@ uninterrupted run from an empty build folder:
   onwards ran again.
 
 The stages it kept have the same inputs at those commits. The release commit differs from ``f7e8e6b`` in
-documents, run records and one change to the clock tree stage, whose cell mirroring now runs in a new process
-so that the stage repeats itself (R21 record); R20 was built without it. The run that release 1.0 asks for, one ``make -j3 signoff`` from a clean
+documents, run records and two flow changes, which R20 was built without: the clock tree stage's cell
+mirroring now runs in a new process so that the stage repeats itself, and the finish stage's report reads the
+SDC again after the extraction (R21 record). The run that release 1.0 asks for, one ``make -j3 signoff`` from a clean
 checkout of the release commit with an empty build folder, is R21 (R21 record); the tag ``v1.0`` is set on
 that commit once R21 has ended and its figures have been compared with the README. R21 had not ended at
 this writing. The block is not signed off at its frozen outline: the top is SIGNOFF OPEN

@@ -14,9 +14,10 @@ The figures below come from run R20, the release run: `make -j3 signoff` from a 
 (the ECO stage buffers a register clock pin far from its leaf buffer), from which the lane's ECO stage
 onwards and the top from its floorplan ran again, and at `f7e8e6b` (that step off at the top), from which
 the top's ECO stage onwards ran again. The stages it kept have the same inputs at the later commits, and the
-commits after `f7e8e6b` change only documents and run records, except one change to the clock tree stage:
-its cell mirroring now runs in a new process so that the stage repeats itself (R21 record). So R20 is not one
-uninterrupted run from an empty build folder of the release commit (R20 record, section 2).
+commits after `f7e8e6b` change only documents and run records, except two flow changes: the clock tree
+stage's cell mirroring now runs in a new process so that the stage repeats itself, and the finish stage's
+report reads the SDC again after the extraction (R21 record). So R20 is not one uninterrupted run from an
+empty build folder of the release commit (R20 record, section 2).
 
 In R20 the lane gave SIGNOFF PASS, 28 checks. The top gave SIGNOFF OPEN, 28 checks passed, open only on its
 outline goal, which is missed (die 40,208 um2 against at most 36,700 um2 in the locked limits; four attempts
