@@ -48,8 +48,16 @@ Trials on the lane's placement from the first start, at the pinned 10 threads:
 - with the new mirroring, three runs gave the same ``4_cts.odb``, byte for byte, with 5,967 cells mirrored;
 - two runs of the global route stage on the same ``4_cts.odb`` gave the same ``5_1_global_route.odb``.
 
-The second start of R21, at the commit with the new mirroring, built the same ``4_cts.odb`` as these trials,
+The second and third starts of R21, with the new mirroring, built the same ``4_cts.odb`` as these trials,
 byte for byte, from a lane placement that was again identical to R20's.
+
+The global route stage is not byte-repeatable on that database. R21's second and third starts gave two different
+``5_1_global_route.odb`` files from the same ``4_cts.odb``, and so did two trial runs at 4 threads. Written out
+with their lists sorted, these databases hold the same cells, orientations, locations, connections and route
+guides as R21's third start: the three dumps are identical, and the stage logs agree line for line except in
+run times. So the files differ only in the order in which they store things. Whether the detailed route
+depends on that order has not been shown. The content stamps take the file's bytes, so a later stage runs
+again after such a rebuild.
 
 Whether the detailed route, the ECO stage, the finish stage and the top repeat themselves has not been
 shown; that takes two whole runs of one commit. R21 against a later run of the same commit will show it.

@@ -105,8 +105,8 @@ The flow needs the installed tools only: `signoff`, OpenROAD with the ASAP7 plat
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout and Python 3.11.
 `signoff` is the project's sign-off command and must be on the path. Every build stage runs at a thread
 count pinned in the Makefile (the lane with 10, the top to global route with 4, its routing and ECO with 14).
-The lane's stages up to its global route repeat themselves exactly at those counts (R21 record); the later
-stages have not been shown to.
+The lane's stages up to its clock tree repeat themselves byte for byte at those counts, and its global route
+in content (R21 record); the later stages have not been shown to.
 
 | Command | Result |
 |---|---|
@@ -141,11 +141,11 @@ stages have not been shown to.
 - A rebuild at the pinned thread counts did not repeat a run bit for bit: R18's lane left R16's, and the first
   start of R21 left R20's, at the clock tree stage, whose cell mirroring broke ties in an order that changed
   from run to run (5 cells' orientation between R20 and R21). The stage now mirrors in a new process and takes
-  its orientations back (`flow/lib/mirror.tcl`, since the commit that adds it); three runs of the lane's
-  clock tree stage from the same placement then gave the same database, and two global routes from it the
-  same database (R21 record, section 2). Whether the detailed route, the ECO stage and the top repeat
-  themselves has not been shown: that takes two whole runs of one commit. R20's figures were built with the
-  earlier mirroring.
+  its orientations back (`flow/lib/mirror.tcl`); five builds of the lane's clock tree stage from the same
+  placement then gave the same database byte for byte. The global route stage gives files that differ from
+  run to run but hold the same cells, places, connections and route guides (R21 record, section 2).
+  Whether the detailed route, the ECO stage and the top repeat themselves has not been shown: that takes
+  two whole runs of one commit. R20's figures were built with the earlier mirroring.
 - R20's finish-stage report read +3.1 ps of setup on the maximum delay from `scan_en` to the register port's
   registers, where the sign-off and the flat check read +11.2 ps as the worst setup. The stage read the SDC
   before the extracted wires, so its port budgets counted from a mean clock arrival 38 ps later than the
