@@ -80,7 +80,13 @@ folder.
 A stage stopped before its end runs again from its start, and the stages that have ended are kept by their
 content stamps, so the run can be taken up again in its clone with the same commit.
 
-5. Results
-==========
+5. Results so far
+=================
 
-None yet.
+The third start began at 08:58 UTC. Its lane's clock tree stage built the trials' database, and its global
+route read setup -21.0 ps (total -987.0 ps) and hold +13.9 ps, with the worst path from ``scan_enable``, as
+R19's side-gate lane did at the same stage (-21.0 ps, R19 record), where R20's lane, built with the earlier
+mirroring, read +13.3 ps. In R19 the lane's ECO stage repaired that path to +24.0 ps. Its detailed route ended at 0 violations
+after 9 passes (9,493, 2,258, 1,941, 155, 35, 3, 1, 1, 0) at 09:48 UTC. ``make`` was stopped at 09:58 UTC in
+the lane's ECO stage, which runs again from its start when ``make -j3 signoff`` is taken up in the clone.
+Nothing has been compared with the README yet.
