@@ -62,9 +62,10 @@ Register port       4 ns             4 ns
 2. Scheduler link
 =================
 
-The link is a valid/ready interface. The block takes the pair on ``sched_op`` at every rising edge of
-``clk`` at which ``sched_valid`` and ``sched_ready`` are both high. ``sched_ready`` is registered and may
-fall while ``sched_valid`` is high. The scheduler may change ``sched_op`` at any edge that did not take it.
+The link is a valid/ready interface. The block takes the pair on ``sched_op`` at every rising edge of ``clk``
+at which ``sched_valid`` and ``sched_ready`` are both high. ``sched_ready`` is registered and may fall while
+``sched_valid`` is high. The scheduler may change ``sched_op``, or lower ``sched_valid``, at any edge that did
+not take the pair. While its head pair waits, the block takes pairs until it holds 35, the head pair included.
 A pair is executed in the order of acceptance. Its timing is given in the specification (Issue, section 4.1).
 
 3. Load and store links
@@ -100,18 +101,20 @@ The register port is a four-phase handshake on ``clk_reg``.
 1. The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``, and holds them until
    it samples ``reg_ack`` high.
 2. The block makes the access, and raises ``reg_ack`` with ``reg_rdata`` valid at one ``clk_reg`` edge.
-3. The requester must lower ``reg_req`` within two ``clk_reg`` edges of sampling ``reg_ack`` high.
+3. The requester must lower ``reg_req`` no later than the second ``clk_reg`` edge after the edge at which it
+   samples ``reg_ack`` high.
 4. The block lowers ``reg_ack``. The requester may raise ``reg_req`` for the next access at the first edge at
    which it samples ``reg_ack`` low.
 
-``reg_rdata`` holds its value until the next read is acknowledged. An access takes about 3 ``clk_reg`` periods
-and 6 ``clk`` periods from request to acknowledge at the nominal clocks.
+``reg_rdata`` holds its value until the next read is acknowledged. At the nominal clocks ``reg_ack`` rises at
+the third ``clk_reg`` edge after the edge that first samples ``reg_req`` high.
 
 4.2 Register map
 ----------------
 
 The registers are listed in the following table. Reads have no side effect. A write to a read-only register
-or an unused address is ignored, and a read of an unused address returns 0.
+or an unused address is ignored, and a read of an unused address returns 0. Bits that the table does not
+name read 0, and writes to them are ignored.
 
 ========= ============ ====== ========== ====================================================================
 Address   Name         Type   Reset      Contents
@@ -123,9 +126,10 @@ Address   Name         Type   Reset      Contents
 131       fma_count    RO     0          lane-FMAs written while count_enable is 1
 ========= ============ ====== ========== ====================================================================
 
-``busy`` is 1 while a pair is queued or in the pipes or a load waits to be written. A lane-FMA is one FFMA,
-FMUL or FADD result written in one lane. Both counters wrap at 2^32. Writing 1 to bit 1 of ``control``
-clears both counters, and the bit reads 0.
+``busy`` is 1 while a pair is queued or in the pipes or a load return waits in the buffer to be written. An
+issued LDW whose return has not arrived does not count. A lane-FMA is one FFMA, FMUL or FADD result written in
+one lane. Both counters wrap at 2^32. Writing 1 to bit 1 of ``control`` clears both counters, and the bit
+reads 0.
 
 5. Ordering and outcomes
 ========================

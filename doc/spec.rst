@@ -89,7 +89,7 @@ illegal  none, and the sticky status bit ``illegal`` is set     none
 FMUL ignores ``abs`` bit 40 and ``neg_c``. FADD ignores ``abs`` bit 39. FMOV and STW ignore every modifier.
 A result is written only in lanes whose ``lane_mask`` bit is set. A load is written in the lanes that the
 return's own mask names, whatever the LDW's ``lane_mask``. STW sends all four lanes' values whatever its
-mask. Reuse marks never change a result.
+mask. Reuse marks never change a result. The two operations of a pair may belong to different warps.
 
 A pair is executed in program order, slot 0 before slot 1. The issue stage keeps this order by splitting a
 pair whose slot 1 depends on slot 0 (section 4.2).
@@ -182,8 +182,9 @@ pair. A pair moves from the head register into the issue register when all of th
 - The pair holds at most one STW, and a store credit is free for it.
 - No load is waiting for a bank that a destination of the pair falls in (section 5.2).
 
-When only the slot-1 rules fail, slot 0 issues alone and slot 1 follows, still in slot 1, once the rules
-allow it. A pair whose two slots are NOP or illegal takes one issue cycle.
+Slot 0 issues alone when its own operation meets the first, fifth and sixth rules and the pair does not, and
+slot 1 follows, still in slot 1, once the rules allow it. A pair whose two slots are NOP or illegal takes one
+issue cycle.
 
 4.3 Scoreboard and bypass
 -------------------------
@@ -193,7 +194,7 @@ pending when its operation enters the issue register. The bit is cleared so that
 
 - at T+6 for an arithmetic operation or FMOV whose ``lane_mask`` is ``1111``,
 - at T+8 for one with any other mask, so that each lane reads its own bank value,
-- when the load is written, for LDW.
+- at X, the load's write edge, for LDW, so that a consumer's first collection cycle may be X.
 
 A consumer whose first collection cycle c0 is T+6 takes the producer's result register R, one at T+7 takes the
 write-stage copy W, and one at T+8 or later reads the bank. R and W exist for each pipe. The issue stage sends
@@ -247,7 +248,7 @@ A load return carries 128 bits of data, the warp and register, and a lane mask. 
 loads in the order of their LDW operations, and may return a load before its LDW issues. The load buffer has
 4 entries, one for each credit. Each lane writes its 32 bits and its mask bit into the entry that the top has
 named for the next return, at the edge that the return arrives. The top holds the tags. An entry is freed
-when it is written into the bank, and ``ld_credit`` then pulses for one cycle.
+when it is written into the bank. ``ld_credit`` is high for the one cycle after the edge X that writes the load.
 
 An LDW whose last collection cycle is T owns the write slot T+8 of its destination's bank, and the pair's
 write-port rule counts it. A load that has arrived by edge T+5 is written in that slot. Every older read of
@@ -271,8 +272,7 @@ The register port runs on ``clk_reg`` with a four-phase handshake. The requester
 core clears its acknowledge when it sees ``reg_req`` low, and ``reg_ack`` falls after the same
 synchronization.
 
-The requester must lower ``reg_req`` within two ``clk_reg`` edges of sampling ``reg_ack`` high, and may raise
-it for the next access at the first edge at which it samples ``reg_ack`` low.
+The requester's part of the handshake is given in the interface document (Register port, section 4.1).
 
 A uniform access is a one-cycle request to the issue stage, made at the first collection cycle after it is
 seen. It takes the uniform read port for that cycle, and a pair's uniform read is moved to a later cycle.
@@ -292,7 +292,8 @@ leaves the same state, so an access repeated after a reset of one domain alone i
 centre of each lane's north edge. Inside a lane the latency from the pin to the registers is about 300 ps,
 taken from the lane's timing model. The top's own registers and macros hang on a branch delayed to match it,
 so that every sink of the block arrives within the skew limit and paths from top registers into lanes see
-ordinary hold. ``clk_reg`` drives only the register port's ``clk_reg`` side at the west end.
+ordinary hold. ``clk_reg`` drives only the register port's ``clk_reg`` side at the west end. Each clock may
+run at any frequency up to its rated one, at any phase to the other.
 
 7.2 Resets
 ----------
@@ -305,8 +306,10 @@ before it reaches a lane's registers. A synchronous reset reaches a gated flop o
 reset opens every clock gate of a register that has a reset, and the lane enable register is held at 1 while
 the core is in reset. Data registers without reset keep their gates closed.
 
-While the core is in reset, ``sched_ready``, ``ld_credit`` and ``st_valid`` are low, and no pair, load, store
-credit or register-port access is taken. While ``clk_reg`` is in reset, ``reg_ack`` is low. The credit counters
+``sched_ready``, ``ld_credit`` and ``st_valid`` are low from the second rising edge of ``clk`` after ``rst_n``
+falls, and ``reg_ack`` from the first rising edge of ``clk_reg`` after ``rst_reg_n`` falls. While the core is
+in reset, no pair, load, store credit or register-port access is taken. ``clk_reg`` must run while
+``rst_reg_n`` is low. Between accesses it may stop, and the core does not need it. The credit counters
 start full: the block's store counter at 4 and the load-store unit's load counter at the buffer depth of 4.
 No credit is owed at reset, so none can be lost around its release. ``rst_n`` is shared with the warp
 scheduler and the load-store unit.
@@ -325,12 +328,14 @@ rst_reg_n    2 clk_reg + 4 clk periods               requester drops ``reg_req``
 ============ ======================================= =================================================
 
 A reset of one domain alone has these effects. ``rst_n`` empties the queues, the issue stage and the load
-buffer, clears the scoreboard, the reuse tags and the status bits, stops every pipe and sets both credit
-counters full. Bank and uniform contents are kept, except the results of operations still in flight, which
-may or may not be written. A register-port access that was not yet acknowledged is made again after the
-reset if ``reg_req`` is still high. An acknowledge already given is kept through the reset until ``reg_req``
-falls, so that the requester sees exactly one acknowledge for each request whatever the reset's length. ``rst_reg_n`` clears only the ``clk_reg`` side. An access in progress in the core
-finishes, and its acknowledge is dropped when the core sees ``reg_req`` low.
+buffer, clears the scoreboard, the reuse tags, the status bits, the control register and both counters, stops
+every pipe and sets both credit counters full. Bank and uniform contents are kept, except the results of
+operations still in flight, which may or may not be written. A register-port access that was not yet
+acknowledged is made again after the reset if ``reg_req`` is still high. An acknowledge already given is kept
+through the reset until ``reg_req`` falls, so that the requester sees exactly one acknowledge for each request
+whatever the reset's length. ``rst_reg_n`` clears only the ``clk_reg`` side. An access in progress in the core
+finishes, and its acknowledge is dropped when the core sees ``reg_req`` low. An access that ``rst_reg_n`` cuts
+off before the core has started it may or may not be made, and is never acknowledged.
 
 7.3 Scan
 --------
