@@ -75,6 +75,19 @@ set_input_delay  {*}$regport_outside -min 0                    [get_ports {scan_
 set_output_delay {*}$regport_outside -max $regport_test_budget [get_ports {scan_out[19]}]
 set_output_delay {*}$regport_outside -min 0                    [get_ports {scan_out[19]}]
 
+# scan_en and test_mode also reach chain 19's flops and the register port's
+# clk_reg gates, so they carry a second delay on clk_reg, and each flop and gate
+# is timed against its own clock. The launch on the other clock does not occur
+# at that endpoint, because the tester holds both inputs for a whole clk_reg
+# period, so it is only bounded by that period and has no hold check.
+set shared_test_inputs [get_ports {test_mode scan_en}]
+set_input_delay  {*}$regport_outside -max $regport_test_budget -add_delay $shared_test_inputs
+set_input_delay  {*}$regport_outside -min 0                    -add_delay $shared_test_inputs
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -through $shared_test_inputs -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk] -through $shared_test_inputs -to [get_clocks clk_reg]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk_reg] -through $shared_test_inputs -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk_reg] -through $shared_test_inputs -to [get_clocks clk]
+
 # ----------------------------------------------------------------------------
 # Register port crossings
 # ----------------------------------------------------------------------------
@@ -82,12 +95,15 @@ set_output_delay {*}$regport_outside -min 0                    [get_ports {scan_
 # the request synchronizer's first stage sees the request until the access is
 # made two clk cycles later, so each crossing into clk is bounded to one clk
 # period. Hold between asynchronous clocks has no meaning.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk_reg] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
+set regport_request [get_cells {u_register_port.request_held_reg u_register_port.port_write_reg
+    u_register_port.port_address[*]_reg u_register_port.port_wdata[*]_reg}]
+set_max_delay -ignore_clock_latency 1176 -from $regport_request -to [get_clocks clk]
+set_false_path -hold -from $regport_request -to [get_clocks clk]
 # The acknowledge enters the clk_reg synchronizer, and the read data is held
 # while the acknowledge is high, so both are bounded to one clk period.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks clk_reg]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
+set regport_answer [get_cells {u_register_port.acknowledge_reg u_register_port.read_data[*]_reg}]
+set_max_delay -ignore_clock_latency 1176 -from $regport_answer -to [get_clocks clk_reg]
+set_false_path -hold -from $regport_answer -to [get_clocks clk_reg]
 
 # ----------------------------------------------------------------------------
 # Reset inputs

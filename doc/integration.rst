@@ -224,9 +224,15 @@ Output load                          5 fF at every output
 Transition                           at most 280 ps at every pin, lane pins included (320 ps in R12)
 Test ports on ``clk``                25% of the ``clk`` period outside (294 ps in ``func``)
 ``scan_in[19]``, ``scan_out[19]``    25% of the ``clk_reg`` period outside (2.5 ns)
+``scan_en``, ``test_mode``           25% of the ``clk`` period outside at ``clk`` endpoints and 25% of the
+                                     ``clk_reg`` period at ``clk_reg`` endpoints, setup and hold against each
+                                     endpoint's own clock, and the other clock's launch bounded to 10 ns with
+                                     no hold check
 ``rst_n``, ``rst_reg_n``             bounded to one period of their own clock (1176 ps and 10 ns), no hold
                                      check
-``clk`` to ``clk_reg``               each direction bounded to one ``clk`` period (1176 ps), no hold check
+Register-port crossings              from the request, address and write-data registers into ``clk``, and
+                                     from the acknowledge and read-data registers into ``clk_reg``, each
+                                     bounded to one ``clk`` period (1176 ps), no hold check
 ==================================== =========================================================================
 
 The worst slack at each interface's ports, read with the hand-off SDC at SS in ``func``, is given in the
