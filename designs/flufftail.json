@@ -87,7 +87,8 @@
       "+test=hazards",
       "+test=loads",
       "+test=regport",
-      "+test=resets"
+      "+test=resets",
+      "+test=first_pair"
     ]
   },
   "spec": "doc/spec.rst",

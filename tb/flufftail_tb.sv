@@ -499,13 +499,19 @@ module flufftail_tb;
         return 1;
     endfunction
 
-    // Reads a case into the scheduler, the load-store unit and the store checker
-    function automatic bit prepare(string name);
+    // Reads a case into the scheduler, the load-store unit and the store checker.
+    // A case split by a reset gives part 1, its pairs before the split, or part 2,
+    // the rest.
+    function automatic bit prepare(string name, int part = 0);
         string base;
         int pairs;
         int loads;
         int stores;
         int fmas;
+        logic [31:0] split [1];
+        int stores_before;
+        int fmas_before;
+        int late_loads;
         base = {case_folder, name};
         program_name = name;
         foreach (program_counts[i])
@@ -524,6 +530,12 @@ module flufftail_tb;
         $readmemh({base, ".load.hex"}, u_lsu.returns);
         $readmemh({base, ".store.hex"}, u_stores.expected);
         $readmemh({base, ".uniform.hex"}, program_uniform);
+        split[0] = '0;
+        if (part != 0) begin
+            if (!readable({base, ".split.hex"}))
+                return 0;
+            $readmemh({base, ".split.hex"}, split);
+        end
         if ($isunknown(program_counts[3]) || program_counts[3] === '1 || program_counts[0] >= DEPTH
                 || program_counts[1] >= DEPTH || program_counts[2] >= DEPTH) begin
             fail($sformatf("%s.count.hex does not hold four numbers below %0d", base, DEPTH));
@@ -534,6 +546,9 @@ module flufftail_tb;
         loads = 0;
         stores = 0;
         fmas = 0;
+        stores_before = 0;
+        fmas_before = 0;
+        late_loads = 0;
         program_illegal = 0;
         first_store_pair = -1;
         foreach (uniform_used[u])
@@ -549,6 +564,8 @@ module flufftail_tb;
                     uniform_used[{operation[4], operation[20:15]}] = 1;
                 if (opcode >= 3'd1 && opcode <= 3'd3)
                     pair_fmas[i] += $countones(operation[3:0]);
+                if (opcode == 3'd5 && i >= split[0])
+                    late_loads++;
                 if (opcode == 3'd5 && loads < DEPTH) begin
                     u_lsu.load_pair[loads] = i;
                     u_lsu.load_warp[loads] = operation[36:33];
@@ -558,12 +575,16 @@ module flufftail_tb;
                 if (opcode == 3'd6) begin
                     if (stores == 0)
                         first_store_pair = i;
+                    if (i < split[0])
+                        stores_before++;
                     stores++;
                 end
                 if (opcode == 3'd7)
                     program_illegal = 1;
             end
             fmas += pair_fmas[i];
+            if (i < split[0])
+                fmas_before += pair_fmas[i];
         end
 
         pairs = program_counts[0];
@@ -578,9 +599,36 @@ module flufftail_tb;
                            program_counts[2]));
         if (fmas != program_counts[3])
             fail($sformatf("%s holds %0d lane-FMAs, its count file %0d", base, fmas, program_counts[3]));
+
+        // Every load of a split case is written before its reset
+        if (part != 0 && (split[0] == 0 || split[0] >= pairs || late_loads > 0)) begin
+            fail($sformatf("%s.split.hex: split at pair %0d of %0d, with %0d LDW after it", base, split[0], pairs,
+                           late_loads));
+            return 0;
+        end
+        if (part == 1) begin
+            pairs = split[0];
+            stores = stores_before;
+            fmas = fmas_before;
+        end
+        if (part == 2) begin
+            for (int i = 0; i < DEPTH; i++) begin
+                u_scheduler.pairs[i] = i + split[0] < DEPTH ? u_scheduler.pairs[i + split[0]] : '1;
+                u_stores.expected[i] = i + stores_before < DEPTH ? u_stores.expected[i + stores_before] : '1;
+            end
+            pairs -= split[0];
+            loads = 0;
+            stores -= stores_before;
+            fmas -= fmas_before;
+        end
+        program_counts = '{pairs, loads, stores, fmas};
         u_scheduler.load(pairs);
         u_lsu.load(loads);
         u_stores.load(stores);
+
+        // Order of the stores after the split, which the case generator keeps
+        if (part == 2)
+            u_stores.labels = '{"STW of the first pair", "result of the first pair", "result of the reuse hit"};
         return 1;
     endfunction
 
@@ -641,8 +689,8 @@ module flufftail_tb;
     // One program from its vector files, with its checks. A case that acts
     // while the program runs calls the two halves itself.
     task automatic begin_program(string name, output bit ready, input int offer_percent = 100,
-                                 input bit traffic = 0);
-        ready = prepare(name);
+                                 input bit traffic = 0, input int part = 0);
+        ready = prepare(name, part);
         if (!ready)
             return;
         preload_uniforms();
@@ -658,9 +706,9 @@ module flufftail_tb;
         check_idle_registers(program_counts[3]);
     endtask
 
-    task automatic run_program(string name, int offer_percent = 100, bit traffic = 0);
+    task automatic run_program(string name, int offer_percent = 100, bit traffic = 0, int part = 0);
         bit ready;
-        begin_program(name, ready, offer_percent, traffic);
+        begin_program(name, ready, offer_percent, traffic, part);
         if (ready)
             end_program();
     endtask
@@ -1249,8 +1297,9 @@ module flufftail_tb;
     // With owed set, store credits are held back for 100 cycles before the
     // reset, so that the block owes some and no store is in flight. Otherwise
     // the reset meets the loads and arithmetic of a program whose stores come
-    // last. Stores in flight are core_reset_during_stores.
-    task automatic reset_mid_traffic(bit core, bit port, bit owed, string restart);
+    // last. Stores in flight are core_reset_during_stores. The restart can be
+    // part 2 of a split case.
+    task automatic reset_mid_traffic(bit core, bit port, bit owed, string restart, int restart_part = 0);
         bit ready;
         int cycles_before;
         int errors_before;
@@ -1282,10 +1331,10 @@ module flufftail_tb;
                 reg_reset_pulse();
             if (core)
                 begin
-                    // The restart program, offered at the fourth edge with a load return
+                    // The restart program, offered at the fourth edge with its load returns early
                     while (rst_n)
                         @(negedge clk);
-                    void'(prepare(restart));
+                    void'(prepare(restart, restart_part));
                     returns("early");
                     u_lsu.hold_credits = owed;
                     to_release_edge(3);
@@ -1424,6 +1473,71 @@ module flufftail_tb;
         end
     endtask
 
+    // Core reset of an idle block with nothing pending, then part 2 of a split
+    // case from the given release edge, with no load return to open the lanes
+    task automatic first_pair_after_idle_reset(bit port, string name, int first_edge);
+        int errors_before;
+        errors_before = errors;
+        returns("prompt");
+        run_program(name, 100, 0, 1);
+
+        @(posedge clk);
+        #(off_edge());
+        fork
+            core_reset_pulse();
+            if (port)
+                reg_reset_pulse();
+            begin
+                while (rst_n)
+                    @(negedge clk);
+                void'(prepare(name, 2));
+                to_release_edge(first_edge - 1);
+                u_lsu.start();
+                u_stores.start();
+                u_scheduler.start(100);
+            end
+        join
+
+        while (core_release_edges <= first_edge)
+            @(posedge clk);
+        check_first_edge("pair", first_pair_edge, first_edge);
+        settle();
+        wait_live();
+        port_check(FMA_COUNT, 32'h0, "lane-FMA counter after core reset");
+        port_check(STATUS, 32'h0, "status after core reset");
+        report_reset(errors_before, $sformatf("%s of an idle block, first pair at release edge %0d of %s",
+                                              reset_names(1, port), first_edge, name));
+    endtask
+
+    // First pairs after core resets compute on operands loaded before them,
+    // store, and mark an operand that the next pair reads from its reuse entry
+    task automatic test_first_pair();
+        power_up();
+
+        if (case_begin("idle_core_reset_slot0")) begin
+            first_pair_after_idle_reset(0, "directed_first_pair_slot0", 23);
+            case_end();
+        end
+
+        if (case_begin("idle_core_reset_slot1")) begin
+            first_pair_after_idle_reset(0, "directed_first_pair_slot1", 4 + $urandom % 40);
+            case_end();
+        end
+
+        if (case_begin("core_reset_mid_traffic")) begin
+            returns("prompt");
+            run_program("directed_first_pair_traffic", 100, 0, 1);
+            reset_mid_traffic(1, 0, 0, "directed_first_pair_traffic", 2);
+            case_end();
+        end
+
+        if (case_begin("both_resets")) begin
+            first_pair_after_idle_reset(1, "directed_first_pair_both", 4 + $urandom % 40);
+            reset_mid_traffic(1, 1, 0, "directed_first_pair_both", 2);
+            case_end();
+        end
+    endtask
+
     // One case named by +case=NAME, with loads as +returns=TIMING says
     task automatic test_case();
         string name;
@@ -1453,16 +1567,17 @@ module flufftail_tb;
         $display("run %s, seed %0d, clk %0.3f ns, clk_reg %0.3f ns", test_name, seed, clk_period,
                  clk_reg_period());
         case (test_name)
-            "workload": test_workload();
-            "idle":     test_idle();
-            "onepipe":  test_onepipe();
-            "arith":    test_arith();
-            "hazards":  test_hazards();
-            "loads":    test_loads();
-            "regport":  test_regport();
-            "resets":   test_resets();
-            "case":     test_case();
-            default:    fail($sformatf("no run named %s", test_name));
+            "workload":   test_workload();
+            "idle":       test_idle();
+            "onepipe":    test_onepipe();
+            "arith":      test_arith();
+            "hazards":    test_hazards();
+            "loads":      test_loads();
+            "regport":    test_regport();
+            "resets":     test_resets();
+            "first_pair": test_first_pair();
+            "case":       test_case();
+            default:      fail($sformatf("no run named %s", test_name));
         endcase
         finish_run();
     end

@@ -23,7 +23,11 @@ module store_checker (
     logic [127:0] last_data;
     longint       first_store_cycle = 0;
 
+    // What the first stores of a program hold, named in a failure
+    string        labels [$];
+
     function automatic void load(int count);
+        labels.delete();
         store_count = count;
         received = 0;
         armed = 0;
@@ -70,8 +74,9 @@ module store_checker (
                 if (received == 0)
                     first_store_cycle = cycle;
                 if (st_data !== expected[received])
-                    flufftail_tb.fail($sformatf("%s store %0d is %032h, expected %032h", flufftail_tb.program_name, received, st_data,
-                                   expected[received]));
+                    flufftail_tb.fail($sformatf("%s store %0d%s is %032h, expected %032h", flufftail_tb.program_name,
+                                                received, received < labels.size() ? {" (", labels[received], ")"} : "",
+                                                st_data, expected[received]));
                 received++;
             end
         end
