@@ -303,8 +303,9 @@ built from the kit's set/reset flop and kept out of the scan chains. Every other
 reset or none, because the ASAP7 scan flop has no asynchronous reset. The synchronized core reset is
 registered once more before it reaches the top's registers, and once more in the top and once in the lane
 before it reaches a lane's registers. A synchronous reset reaches a gated flop only through its clock, so the
-reset opens every clock gate of a register that has a reset, and the lane enable register is held at 1 while
-the core is in reset. Data registers without reset keep their gates closed.
+reset opens every clock gate of a register that has a reset. The lane enable register is held at 1 while the
+core is in reset and for one cycle after it, so that each lane's reset register, which is on the lane's gated
+block clock, takes the release. Data registers without reset keep their gates closed.
 
 ``sched_ready``, ``ld_credit`` and ``st_valid`` are low from the second rising edge of ``clk`` after ``rst_n``
 falls, and ``reg_ack`` from the first rising edge of ``clk_reg`` after ``rst_reg_n`` falls. While the core is

@@ -1055,10 +1055,19 @@ module issue_stage
         end
     end
 
-    // The lane enable is held during reset, so that the lanes' synchronous
-    // reset reaches their gated registers.
+    // The lane enable is held during reset and for one cycle after it, so that
+    // each lane's reset register, which runs on the gated block clock, takes
+    // the release. keep stops synthesis from merging reset_delayed with the
+    // top's lane reset copies, which equal it.
+    logic reset_delayed;
+
+    (* keep *)
     always_ff @(posedge clk) begin
-        lane_enable <= reset | head_valid | issue_valid | inflight_active | load_active;
+        reset_delayed <= reset;
+    end
+
+    always_ff @(posedge clk) begin
+        lane_enable <= reset | reset_delayed | head_valid | issue_valid | inflight_active | load_active;
         busy <= ~reset & (queue_valid | head_valid | issue_valid | inflight_active | load_active);
     end
 
