@@ -61,8 +61,8 @@ and R13 have no RTL fix or no bench case, so those were not run against a pre-fi
    * - R8
      - A synchronous reset never reaches gated flops, so stale queue entries issue after reset and pending bits stay
      - serious
-     - The reset opens every gate of a group with a reset, and the lane enable is held at 1 in reset
-     - Bench run resets, cases core_reset_mid_traffic and both_resets_mid_traffic at the minimum length, which fail on the pre-fix patch, and the four-state reset simulation (not yet written)
+     - The reset opens every gate of a group with a reset, and the lane enable is held at 1 in reset and for one cycle after it, so that each lane's reset register takes the release
+     - Bench run resets, cases core_reset_mid_traffic and both_resets_mid_traffic at the minimum length, and bench run first_pair, whose four cases send the first pair after a core reset with no load return; each fails on its pre-fix patch. The four-state reset simulation on the final netlists
    * - R9
      - Store credits pulsed around reset release are dropped, and the first STW never issues
      - serious

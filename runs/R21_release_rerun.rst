@@ -1,6 +1,6 @@
-=====================================================
-R21 Release run of the release commit (in progress)
-=====================================================
+====================================================
+R21 Release run of the release commit (not finished)
+====================================================
 
 1. Aim
 ======
@@ -90,3 +90,11 @@ mirroring, read +13.3 ps. In R19 the lane's ECO stage repaired that path to +24.
 after 9 passes (9,493, 2,258, 1,941, 155, 35, 3, 1, 1, 0) at 09:48 UTC. ``make`` was stopped at 09:58 UTC in
 the lane's ECO stage, which runs again from its start when ``make -j3 signoff`` is taken up in the clone.
 Nothing has been compared with the README yet.
+
+6. End of the run
+=================
+
+R21's clone and build folder were lost before ``make`` was taken up again, so the run ended with its lane's
+detailed route, and nothing of it was compared with the README. R22 (R22 record) built the lane again from
+the same inputs in a new clone with an empty build folder: its global route read the same setup, -20.96 ps
+(total -986.95 ps), and its detailed route gave the same violation counts in each of its 9 passes.

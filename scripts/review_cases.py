@@ -26,6 +26,8 @@ ENTRIES = (
     ("R6", "r6_port_uniform_read.patch", "regport", ("r6_port_under_workload",)),
     ("R7", "r7_load_entry_gate.patch", "loads", ("r7_return_into_idle_block", "r7_return_behind_starved_store")),
     ("R8", "r8_reset_gates.patch", "resets", ("core_reset_mid_traffic", "both_resets_mid_traffic")),
+    ("R8", "r8_lane_reset_release.patch", "first_pair",
+     ("idle_core_reset_slot0", "idle_core_reset_slot1", "core_reset_mid_traffic", "both_resets")),
     ("R9", "r9_credit_reset.patch", "resets", ("after_resets",)),
     ("R14", "r14_head_load_write.patch", "loads", ("r14_late_load_bound",)),
     ("S1", "s1_partial_mask_bypass.patch", "hazards", ("extra1_partial_mask_bypass",)),
