@@ -12,8 +12,8 @@ and their read-back checks, the sign-off configuration with the locked limits, t
 the integration datasheet. Every result is rebuilt by ``make -j3 signoff`` and ``make views`` from a clean
 checkout with the installed tools.
 
-The release rests on run R20, ``make -j3 signoff`` from a clean clone of commit ``388aec2`` with an empty
-build folder (R20 record). R20 was resumed twice in its clone after flow changes, so it is not one
+Release 1.0 was prepared on run R20, ``make -j3 signoff`` from a clean clone of commit ``388aec2`` with an
+empty build folder (R20 record). R20 was resumed twice in its clone after flow changes, so it is not one
 uninterrupted run from an empty build folder:
 
 - at ``e283fdb``, after the lane's first sign-off failed on one register's clock-pin slew (63.8 ps at TT
@@ -22,13 +22,13 @@ uninterrupted run from an empty build folder:
 - at ``f7e8e6b``, before the top's ECO stage, which turns that step off at the top; the top's ECO stage
   onwards ran again.
 
-The stages it kept have the same inputs at those commits. The release commit differs from ``f7e8e6b`` in
-documents, run records and two flow changes, which R20 was built without: the clock tree stage's cell
-mirroring now runs in a new process so that the stage repeats itself, and the finish stage's report reads the
-SDC again after the extraction (R21 record). The run that release 1.0 asks for, one ``make -j3 signoff`` from a clean
-checkout of the release commit with an empty build folder, is R21 (R21 record); the tag ``v1.0`` is set on
-that commit once R21 has ended and its figures have been compared with the README. R21 had not ended at
-this writing. The block is not signed off at its frozen outline: the top is SIGNOFF OPEN
+The stages it kept have the same inputs at those commits. Release 1.0 has not been made. Since R20 the top
+has changed at ``b523b4b``, where the lane enable is held one cycle past a core reset so that the first pair
+after the reset computes on its own operands, and at ``6c1299f``, where the register-port crossing bounds
+start at the crossing registers and ``scan_en`` and ``test_mode`` are timed against ``clk_reg`` at its flops
+and gates. R21, the rerun of the earlier release commit, did not finish (R21 record). R22 rebuilds both levels
+of the present design from an empty build folder (R22 record); its lane gave SIGNOFF PASS, and its top was
+being built at this writing. The block is not signed off at its frozen outline: R20's top is SIGNOFF OPEN
 on its outline goal alone, and ``make -j3 signoff`` fails on that. The results of each level are given in
 the following table.
 
@@ -37,6 +37,8 @@ Level       Result                                                   Run
 =========== ======================================================== ===================================
 Lane        SIGNOFF PASS, 28 checks passed: setup +46.6 ps, hold     R20, ``e283fdb``
             +8.6 ps, clock skew 45.0 ps
+Lane        SIGNOFF PASS, 28 checks passed: setup +58.0 ps, hold     R22, ``b523b4b``
+            +2.1 ps, clock skew 46.7 ps
 Top         SIGNOFF OPEN, 28 checks passed; open only on the         R20, ``f7e8e6b``
             outline goal (40,208 um2 against 36,700 um2): setup
             +11.2 ps, hold +8.0 ps
@@ -71,7 +73,8 @@ Run records                     ``runs/``
 The open items are listed in the README and in ``signoff/pending``. The main ones are the following:
 
 1. The top's outline goal of 36,700 um2 is missed by 3,508 um2 after four attempts (run R13).
-2. R20 is not one uninterrupted run from an empty build folder (section 1).
+2. R20 is a layout of the top before ``b523b4b`` and ``6c1299f``, and not one uninterrupted run from an
+   empty build folder (section 1). R22, the layout of the present design, had not ended at this writing.
 3. A rebuild at the pinned thread counts did not repeat a run bit for bit (R18, R21). The clock tree stage's
    mirroring, which caused it, now runs in a new process; the later stages have not been shown to repeat.
 4. The ECO stage's stray clock step takes partition and macro clock pins for register clock pins and is off

@@ -9,6 +9,16 @@ register port. The specification is `doc/spec.rst`, the ports and registers are 
 
 <img src="runs/flufftail_route.png" width="480" alt="Routed top, run R20">
 
+Since R20 the top has changed in two ways that alter its layout. At commit `b523b4b` the lane enable is
+held one cycle past a core reset, so that each lane's reset register takes the release and the first pair
+after a core reset computes on its own operands (specification, section 7.2); before it, that pair ran on
+the operand registers left from before the reset. At commit `6c1299f` the register-port crossing exceptions
+start at the crossing registers instead of at the clock, and `scan_en` and `test_mode` are timed against
+`clk_reg` at chain 19's flops and the register port's `clk_reg` gates, for setup and hold; before it, their
+hold there was checked in no mode. The lane is unchanged. R22, a `make -j3 signoff` of the present design
+from an empty build folder, is under way (R22 record). Until it ends, no layout of the present top exists,
+the top is not signed off, and the figures below describe R20's layout of the earlier top.
+
 The figures below come from run R20, the release run: `make -j3 signoff` from a clean clone of commit
 `388aec2` with an empty build folder. R20 was resumed twice in its clone after flow changes: at `e283fdb`
 (the ECO stage buffers a register clock pin far from its leaf buffer), from which the lane's ECO stage
@@ -35,7 +45,9 @@ zero while `ld_valid` is low (specification, section 7.4), for the one-pipe powe
 (run R16). At commit `df71539` each pipe side of a lane gets a clock gate of its own beside the block gate
 (specification, section 7.4), for the 58% one-pipe goal (run R19). Both leave every register's clock edges
 and the cycle behaviour at the block's ports as they were; both levels' design, bench, coverage and mutant
-checks pass on them in R20's sign-off.
+checks pass on them in R20's sign-off. At commit `b523b4b` the issue stage holds the lane enable one cycle
+past a core reset (specification, section 7.2), a fix of the first pair after a core reset, which the bench
+run `first_pair` shows (it fails on the design before the change).
 
 The locked limits give the outline as `die_area_um2` goals of at most 7,270 um2 for the
 lane and 36,700 um2 for the die (specification, section 10.5). The built outline is:
@@ -59,9 +71,9 @@ Figures that touch the fakeregfile macros rest on their typical-only views and a
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
 | Sustained rate | at least 7.0 lane-FMAs per cycle | 7.111 (bench run workload), 3.556 with one pipe per lane | R20 | `f7e8e6b` |
-| Testbench | every run passes | the bench items of both levels' sign-off pass (lane 11 of 11, top 12 of 12), resets at their specified minimum lengths; the bench also checks the one-pipe run and a random collection block against the model's issue schedule | R20 | `f7e8e6b` |
+| Testbench | every run passes | the bench items of both levels pass (lane 11 of 11, top 13 of 13 with run `first_pair`, the first pair after a core reset), resets at their specified minimum lengths; the bench also checks the one-pipe run and a random collection block against the model's issue schedule; `first_pair` fails on the design before `b523b4b` | test command, R22 (lane) | `b523b4b` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | R20 | `f7e8e6b` |
-| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 15 of 20, top 28 of 30 and 18 of 20; the 12 survivors leave every port unchanged in every cycle of the bench runs | R20 (figures), R12 and R14 (survivors) | `f7e8e6b` |
+| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 15 of 20, top 28 of 30 and 19 of 20 (the top's draw changed with its RTL); the 11 survivors leave every port unchanged in every cycle of the bench runs (open items) | test command, R12 and R14 (lane survivors) | `b523b4b` |
 | Gate-level simulation | every run passes on the synthesized and final netlists | passes at both levels | R20 | `f7e8e6b` |
 | Latency, acceptance to bank write | at most 14 cycles | 12 (specification, section 4.1) | design | `73e1bdc` |
 | Lane cells | estimate 22,000 | 17,179 after synthesis, 19,658 routed | R20 | `e283fdb` |
@@ -106,7 +118,8 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout 
 `signoff` is the project's sign-off command and must be on the path. Every build stage runs at a thread
 count pinned in the Makefile (the lane with 10, the top to global route with 4, its routing and ECO with 14).
 The lane's stages up to its clock tree repeat themselves byte for byte at those counts, and its global route
-in content (R21 record); the later stages have not been shown to.
+in content (R21 record). R22's lane route gave R21's violation counts in each of its 9 passes (R22
+record); the later stages have not been shown to repeat.
 
 | Command | Result |
 |---|---|
@@ -128,11 +141,16 @@ in content (R21 record); the later stages have not been shown to.
 
 - The top's outline goal is missed (above). The top's cells need a strip about 39 um tall for their routing,
   clock tree and hold repair, and a smaller top would change the architecture (run R13).
-- Release 1.0 rests on R20, which is not one uninterrupted `make -j3 signoff` from an empty build folder: it
-  was resumed in its clone at `e283fdb` after its lane's first sign-off failed on one register's clock-pin
-  slew (63.8 ps at TT against 60 ps, the register left 64.3 um from its leaf buffer when the tree builder
-  moved its clock gate), and at `f7e8e6b` before the top's ECO stage (R20 record, sections 2 to 4). The
-  stages it kept have the same inputs at those commits.
+- No layout of the present design is finished. R22 builds it from an empty build folder (R22 record); its
+  lane, whose inputs did not change, gave SIGNOFF PASS, and its top was being built when these figures were
+  written. Release 1.0 has not been made. R20, on which the figures above rest, is a layout of the top before
+  `b523b4b` and `6c1299f`, and it was resumed in its clone at `e283fdb` after its lane's first sign-off failed
+  on one register's clock-pin slew (63.8 ps at TT against 60 ps, the register left 64.3 um from its leaf
+  buffer when the tree builder moved its clock gate), and at `f7e8e6b` before the top's ECO stage (R20
+  record, sections 2 to 4).
+- The lane's hold slack in R22's sign-off is +2.1 ps at FF (R20: +8.6 ps), on the scan path into
+  `g_pipe[1].u_pipe.control_e1[3]_reg`, whose clock pin the ECO stage's stray step buffers. Flat timing has
+  read hold inside a lane a few picoseconds worse than the lane alone, so the flat check on R22 may miss it.
 - The ECO stage's stray clock step (a register clock pin more than 45 um from its leaf buffer gets a buffer
   halfway) is off at the top since `f7e8e6b`: it takes partition and macro clock pins driven by a buffer
   for register clock pins, measures from each instance's origin, and would have buffered all four lane
@@ -169,8 +187,15 @@ in content (R21 record); the later stages have not been shown to.
   all (R15). R20's top took 1 hour 33 minutes for its route and 2 hours 10 minutes for the ECO stage's route.
 - The record of sign-off figures (`runs/signoff.csv`) holds R16's figures; R20's are within its 2% and the
   file was not renewed.
-- The 12 surviving mutants change no port in any cycle of the bench (reset held inactive, test pins, power
-  only), so no port-level test can catch them; the bank-enable check catches three of them.
+- The 11 surviving mutants change no port in any cycle of the bench, so no port-level test can catch them.
+  The lane's 8 (reset held inactive, test pins, power only) are R20's; the bank-enable check catches three
+  of them. The top's 3, in the draw on `b523b4b`, are a bank read enable of the collection stage stuck at 1
+  (a read without an access, not run against the bank-enable check), a clock gate's test enable stuck at 1
+  (power only), and lane 2's reset copy stuck at 0. Without its reset, lane 2's reset registers (launch,
+  store, operand and reuse loads, bank write enables, pipe valid bits) still follow top signals that the
+  reset clears, and are flushed within six cycles, inside the minimum reset. After power-up the lane then
+  behaves as if reset, apart from at most one bank write of undefined data into registers that no test
+  reads before writing.
 - Figures that touch the fakeregfile macros rest on their typical-only timing views and are estimates: power,
   IR drop, the power ratios, and the slack and clock figures of paths through the macros.
 - The lane's utilization after routing is 58.4%, above the 48 to 58% window, which the specification sets
