@@ -27,8 +27,8 @@ has changed at ``b523b4b``, where the lane enable is held one cycle past a core 
 after the reset computes on its own operands, and at ``6c1299f``, where the register-port crossing bounds
 start at the crossing registers and ``scan_en`` and ``test_mode`` are timed against ``clk_reg`` at its flops
 and gates. R21, the rerun of the earlier release commit, did not finish (R21 record). R22 rebuilds both levels
-of the present design from an empty build folder (R22 record); its lane gave SIGNOFF PASS, and its top was
-being built at this writing. The block is not signed off at its frozen outline: R20's top is SIGNOFF OPEN
+of the present design from an empty build folder (R22 record); its lane gave SIGNOFF PASS, and its top
+SIGNOFF FAIL on the record of its exception figures and OPEN on its outline goal. The block is not signed off at its frozen outline: R20's top is SIGNOFF OPEN
 on its outline goal alone, and ``make -j3 signoff`` fails on that. The results of each level are given in
 the following table.
 
@@ -39,6 +39,10 @@ Lane        SIGNOFF PASS, 28 checks passed: setup +46.6 ps, hold     R20, ``e283
             +8.6 ps, clock skew 45.0 ps
 Lane        SIGNOFF PASS, 28 checks passed: setup +58.0 ps, hold     R22, ``b523b4b``
             +2.1 ps, clock skew 46.7 ps
+Top         SIGNOFF FAIL, 27 checks passed; open on the outline      R22, ``b523b4b``
+            goal, failed on the record of the exception figures
+            that the new crossing bounds move: setup +8.1 ps,
+            hold +6.3 ps
 Top         SIGNOFF OPEN, 28 checks passed; open only on the         R20, ``f7e8e6b``
             outline goal (40,208 um2 against 36,700 um2): setup
             +11.2 ps, hold +8.0 ps
@@ -74,7 +78,8 @@ The open items are listed in the README and in ``signoff/pending``. The main one
 
 1. The top's outline goal of 36,700 um2 is missed by 3,508 um2 after four attempts (run R13).
 2. R20 is a layout of the top before ``b523b4b`` and ``6c1299f``, and not one uninterrupted run from an
-   empty build folder (section 1). R22, the layout of the present design, had not ended at this writing.
+   empty build folder (section 1). R22, the layout of the present design, had not finished its power ratios,
+   final-netlist bank enables and views at this writing.
 3. A rebuild at the pinned thread counts did not repeat a run bit for bit (R18, R21). The clock tree stage's
    mirroring, which caused it, now runs in a new process; the later stages have not been shown to repeat.
 4. The ECO stage's stray clock step takes partition and macro clock pins for register clock pins and is off

@@ -108,5 +108,59 @@ The worst hold is the scan path from ``u_collector.g_slot[2].g_reuse[2].entry_q[
 
 The top's synthesized netlist is the one of the trial build, byte for byte (17,011 cells). Its clock tree
 stage inserted 53 delay buffers and 986 hold buffers (R20: 51 and 790), and its global route had no
-overflow, setup +12.9 ps and hold +10.1 ps (R20: +7.7 ps and +7.6 ps). The top's detailed route began at
-18:20 UTC.
+overflow, setup +12.9 ps and hold +10.1 ps (R20: +7.7 ps and +7.6 ps). Its detailed route ran its 12 passes
+from 18:20 to 20:12 UTC (16,717, 5,514, 4,702, 588, 172, 77, 12, 11, 11, 1, 1, 1), ending on one M4 short
+between the clock net ``clknet_0_u_issue.u_scoreboard.g_row[8].row_clock`` and a VDD strap, which the ECO
+stage's new route replaces.
+
+The top's ECO stage buffered no stray clock pin and took out two delay buffers:
+
+.. code-block:: text
+
+   clock balance: skew estimate 133.1 ps
+   clock balance: remove delaybuf_49_clk (20.3 ps, above 2 groups: top u_lane1): estimate 112.8 ps
+   clock balance: remove delaybuf_47_clk (19.4 ps, above 1 groups: top): estimate 93.3 ps
+
+It found no setup violation on the extracted routing, inserted 80 hold buffers and changed 161 nets (R20:
+400). Its new route of the whole top sat at one violation from its 9th to its 18th pass and ended at 0 after
+19 passes, in 1 hour 57 minutes. The finish stage read setup +8.1 ps and hold +31.1 ps at SS in ``func``.
+
+The top's sign-off gave SIGNOFF FAIL with 27 checks passed, open on its outline goal and failed on the record
+check:
+
+.. code-block:: text
+
+   OPEN  goals        1 of 2 items passed, 0 s
+   FAIL  record       21 of 23 items passed, 0 s
+           fail excepted_endpoints: 5838, recorded as 470 (within 0.02)
+           fail exceptions: 16, recorded as 12 (within 0.02)
+
+The new crossing bounds add four exceptions, and the bounds on the test inputs' launches from the other
+clock cover every SE pin of the top, so both figures move on purpose. They were renewed with ``signoff run
+signoff/flufftail.toml --only exceptions --record``. The top's sign-off has not been run again since.
+
+=========================== ============== ==============
+Figure (top)                R20            R22
+=========================== ============== ==============
+Setup, func SS              +11.2 ps       +8.1 ps
+Hold, FF                    +8.0 ps        +6.3 ps
+Clock skew                  82.6 ps        70.4 ps
+Port register skew          43.6 ps        35.2 ps
+Clock-pin slew, TT          41.1 ps        40.9 ps
+Mean clock arrival, SS      305.6 ps       310.6 ps
+IR drop, worst rail         1.23%          1.22%
+Power                       62.14 mW       62.15 mW
+Wire length                 212,031 um     210,682 um
+Placed cells                19,672         19,682
+=========================== ============== ==============
+
+Own checks that had ended when this was written, all passing:
+
+- flat timing: setup +4.0 ps at SS and hold +2.0 ps at FF in ``func``, the same hold in ``shift``, no slew
+  miss; the hold is the lane's scan path above;
+- flat clock insertion: 349.4 ps and skew 73.0 ps at SS, 241.5 ps and 64.2 ps at FF;
+- gating 99.7% of 11,954 flops, SLVT 16.5% of 98,634 cells, scan shift through 20 chains and 11,950 flops,
+  reset simulation, lane input slew, utilization, and bank enables on the RTL.
+
+The power ratios and the bank enables on the final netlists were still running, and ``make views`` had not
+been run.

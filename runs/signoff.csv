@@ -10,8 +10,8 @@ flufftail,bench_onepipe_fma_per_cycle_start_ns,1981
 flufftail,cell_area_um2,2807.13
 flufftail,core_area_um2,39948.7
 flufftail,die_area_um2,40208.1
-flufftail,excepted_endpoints,470
-flufftail,exceptions,12
+flufftail,excepted_endpoints,5838
+flufftail,exceptions,16
 flufftail,hold_slack_ns,0.007689
 flufftail,max_delays_ns,11.176
 flufftail,period_ns,1.176

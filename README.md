@@ -15,9 +15,16 @@ after a core reset computes on its own operands (specification, section 7.2); be
 the operand registers left from before the reset. At commit `6c1299f` the register-port crossing exceptions
 start at the crossing registers instead of at the clock, and `scan_en` and `test_mode` are timed against
 `clk_reg` at chain 19's flops and the register port's `clk_reg` gates, for setup and hold; before it, their
-hold there was checked in no mode. The lane is unchanged. R22, a `make -j3 signoff` of the present design
-from an empty build folder, is under way (R22 record). Until it ends, no layout of the present top exists,
-the top is not signed off, and the figures below describe R20's layout of the earlier top.
+hold there was checked in no mode. The lane is unchanged. R22 is a `make -j3 signoff` of the present design
+from an empty build folder (R22 record). In R22 the lane gave SIGNOFF PASS, 28 checks (setup +58.0 ps, hold
++2.1 ps). The top gave SIGNOFF FAIL with 27 checks passed (setup +8.1 ps at SS, hold +6.3 ps at FF, skew
+70.4 ps, IR drop 1.22% at 62.15 mW): open on its outline goal, and failed on the record check. That check
+failed only on the two exception figures, which the new crossing bounds move on purpose (16 exceptions over
+5,838 endpoints, recorded as 12 over 470). They were renewed in `runs/signoff.csv`, and the top's sign-off has
+not been run again since. Flat timing passes (setup +4.0 ps at SS, hold +2.0 ps at FF), as do flat clock
+insertion (349.4 ps, skew 73.0 ps at SS), gating, SLVT, scan shift and reset simulation. The power ratios,
+the bank enables on the final netlists and the hand-off views of R22 had not ended when these figures were
+written. The table below still holds R20's figures, a layout of the earlier top.
 
 The figures below come from run R20, the release run: `make -j3 signoff` from a clean clone of commit
 `388aec2` with an empty build folder. R20 was resumed twice in its clone after flow changes: at `e283fdb`
@@ -109,7 +116,7 @@ The rows of `signoff/pending` are the following.
 
 | Item | Figure |
 |---|---|
-| `flufftail:goals` | die 40,208 um2 against at most 36,700 um2 (R12, R13, R20) |
+| `flufftail:goals` | die 40,208 um2 against at most 36,700 um2 (R12, R13, R20, R22) |
 
 ## Building
 
@@ -141,16 +148,16 @@ record); the later stages have not been shown to repeat.
 
 - The top's outline goal is missed (above). The top's cells need a strip about 39 um tall for their routing,
   clock tree and hold repair, and a smaller top would change the architecture (run R13).
-- No layout of the present design is finished. R22 builds it from an empty build folder (R22 record); its
-  lane, whose inputs did not change, gave SIGNOFF PASS, and its top was being built when these figures were
-  written. Release 1.0 has not been made. R20, on which the figures above rest, is a layout of the top before
+- R22 is the layout of the present design (above). Its power ratios, bank enables on the final netlists and
+  hand-off views have not ended, its top's sign-off has not been run again with the renewed record, and the
+  table above has not been moved to its figures. Release 1.0 has not been made. R20, on which the figures above rest, is a layout of the top before
   `b523b4b` and `6c1299f`, and it was resumed in its clone at `e283fdb` after its lane's first sign-off failed
   on one register's clock-pin slew (63.8 ps at TT against 60 ps, the register left 64.3 um from its leaf
   buffer when the tree builder moved its clock gate), and at `f7e8e6b` before the top's ECO stage (R20
   record, sections 2 to 4).
 - The lane's hold slack in R22's sign-off is +2.1 ps at FF (R20: +8.6 ps), on the scan path into
-  `g_pipe[1].u_pipe.control_e1[3]_reg`, whose clock pin the ECO stage's stray step buffers. Flat timing has
-  read hold inside a lane a few picoseconds worse than the lane alone, so the flat check on R22 may miss it.
+  `g_pipe[1].u_pipe.control_e1[3]_reg`, whose clock pin the ECO stage's stray step buffers. R22's flat
+  check reads +2.0 ps at FF.
 - The ECO stage's stray clock step (a register clock pin more than 45 um from its leaf buffer gets a buffer
   halfway) is off at the top since `f7e8e6b`: it takes partition and macro clock pins driven by a buffer
   for register clock pins, measures from each instance's origin, and would have buffered all four lane
@@ -185,8 +192,9 @@ record); the later stages have not been shown to repeat.
   its sign-off, with the lane's own ECO-stage clock balance (R19 record).
 - `make -j3 signoff` from a clean checkout took 4 hours 6 minutes to the top's GDS and 4 hours 41 minutes in
   all (R15). R20's top took 1 hour 33 minutes for its route and 2 hours 10 minutes for the ECO stage's route.
-- The record of sign-off figures (`runs/signoff.csv`) holds R16's figures; R20's are within its 2% and the
-  file was not renewed.
+- The record of sign-off figures (`runs/signoff.csv`) holds R16's figures, except the top's exception count
+  and excepted endpoints, renewed from R22 with `signoff run --only exceptions --record` after the new
+  crossing bounds. R20's and R22's other figures are within its 2%.
 - The 11 surviving mutants change no port in any cycle of the bench, so no port-level test can catch them.
   The lane's 8 (reset held inactive, test pins, power only) are R20's; the bank-enable check catches three
   of them. The top's 3, in the draw on `b523b4b`, are a bank read enable of the collection stage stuck at 1
