@@ -79,7 +79,7 @@ The open items are listed in the README and in ``signoff/pending``. The main one
 1. The top's outline goal of 36,700 um2 is missed by 3,508 um2 after four attempts (run R13).
 2. R20 is a layout of the top before ``b523b4b`` and ``6c1299f``, and not one uninterrupted run from an
    empty build folder (section 1). R22, the layout of the present design, had not finished its power ratios,
-   final-netlist bank enables and views at this writing.
+   bank enables and views at this writing.
 3. A rebuild at the pinned thread counts did not repeat a run bit for bit (R18, R21). The clock tree stage's
    mirroring, which caused it, now runs in a new process; the later stages have not been shown to repeat.
 4. The ECO stage's stray clock step takes partition and macro clock pins for register clock pins and is off
