@@ -160,7 +160,8 @@ Own checks that had ended when this was written, all passing:
   miss; the hold is the lane's scan path above;
 - flat clock insertion: 349.4 ps and skew 73.0 ps at SS, 241.5 ps and 64.2 ps at FF;
 - gating 99.7% of 11,954 flops, SLVT 16.5% of 98,634 cells, scan shift through 20 chains and 11,950 flops,
-  reset simulation, lane input slew and utilization.
+  reset simulation, lane input slew and utilization;
+- bank enables on the RTL: no read or write without an access at the 19 macros.
 
-The power ratios and the bank enables on the RTL and on the final netlists were still running, and ``make views`` had not
+The power ratios and the bank enables on the final netlists were still running, and ``make views`` had not
 been run.

@@ -22,8 +22,8 @@ from an empty build folder (R22 record). In R22 the lane gave SIGNOFF PASS, 28 c
 failed only on the two exception figures, which the new crossing bounds move on purpose (16 exceptions over
 5,838 endpoints, recorded as 12 over 470). They were renewed in `runs/signoff.csv`, and the top's sign-off has
 not been run again since. Flat timing passes (setup +4.0 ps at SS, hold +2.0 ps at FF), as do flat clock
-insertion (349.4 ps, skew 73.0 ps at SS), gating, SLVT, scan shift and reset simulation. The power ratios,
-the bank enables (RTL and final netlists) and the hand-off views of R22 had not ended when these figures were
+insertion (349.4 ps, skew 73.0 ps at SS), gating, SLVT, scan shift and reset simulation. Bank enables on the RTL pass. The power ratios,
+the bank enables on the final netlists and the hand-off views of R22 had not ended when these figures were
 written. The table below still holds R20's figures, a layout of the earlier top.
 
 The figures below come from run R20, the release run: `make -j3 signoff` from a clean clone of commit
@@ -148,7 +148,7 @@ record); the later stages have not been shown to repeat.
 
 - The top's outline goal is missed (above). The top's cells need a strip about 39 um tall for their routing,
   clock tree and hold repair, and a smaller top would change the architecture (run R13).
-- R22 is the layout of the present design (above). Its power ratios, bank enables (RTL and final netlists)
+- R22 is the layout of the present design (above). Its power ratios, bank enables on the final netlists
   and hand-off views have not ended, its top's sign-off has not been run again with the renewed record, and the
   table above has not been moved to its figures. Release 1.0 has not been made. R20, on which the figures above rest, is a layout of the top before
   `b523b4b` and `6c1299f`, and it was resumed in its clone at `e283fdb` after its lane's first sign-off failed
