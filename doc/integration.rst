@@ -10,18 +10,19 @@ four lane partitions (``fma_lane``, instances ``u_lane0`` to ``u_lane3`` from we
 (``flufftail``), and it is placed in the chip as one macro. Its function, ports and registers are given in the
 specification and in the interface specification.
 
-The figures below come from run R20, the release run, unless another run is named: ``make -j3 signoff``
-from a clean checkout of commit ``388aec2`` with an empty build folder, resumed in its clone at ``e283fdb``
-(from the lane's ECO stage) and at ``f7e8e6b`` (from the top's ECO stage), followed by ``make views`` and
-``make views-check``. In R20 the lane gave SIGNOFF PASS. The top gave SIGNOFF OPEN, open only on its outline
-goal. The block is therefore not signed off at its frozen outline, because its die of 40,208 um2 exceeds the
-outline goal of 36,700 um2. Every one of the project's 16 own checks passes on R20. The last run in which
-both levels gave SIGNOFF PASS is R12, before the goal was locked. Figures that rest on the memory macros'
-typical-only views are marked as estimates (section 10).
+The figures below come from run R22 unless another run is named: ``make -j3 signoff`` from a new clean
+clone with an empty build folder, its lane built at ``f271f3b`` (the same lane inputs as ``b523b4b``) and its
+top at ``b523b4b``, followed by ``make -j4 -k signoff views-check`` at ``2ac4d63`` on the same build, which
+ran both levels' sign-off, the own checks and the views. In R22 the lane gives SIGNOFF PASS. The top gives
+SIGNOFF OPEN, open only on its outline goal. The block is therefore not signed off at its frozen outline,
+because its die of 40,208 um2 exceeds the outline goal of 36,700 um2. Every one of the project's 16 own
+checks passes on R22. The last run in which both levels gave SIGNOFF PASS is R12, before the goal was
+locked. Figures that rest on the memory macros' typical-only views are marked as estimates (section 10).
 
-The RTL has changed twice since the freeze, with the same cycle behaviour at the ports: at ``1ca8a00`` the
-top holds the lanes' load data at zero while ``ld_valid`` is low, and at ``df71539`` each pipe side of a lane
-gets a clock gate beside the lane's block gate.
+The RTL has changed three times since the freeze: at ``1ca8a00`` the top holds the lanes' load data at zero
+while ``ld_valid`` is low, at ``df71539`` each pipe side of a lane gets a clock gate beside the lane's block
+gate, and at ``b523b4b`` the issue stage holds the lane enable one cycle past a core reset, so that the first
+pair after a core reset computes on its own operands (specification, Resets, section 7.2).
 
 1.1 Hand-off views
 ------------------
@@ -153,10 +154,10 @@ grid at three points across each pad on every M9 strap beneath it.
 ======= ========================= ========== ============= ==========
 Level   Power (sign-off, TT)      Rail       Drop          Limit
 ======= ========================= ========== ============= ==========
-Top     62.14 mW                  VDD        0.84%         1.6%
-Top     62.14 mW                  VSS        1.23%         1.6%
-Lane    13.16 mW                  VDD        0.18%         0.8%
-Lane    13.16 mW                  VSS        0.18%         0.8%
+Top     62.15 mW                  VDD        0.84%         1.6%
+Top     62.15 mW                  VSS        1.22%         1.6%
+Lane    13.17 mW                  VDD        0.18%         0.8%
+Lane    13.17 mW                  VSS        0.18%         0.8%
 ======= ========================= ========== ============= ==========
 
 4. Clocks
@@ -173,37 +174,38 @@ following table.
 =================== ========== ========== ========== ==========
 Figure              clk SS     clk FF     clk_reg SS clk_reg FF
 =================== ========== ========== ========== ==========
-Earliest sink       267.7 ps   171.9 ps   96.8 ps    60.0 ps
-Mean                319.7 ps   213.0 ps   98.3 ps    61.1 ps
-Latest sink         351.4 ps   243.4 ps   99.1 ps    62.2 ps
-Skew                83.7 ps    71.5 ps    2.3 ps     2.3 ps
-Lane clock pins     94.2 to    69.8 to    -          -
-                    113.5 ps   87.1 ps
+Earliest sink       276.5 ps   177.3 ps   98.7 ps    60.6 ps
+Mean                317.5 ps   211.2 ps   100.0 ps   62.0 ps
+Latest sink         349.4 ps   241.5 ps   101.7 ps   63.8 ps
+Skew                73.0 ps    64.2 ps    3.1 ps     3.2 ps
+Lane clock pins     88.3 to    64.3 to    -          -
+                    111.2 ps   82.7 ps
 =================== ========== ========== ========== ==========
 
 The limits are 595 ps of insertion delay and 100 ps of skew for ``clk`` at SS, and the neighbouring blocks
-balance to this 595 ps figure. The block's latest sink arrives 243.6 ps before it at SS, and the skew of
-83.7 ps meets its limit with 16.3 ps to spare (R17: 82.7 ps). The top's registers run from 267.7 to 351.4 ps,
-the latest in the issue stage, and the lanes' from 283.3 to 350.6 ps; inside each lane the registers span
-45.5 ps at SS and 36.5 ps at FF. The top's ECO stage took out one of the tree builder's delay buffers above
-the top's branch and lane 1, which the routed wires did not need (R20 record, section 4.3), and the lane
-clock pins lie within 19.3 ps of each other at SS. Insertion delay and skew were not measured at TT. The figures touch the macros' clock pins,
-so they are estimates (section 10).
+balance to this 595 ps figure. The block's latest sink arrives 245.6 ps before it at SS, and the skew of
+73.0 ps meets its limit with 27.0 ps to spare. The top's registers run from 277.6 to 349.4 ps, the latest in
+the issue stage, and the lanes' from 276.5 to 345.8 ps; inside each lane the registers span 48.6 ps at SS and
+38.5 ps at FF. The top's ECO stage took out two of the tree builder's delay buffers, one above the top's
+branch and lane 1 and one above the top's branch, which the routed wires did not need (R22 record), and the
+lane clock pins lie within 22.9 ps of each other at SS, 2.9 ps over the 20 ps that the specification's
+split of the skew limit gives them (specification, Clock, section 11.1). Insertion delay and skew were not measured at TT. The
+figures touch the macros' clock pins, so they are estimates (section 10).
 
 4.2 Reference of the port budgets
 ---------------------------------
 
 The port budgets count from the mean clock arrival at the block's registers (interface specification,
 Ports, section 1). In the block's sign-off and in its SDC this is the arrival at the register nearest the
-mean over the top's registers, ``u_issue.u_scoreboard.g_row[3].bits[55]_reg`` for ``clk`` at SS (R20; each
-corner picks its own register, and R17 picked ``g_row[8].bits[29]_reg``). The mean arrivals of the sign-off
-are given in the following table (R20; R17 gave 336.7, 258.1 and 217.0 ps for ``clk``).
+mean over the top's registers, ``u_issue.u_scoreboard.g_row[1].bits[58]_reg`` for ``clk`` at SS (R22; each
+corner picks its own register). The mean arrivals of the sign-off are given in the following table (R22; R20
+gave 305.6, 235.2 and 198.3 ps for ``clk``).
 
 ========== ========== ========== ==========
 Clock      SS         TT         FF
 ========== ========== ========== ==========
-clk        305.6 ps   235.2 ps   198.3 ps
-clk_reg    94.8 ps    71.6 ps    59.6 ps
+clk        310.6 ps   237.4 ps   199.1 ps
+clk_reg    96.5 ps    72.8 ps    60.5 ps
 ========== ========== ========== ==========
 
 5. Port timing
@@ -236,28 +238,29 @@ Register-port crossings              from the request, address and write-data re
 ==================================== =========================================================================
 
 The worst slack at each interface's ports, read with the hand-off SDC at SS in ``func``, is given in the
-following table (section 9), from R20's views by ``scripts/port_slack.py`` (R17's worst was +78.0 ps at the
-test inputs).
+following table (section 9), from R22's views by ``scripts/port_slack.py``.
 
 ============================== ======= ============== ==============
 Interface                      Ports   Setup (ps)     Hold (ps)
 ============================== ======= ============== ==============
-Scheduler link, inputs         93      +322.4         +78.8
-``sched_ready``                1       +517.6         +126.0
-Load link and store credit,    144     +90.0          +63.2
+Scheduler link, inputs         93      +360.3         +80.7
+``sched_ready``                1       +533.2         +112.7
+Load link and store credit,    144     +8.1           +46.8
 inputs
-Load credit and store link,    130     +281.8         +128.3
+Load credit and store link,    130     +238.8         +128.9
 outputs
-Register port, inputs          42      +5,787.0       +41.7
-Register port, outputs         33      +5,822.6       +94.5
-Test inputs                    22      +19.2          +50.6
-Scan outputs                   20      +394.1         +102.0
-``rst_n``, ``rst_reg_n``       2       +840.4         not checked
+Register port, inputs          42      +5,786.4       +40.4
+Register port, outputs         33      +5,811.9       +98.9
+Test inputs                    22      +44.7          +53.1
+Scan outputs                   20      +402.3         +102.9
+``rst_n``, ``rst_reg_n``       2       +832.7         not checked
 ============================== ======= ============== ==============
 
-The test inputs' worst setup, +19.2 ps at ``scan_en``, is its maximum delay to the register port's registers
-on ``clk_reg``; the ECO stage puts hold buffers on ``scan_en`` for its hold against the flat mean arrival
-(section 5.2), which lengthen that path.
+The load link's worst setup, +8.1 ps at ``ld_valid``, is the top's worst setup path. The test inputs' worst
+setup, +44.7 ps at ``scan_en``, is its input budget on ``clk`` to the scan enable of a scoreboard register.
+At the 77 ``clk_reg`` flops of chain 19, ``scan_en`` is timed against ``clk_reg``: in the flat block on the
+final netlists its setup slack is +6,745.4 ps at SS, and its hold slack +325.6 ps at SS and +202.2 ps at FF
+(R22 record).
 
 5.2 Timing models
 -----------------
@@ -286,31 +289,33 @@ its worst input slack was +69.2 ps at the load link.
 The top was timed on the lane's models and compared pin by pin with the flat top, in which the lanes are
 their netlists and SPEF views (section 9). The slack at the lane pins is given in the following table, for
 the pins at the lane's ports (port) and for those that top registers drive or read (register), where a
-positive difference means that the model reads more slack than the flat top (R20, ``func``).
+positive difference means that the model reads more slack than the flat top (R22, ``func``).
 
 ======= ========= ====== ============ ============ ===================== ==============================
 Corner  Group     Check  Flat worst   Model worst  Model minus flat      Most optimistic pin
 ======= ========= ====== ============ ============ ===================== ==============================
-SS      port      setup  +46.1 ps     +40.3 ps     -36.6 to +12.4 ps     ``u_lane1/scan_in[2]``
-SS      port      hold   +70.7 ps     +83.9 ps     -26.3 to +34.1 ps     ``u_lane2/st_data[9]``
-SS      register  setup  +359.9 ps    +355.4 ps    -41.6 to +16.2 ps     ``u_lane1/read_enable[2]``
-SS      register  hold   +138.9 ps    +129.2 ps    -59.4 to +18.4 ps     ``u_lane3/load_entry[1]``
-FF      port      setup  +299.9 ps    +285.8 ps    -20.5 to +13.2 ps     ``u_lane1/scan_in[2]``
-FF      port      hold   +24.0 ps     +25.8 ps     -23.1 to +24.5 ps     ``u_lane2/st_data[9]``
-FF      register  setup  +562.0 ps    +554.7 ps    -31.3 to +4.3 ps      ``u_lane1/operand_source[15]``
-FF      register  hold   +54.5 ps     +51.7 ps     -38.1 to +11.3 ps     ``u_lane3/load_entry[1]``
+SS      port      setup  +96.5 ps     +70.9 ps     -44.4 to +21.6 ps     ``u_lane1/scan_enable``
+SS      port      hold   +85.3 ps     +104.4 ps    -19.9 to +27.1 ps     ``u_lane2/st_data[3]``
+SS      register  setup  +385.1 ps    +381.0 ps    -44.6 to +13.0 ps     ``u_lane1/read_address[14]``
+SS      register  hold   +136.6 ps    +144.2 ps    -55.9 to +27.1 ps     ``u_lane3/load_entry[0]``
+FF      port      setup  +303.2 ps    +286.4 ps    -20.3 to +24.9 ps     ``u_lane1/scan_enable``
+FF      port      hold   +22.1 ps     +27.2 ps     -20.9 to +22.8 ps     ``u_lane2/st_data[3]``
+FF      register  setup  +596.5 ps    +579.5 ps    -27.7 to +6.0 ps      ``u_lane0/read_address[14]``
+FF      register  hold   +45.9 ps     +50.7 ps     -38.1 to +14.5 ps     ``u_lane3/load_entry[0]``
 ======= ========= ====== ============ ============ ===================== ==============================
 
-The model can read up to 34.1 ps more hold slack than the flat top in ``func`` and 45.7 ps in ``shift``
-(R17: 33.3 ps in ``func``), because it takes the lane's clock pin at an ideal edge and each check as a single
+The model can read up to 27.1 ps more hold slack than the flat top in ``func`` and 28.9 ps in ``shift``
+(R20: 34.1 ps and 45.7 ps), because it takes the lane's clock pin at an ideal edge and each check as a single
 value. The lane boundary is therefore judged by the flat timing of both levels (``make flat-timing``), which
-gives a hold slack of +29.3 ps at SS and +8.0 ps at FF in ``func`` (R20). On the whole design the top on the
-lane models reads the same setup as the flat top at SS with 2.8 ps more hold, and at FF the same hold with
-3.1 ps more setup. In R16 flat hold missed by 3.3 ps at FF, from
-``scan_en`` to the scan enables of 14 of the queue's spare-pair registers, because input budgets count from
-the mean clock arrival, which in the flat session takes in the lanes' registers; the ECO stage now repairs
-``scan_en``'s hold against that flat mean as well (R17 record, section 2). The block's own models were not compared with a flat chip, and their accuracy at the block's
-ports was not measured.
+gives a hold slack of +18.8 ps at SS and +2.0 ps at FF in ``func`` (R22). Both are inside a lane, on the scan
+path into ``g_pipe[1].u_pipe.control_e1[3]_reg`` that the lane's own sign-off reads at +18.9 ps and +2.1 ps,
+and which the top on the lane models does not see. On the whole design the top on the lane models reads setup
++8.1 ps and hold +31.1 ps at SS, and hold +6.3 ps at FF, where the flat top reads +4.0 ps, +18.8 ps and
++2.0 ps. In R16 flat hold missed by 3.3 ps at FF, from ``scan_en`` to the scan enables of 14 of the queue's
+spare-pair registers, because input budgets count from the mean clock arrival, which in the flat session
+takes in the lanes' registers; the ECO stage now repairs ``scan_en``'s hold against that flat mean as well
+(R17 record, section 2). The block's own models were not compared with a flat chip, and their accuracy at
+the block's ports was not measured.
 
 6. Resets
 =========
@@ -322,7 +327,8 @@ lengths, the effects of each reset alone and the first edges at which transfers 
 the specification (Resets, section 7.2) and in the interface specification (Resets,
 section 6, and Ordering and outcomes, section 5). ``rst_n`` is shared with the warp scheduler and the
 load-store unit, and no credit is owed around it. The testbench passes every run at both levels with the
-resets at their minimum lengths (R16; the bench items of both levels' sign-off pass in R20).
+resets at their minimum lengths (R16; the bench items of both levels' sign-off pass in R22, the first pair
+after a core reset included).
 
 7. Scan
 =======
@@ -336,11 +342,11 @@ Chains       Place                       Clock       Flops
 ============ =========================== =========== ===================================================
 0 to 15      lane k holds chains 4k to   ``clk``     581, 580, 580 and 580 in each lane
              4k+3
-16 to 18     top                         ``clk``     862, 863 and 863
+16 to 18     top                         ``clk``     863 each
 19           top, register port          ``clk_reg`` 77
 ============ =========================== =========== ===================================================
 
-The 20 chains hold 11,949 flops. In ``shift`` both clocks run at 100 MHz, and the ports are held at the values
+The 20 chains hold 11,950 flops. In ``shift`` both clocks run at 100 MHz, and the ports are held at the values
 in the following table.
 
 ================ ========
@@ -352,42 +358,42 @@ Port             Value
 ``rst_reg_n``    1
 ================ ========
 
-The shift simulation passes through every chain of the final netlists (``make scan-shift-flufftail``, R20).
-Flat timing in ``shift`` closes with a hold slack of +29.3 ps at SS and +8.0 ps at FF, and the SDC read-back
-gives a setup slack of +1,012.4 ps at SS (R20).
+The shift simulation passes through every chain of the final netlists (``make scan-shift-flufftail``, R22).
+Flat timing in ``shift`` closes with a hold slack of +18.8 ps at SS and +2.0 ps at FF, and the SDC read-back
+gives a setup slack of +1,004.3 ps at SS (R22).
 
 8. Power
 ========
 
 The standard-cell power of the block at TT, from ``make power-ratios`` on the final netlists of both levels
-with the activity of the testbench's runs, is given in the following table (R20). The macros add 2.449 mW in
+with the activity of the testbench's runs, is given in the following table (R22). The macros add 2.449 mW in
 each run. Every figure is an estimate (section 10).
 
 ============================= ================ ============== ================
 Load                          Standard cells   With macros    Ratio
 ============================= ================ ============== ================
-Full load (sustained window)  39.775 mW        42.224 mW      100%
-One pipe per lane busy        22.998 mW        25.447 mW      57.8% (limit 60%)
-Idle                          2.069 mW         4.519 mW       5.2% (limit 15%)
+Full load (sustained window)  39.776 mW        42.225 mW      100%
+One pipe per lane busy        23.040 mW        25.489 mW      57.9% (limit 60%)
+Idle                          2.114 mW         4.563 mW       5.3% (limit 15%)
 ============================= ================ ============== ================
 
-Both ratios meet their limits, and the one-pipe ratio meets the project's goal of 58% by 0.2 points with the
-pipe side gates of ``df71539`` (R17, without them, gave 59.4% and 5.2%; R15 60.1% and 6.5% before the change
-of commit ``1ca8a00``). ``make power-breakdown`` gives where each run's power goes.
+Both ratios meet their limits, and the one-pipe ratio meets the project's goal of 58% by 0.1 points with the
+pipe side gates of ``df71539`` (R20: 57.8%; R17, without them, gave 59.4% and 5.2%; R15 60.1% and 6.5% before
+the change of commit ``1ca8a00``). ``make power-breakdown`` gives where each run's power goes.
 
 The sign-off's figure for the sustained workload at TT, on which the IR drop of section 3.2 rests, is
-62.14 mW for the block and 13.16 mW for a lane (R20), with each memory macro counted at 1.0 mW at one access
+62.15 mW for the block and 13.17 mW for a lane (R22), with each memory macro counted at 1.0 mW at one access
 per cycle. Power was not measured at SS or FF.
 
 9. Views read back
 ==================
 
 ``make views-check`` reads every view back in a fresh session of the tool named in the following table, and
-it fails if any check fails. Each check was seen to fail on a bad input. The results are those of the R20
+it fails if any check fails. Each check was seen to fail on a bad input. The results are those of the R22
 views, on which all 16 checks passed.
 
 ============= ========= ============================================ ============================================
-View          Tool      Compared with                                Result (R20)
+View          Tool      Compared with                                Result (R22)
 ============= ========= ============================================ ============================================
 Pin order     Python    the LEF's pins, edges, layers, directions    489 and 319 pins agree
                         and offsets
@@ -395,24 +401,24 @@ LEF           OpenROAD  the finished database: size, every pin's     both levels
                         shapes, supply pins, obstructions on every   and M6 (lane), obstructions on M1 to M9 and
                         layer that carries wiring                    M1 to M6
 GDS           KLayout   the DEF's instances of every master, the     one top cell each, 240.192 x 167.4 um and
-                        LEF's size, the lane's size, the obstructed  56.16 x 125.28 um, 55,609 and 45,779
+                        LEF's size, the lane's size, the obstructed  56.16 x 125.28 um, 55,402 and 45,803
                         metals                                       instances agree, 4 lanes merged, 50 and 34
                                                                      layers with shapes
 Liberty       OpenSTA   the pin order: every pin and direction, in   6 models per level load with 489 and 319
                         each corner and mode                         pins and both supplies
 SDC           OpenROAD  the project's constraints of each mode: the  identical in both modes at both levels, for
-                        slack figures and the slack at every port    example top setup +11.2 ps and hold +32.1 ps
+                        slack figures and the slack at every port    example top setup +8.1 ps and hold +31.1 ps
                                                                      (func, SS)
 Lane models,  OpenSTA   the flat top with the lane netlist and SPEF  section 5.2, within the 30 ps that the check
 top netlist                                                          allows at SS and FF in both modes
 and SPEF
 ============= ========= ============================================ ============================================
 
-The SDC read-back of R20 gives the same figures from the project's constraints and from the written SDC:
-setup +10.6 ps and hold +29.3 ps for the lane (with 280 ps at its data inputs), +11.2 ps and +32.1 ps for
-the top in ``func`` at SS, and +1,012.4 ps and +32.1 ps for the top in ``shift``. The flat session on the
-views gives the whole design the figures of ``make flat-timing`` (setup +11.2 ps and hold +29.3 ps at SS in
-``func``, and hold +8.0 ps at FF).
+The SDC read-back of R22 gives the same figures from the project's constraints and from the written SDC:
+setup +24.2 ps and hold +18.9 ps for the lane (with 280 ps at its data inputs), +8.1 ps and +31.1 ps for the
+top in ``func`` at SS, and +1,004.3 ps and +31.1 ps for the top in ``shift``. The flat session on the views
+gives the whole design the figures of ``make flat-timing`` (setup +4.0 ps and hold +18.8 ps at SS in
+``func``, and hold +2.0 ps at FF).
 
 10. Estimates on typical-only macro views
 =========================================

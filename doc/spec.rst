@@ -621,9 +621,10 @@ delay buffers and the lane spans 234.1 to 272.4 ps, 38.3 ps, and the lane with t
 222.3 to 270.1 ps, 47.8 ps, and gives 46.0 ps in its sign-off (R19 record, sections 2 and 4). The lane's
 ECO stage also gives a register clock pin more than 45 um from its leaf buffer a buffer halfway, since the
 tree builder moves each clock gate towards most of its registers and can leave one far out (R20 record,
-section 3). The lane of the release run R20 gives 45.0 ps in its sign-off, and in R20's flat check each
-lane spans 45.5 ps at SS, its four clock pins lie within 19.3 ps and the flat skew is 83.7 ps (R20 record,
-section 5). The budgets stand as set.
+section 3). The lane of run R22 gives 46.7 ps in its sign-off, and in R22's flat check each lane spans
+48.6 ps at SS, its four clock pins lie within 22.9 ps, 2.9 ps over their budget of 20 ps, and the flat skew
+is 73.0 ps, within its limit (R22 record). The budgets stand as set; the flat clock check bounds the
+insertion delay and the skew, not the terms of the split.
 
 11.2 Ports
 ----------

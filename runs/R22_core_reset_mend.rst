@@ -77,8 +77,8 @@ are the same at the mended commit. The clone was moved to ``b523b4b`` at 17:59, 
 top, and ``make -j3 signoff`` followed the lane's build at 18:10. The lane's stamps did not change with the
 move. Later commits change documents, records and the review script only.
 
-5. Results so far
-=================
+5. Results of the first sign-off
+================================
 
 The lane repeated R21's stages to its route: global route setup -20.96 ps (total -986.95 ps), and the same
 violation counts in each of its route's 9 passes (9,493, 2,258, 1,941, 155, 35, 3, 1, 1, 0). Its ECO stage
@@ -137,7 +137,7 @@ check:
 
 The new crossing bounds add four exceptions, and the bounds on the test inputs' launches from the other
 clock cover every SE pin of the top, so both figures move on purpose. They were renewed with ``signoff run
-signoff/flufftail.toml --only exceptions --record``. The top's sign-off has not been run again since.
+signoff/flufftail.toml --only exceptions --record``. 
 
 =========================== ============== ==============
 Figure (top)                R20            R22
@@ -154,7 +154,7 @@ Wire length                 212,031 um     210,682 um
 Placed cells                19,672         19,682
 =========================== ============== ==============
 
-Own checks that had ended when this was written, all passing:
+Own checks that ended in this first make, all passing:
 
 - flat timing: setup +4.0 ps at SS and hold +2.0 ps at FF in ``func``, the same hold in ``shift``, no slew
   miss; the hold is the lane's scan path above;
@@ -163,5 +163,90 @@ Own checks that had ended when this was written, all passing:
   reset simulation, lane input slew and utilization;
 - bank enables on the RTL: no read or write without an access at the 19 macros.
 
-The power ratios and the bank enables on the final netlists were still running, and ``make views`` had not
-been run.
+The power ratios and the bank enables on the final netlists were stopped before their end, and ``make views``
+was not run in this first make.
+
+6. Second sign-off, own checks and views
+========================================
+
+The clone was moved to ``2ac4d63``, where the two exception figures are renewed in ``runs/signoff.csv``,
+and ``make -j4 -k signoff views-check`` ran from 23:08 to 23:46 UTC on 2026-12-27.
+The commits after ``b523b4b`` change no stage's inputs, so by the content stamps no build stage ran again;
+both levels' sign-off, all 16 own checks and ``make views`` and ``make views-check`` ran.
+
+.. code-block:: text
+
+   SIGNOFF PASS fma_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  record       23 of 23 items passed, 0 s
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail die_area_um2: 40208 (at most 36700)
+   SIGNOFF OPEN flufftail (not signed off): 28 passed; open: goals; not applicable: lock, frozen, antenna,
+   rebuilt, faults
+   make signoff failed: signoff-flufftail (logs in build/signoff)
+
+The lane and the top gave the figures of the first sign-off (section 5) again. The top's record check now
+passes, and it is open only on its outline goal, whose pending row is unchanged. Every own check passes:
+
+======================================= ===================================================================
+Own check                               R22
+======================================= ===================================================================
+Flat timing, ``func`` and ``shift``     setup +4.0 ps (SS, at ``u_issue.u_load_control.g_entry[0].late_reg``),
+                                        hold +18.8 ps (SS) and +2.0 ps (FF) inside each lane on the scan path
+                                        into ``g_pipe[1].u_pipe.control_e1[3]_reg``; no slew miss, and no lane
+                                        pin above the top's 280 ps; ``shift`` setup +1,004.3 ps (SS)
+Clock insertion, flat                   ``clk`` 276.5 to 349.4 ps, skew 73.0 ps (SS); 177.3 to 241.5 ps, skew
+                                        64.2 ps (FF); each lane 48.6 ps (SS) and 38.5 ps (FF); lane clock pins
+                                        88.3 to 111.2 ps (SS) and 64.3 to 82.7 ps (FF)
+Lane at the top's slew guarantee        282 inputs at 280 ps: setup +24.2 ps (SS), hold +2.1 ps (FF)
+Power ratios (TT, final netlists)       full load 39.776 mW of standard cells; idle 5.3% (2.114 mW); one pipe
+                                        57.9% (23.040 mW)
+Gating                                  lane 100% of 2,321, each pipe 100%; top's own 98.6% of 2,670; whole
+                                        block 99.7% of 11,954
+SLVT share                              lane 15.5% of 19,738 cells; whole block 16.5% of 98,634
+Utilization at placement                lane 54.9%; strip 32.7%, die 44.8%
+Scan shift                              20 chains, 11,950 flops, on the routed netlists
+Reset simulation                        no control output, macro enable or gate enable unknown, both levels
+Bank enables                            no read or write without an access at the 19 macros, on the RTL and on
+                                        the final netlists
+======================================= ===================================================================
+
+The four lane clock pins lie within 22.9 ps of each other at SS (R20: 19.3 ps), 2.9 ps over the 20 ps that
+the specification's split of the skew limit gives them (Budgets, section 11.1). The flat skew of 73.0 ps
+meets its 100 ps limit, and no check bounds the split's terms, so this miss fails no check. It is listed
+as an open item and was not mended.
+
+``make views-check`` passed 16 of 16: GDS, LEF, Liberty (six models a level, 489 and 319 pins), SDC and pin
+order of both levels, and the top on the lane's models against the flat top at SS and FF in both modes.
+``scripts/port_slack.py`` on the top's SDC read-back at SS in ``func`` gave:
+
+.. code-block:: text
+
+   Interface                              Ports   Setup (ps)    Hold (ps)
+   Scheduler link, inputs                    93       +360.3        +80.7
+   sched_ready                                1       +533.2       +112.7
+   Load link and store credit, inputs       144         +8.1        +46.8
+   Load credit and store link, outputs      130       +238.8       +128.9
+   Register port, inputs                     42     +5,786.4        +40.4
+   Register port, outputs                    33     +5,811.9        +98.9
+   Test inputs                               22        +44.7        +53.1
+   Scan outputs                              20       +402.3       +102.9
+   rst_n, rst_reg_n                           2       +832.7  not checked
+
+``scan_en``'s worst setup, +44.7 ps, is its ``clk`` budget to the scan enable of
+``u_issue.u_scoreboard.g_row[13].bits[31]_reg``. At the 77 ``clk_reg`` flops of chain 19, a query of the
+paths from ``scan_en`` to ``clk_reg`` endpoints, typed into the flat timing check's session
+(``flow/lib/flat_session.tcl``, ``func``) on R22's final netlists and not part of ``make``, gave setup
++6,745.4 ps at SS (``reg_rdata[0]_reg/SE``) and hold +325.6 ps at SS and +202.2 ps at FF: ``scan_en`` is
+timed there against ``clk_reg`` for setup and hold, and met at both corners. The same setup path reads
++6,745.4 ps on the hand-off SDC.
+
+The lane's timing models were written one corner per session, without a driving cell, so the fast model
+carries the fast delays: the clock-to-output of ``st_data[3]`` at the smallest load is 358.0 ps in the SS
+model, 267.8 ps in TT and 218.6 ps in FF. The top on those models reads setup +8.1 ps and hold +31.1 ps at
+SS, and hold +6.3 ps at FF; the flat top reads +4.0 ps, +18.8 ps and +2.0 ps, its worst hold being inside
+the lanes, which the top on the models does not time. At each lane pin the models read from 44.6 ps less to
+27.1 ps more slack than the flat top in ``func``, within the check's 30 ps.
+
+The layout pictures in ``runs/`` (``flufftail_route.png``, ``fma_lane_route.png``) are of R22's finished
+databases (``make image-BLOCK IMAGE_STAGE=6_finish``, the top with M8, M9, V7 and V8 hidden).
+

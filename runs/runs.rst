@@ -19,7 +19,7 @@ R10's, and its third row is the ECO stage's reading of the extracted routing bef
 give the last setup that the flow read before each attempt stopped, and the hold after placement. R14's
 lane rows are from its whole sign-off run and from the sign-off's electrical and slack checks of the lane
 taken again from the tree with repair margins, and its top rows are the flow's at global route, the ECO
-stage's reading of the extracted routing, and its figures after repair, before its new route. R15's rows follow R14's, its lane row from the lane's second whole sign-off run and its last top row from the top's whole sign-off run. R16's rows follow R15's, its lane row from the lane's second whole sign-off run, with ``--record``, its last top row from the top's whole sign-off run, and its last lane row from a trial of the lane's tree stage and global route at 4 threads. R17's rows are the ECO stage's figures after its clock balance and repair, and the top's whole sign-off run. R18's rows follow R16's first two. R19's rows are lane trials on branch ``lane-clock-balance``: the lane ECO stage on R18's routed lane (the finish stage's figures at SS), the cascaded and the side gates at the lane's global route, the side-gate lane's whole sign-off run, and the top on that lane at global route. R20's rows are the release run: the lane's first whole sign-off run (``388aec2``, failed on one clock pin's slew), its second after the ECO stage's stray clock buffer (``e283fdb``), the top at global route on that lane, a trial of the top's ECO stage on R20's routed top, cut before its new route (figures after repair), the ECO stage itself at ``f7e8e6b`` (figures after repair, before its new route), and the top's whole sign-off run. R22's rows are the lane's whole sign-off run, the top at global route with propagated clocks, and the top's whole sign-off run.
+stage's reading of the extracted routing, and its figures after repair, before its new route. R15's rows follow R14's, its lane row from the lane's second whole sign-off run and its last top row from the top's whole sign-off run. R16's rows follow R15's, its lane row from the lane's second whole sign-off run, with ``--record``, its last top row from the top's whole sign-off run, and its last lane row from a trial of the lane's tree stage and global route at 4 threads. R17's rows are the ECO stage's figures after its clock balance and repair, and the top's whole sign-off run. R18's rows follow R16's first two. R19's rows are lane trials on branch ``lane-clock-balance``: the lane ECO stage on R18's routed lane (the finish stage's figures at SS), the cascaded and the side gates at the lane's global route, the side-gate lane's whole sign-off run, and the top on that lane at global route. R20's rows are the release run: the lane's first whole sign-off run (``388aec2``, failed on one clock pin's slew), its second after the ECO stage's stray clock buffer (``e283fdb``), the top at global route on that lane, a trial of the top's ECO stage on R20's routed top, cut before its new route (figures after repair), the ECO stage itself at ``f7e8e6b`` (figures after repair, before its new route), and the top's whole sign-off run. R22's rows are the lane's first whole sign-off run, the top at global route with propagated clocks, the top's first whole sign-off run (failed on its record of the exception figures), and the second whole sign-off runs of both levels on the same build, with the renewed record.
 
 ====== ========================= ============ ========== ========== ========== ============ ========== ============
 Run    Level, setting            Stage        WNS (ps)   TNS (ps)   Hold (ps)  Overflow     DRC        Area (um2)
@@ -93,6 +93,8 @@ R20    top, after ECO            sign-off     +11.2      0          +8.0       0
 R22    lane, core reset mend     sign-off     +58.0      0          +2.1       0            0          2,776
 R22    top, core reset mend      global route +12.9      0          +10.1      0            not run    see R22
 R22    top, core reset mend      sign-off     +8.1       0          +6.3       0            0          2,785
+R22    lane, second sign-off     sign-off     +58.0      0          +2.1       0            0          2,776
+R22    top, renewed record       sign-off     +8.1       0          +6.3       0            0          2,785
 ====== ========================= ============ ========== ========== ========== ============ ========== ============
 
 A WNS of 0 is given with the worst setup slack in parentheses. The hold figures are before clock tree

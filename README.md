@@ -7,108 +7,90 @@ is four hardened lane partitions (`fma_lane`, instances `u_lane0` to `u_lane3`) 
 (`flufftail`) that holds the operation queues, the issue stage, the uniform register file and the
 register port. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`.
 
-<img src="runs/flufftail_route.png" width="480" alt="Routed top, run R20">
+<img src="runs/flufftail_route.png" width="480" alt="Routed top, run R22">
 
-Since R20 the top has changed in two ways that alter its layout. At commit `b523b4b` the lane enable is
-held one cycle past a core reset, so that each lane's reset register takes the release and the first pair
-after a core reset computes on its own operands (specification, section 7.2); before it, that pair ran on
-the operand registers left from before the reset. At commit `6c1299f` the register-port crossing exceptions
-start at the crossing registers instead of at the clock, and `scan_en` and `test_mode` are timed against
-`clk_reg` at chain 19's flops and the register port's `clk_reg` gates, for setup and hold; before it, their
-hold there was checked in no mode. The lane is unchanged. R22 is a `make -j3 signoff` of the present design
-from an empty build folder (R22 record). In R22 the lane gave SIGNOFF PASS, 28 checks (setup +58.0 ps, hold
-+2.1 ps). The top gave SIGNOFF FAIL with 27 checks passed (setup +8.1 ps at SS, hold +6.3 ps at FF, skew
-70.4 ps, IR drop 1.22% at 62.15 mW): open on its outline goal, and failed on the record check. That check
-failed only on the two exception figures, which the new crossing bounds move on purpose (16 exceptions over
-5,838 endpoints, recorded as 12 over 470). They were renewed in `runs/signoff.csv`, and the top's sign-off has
-not been run again since. Flat timing passes (setup +4.0 ps at SS, hold +2.0 ps at FF), as do flat clock
-insertion (349.4 ps, skew 73.0 ps at SS), gating, SLVT, scan shift and reset simulation. Bank enables on the RTL pass. The power ratios,
-the bank enables on the final netlists and the hand-off views of R22 had not ended when these figures were
-written. The table below still holds R20's figures, a layout of the earlier top.
+The figures below come from run R22: `make -j3 signoff` from a new clean clone with an empty build folder
+(R22 record). The lane was built from commit `f271f3b`, whose lane inputs are the same as those of `b523b4b`,
+and the clone was moved to `b523b4b` before any stage of the top. After the top's first sign-off, whose record
+check failed only on the two exception figures that the new crossing bounds move (16 exceptions over 5,838
+endpoints, recorded as 12 over 470), the clone was moved to `2ac4d63`, where those two figures are renewed in
+`runs/signoff.csv`, and `make -j4 -k signoff views-check` ran both sign-offs, every own check and the views
+again. No build stage ran again, since the commits after `b523b4b` change no stage's inputs.
 
-The figures below come from run R20, the release run: `make -j3 signoff` from a clean clone of commit
-`388aec2` with an empty build folder. R20 was resumed twice in its clone after flow changes: at `e283fdb`
-(the ECO stage buffers a register clock pin far from its leaf buffer), from which the lane's ECO stage
-onwards and the top from its floorplan ran again, and at `f7e8e6b` (that step off at the top), from which
-the top's ECO stage onwards ran again. The stages it kept have the same inputs at the later commits, and the
-commits after `f7e8e6b` change only documents and run records, except two flow changes: the clock tree
-stage's cell mirroring now runs in a new process so that the stage repeats itself, and the finish stage's
-report reads the SDC again after the extraction (R21 record). So R20 is not one uninterrupted run from an
-empty build folder of the release commit (R20 record, section 2).
-
-In R20 the lane gave SIGNOFF PASS, 28 checks. The top gave SIGNOFF OPEN, 28 checks passed, open only on its
-outline goal, which is missed (die 40,208 um2 against at most 36,700 um2 in the locked limits; four attempts
-within the goal missed it, run R13). So the block is not signed off at its frozen outline, and `make -j3
-signoff` fails on the top's SIGNOFF OPEN alone. Every one of the 16 own checks passes. The one-pipe power
-ratio is 57.8%, within its 58% goal, and the lane's clock skew in sign-off is 45.0 ps, within its 50 ps
-budget, both for the first time in a run of both levels. The last run in which both levels gave SIGNOFF PASS
-is R12, before the goal was locked.
+In R22 the lane gives SIGNOFF PASS, 28 checks. The top gives SIGNOFF OPEN, 28 checks passed, open only on
+its outline goal, which is missed (die 40,208 um2 against at most 36,700 um2 in the locked limits; four
+attempts within the goal missed it, run R13). So the block is not signed off at its frozen outline, and
+`make -j3 signoff` fails on the top's SIGNOFF OPEN alone. Every one of the 16 own checks passes, and
+`make views-check` passes 16 of 16. The one-pipe power ratio is 57.9%, within its 58% goal, and the lane's
+clock skew in sign-off is 46.7 ps, within its 50 ps budget. The last run in which both levels gave SIGNOFF
+PASS is R12, before the goal was locked.
 
 ## RTL freeze
 
 The RTL was frozen at commit `73e1bdc` (the files under `rtl/` and `macros/`), on which both levels were built
-and signed off in R12. It has changed twice since. At commit `1ca8a00` the top holds the lanes' load data at
-zero while `ld_valid` is low (specification, section 7.4), for the one-pipe power ratio that R15 missed
-(run R16). At commit `df71539` each pipe side of a lane gets a clock gate of its own beside the block gate
-(specification, section 7.4), for the 58% one-pipe goal (run R19). Both leave every register's clock edges
-and the cycle behaviour at the block's ports as they were; both levels' design, bench, coverage and mutant
-checks pass on them in R20's sign-off. At commit `b523b4b` the issue stage holds the lane enable one cycle
-past a core reset (specification, section 7.2), a fix of the first pair after a core reset, which the bench
-run `first_pair` shows (it fails on the design before the change).
+and signed off in R12. It has changed three times since. At commit `1ca8a00` the top holds the lanes' load
+data at zero while `ld_valid` is low (specification, section 7.4), for the one-pipe power ratio that R15
+missed (run R16). At commit `df71539` each pipe side of a lane gets a clock gate of its own beside the block
+gate (specification, section 7.4), for the 58% one-pipe goal (run R19). Both leave every register's clock
+edges and the cycle behaviour at the block's ports as they were. At commit `b523b4b` the issue stage holds
+the lane enable one cycle past a core reset, so that each lane's reset register takes the release and the
+first pair after a core reset computes on its own operands (specification, section 7.2); the bench run
+`first_pair` fails on the design before it. Both levels' design, bench, coverage and mutant checks pass on
+the present RTL in R22's sign-off.
 
 The locked limits give the outline as `die_area_um2` goals of at most 7,270 um2 for the
 lane and 36,700 um2 for the die (specification, section 10.5). The built outline is:
 
 | Outline | Size | Area | Utilization |
 |---|---|---|---|
-| Die (`flufftail`) | 240.192 x 167.4 um | 40,208 um2 (core 240.192 x 166.32 um, 39,949 um2) | strip 32.8%, die 44.8% placed (R20) |
-| Lane (`fma_lane`) | 56.16 x 125.28 um | 7,036 um2 (core 6,781 um2) | 54.9% placed (R20) |
+| Die (`flufftail`) | 240.192 x 167.4 um | 40,208 um2 (core 240.192 x 166.32 um, 39,949 um2) | strip 32.7%, die 44.8% placed (R22) |
+| Lane (`fma_lane`) | 56.16 x 125.28 um | 7,036 um2 (core 6,781 um2) | 54.9% placed (R22) |
 
 The strip stands below 53% because its height is set by its routing (specification, section 10.4). Coverage
 runs in CI from the freeze.
 
 ## Targets and results
 
-The figures below come from the runs and commits named in the last columns (records in `runs/`). R20's lane
-figures are from its stages at `e283fdb` (the lane's sign-off ran there) and its top and flat figures from
-its stages at `f7e8e6b`; R12 was built from commit `b4d7c47`, R13's outline attempts from `c2eb673` and R14 from `ad3048f`.
-Sign-off figures are from the whole `signoff run` of each level within `make -j3 signoff`.
-Figures that touch the fakeregfile macros rest on their typical-only views and are estimates.
+The figures below come from the runs and commits named in the last columns (records in `runs/`). R22's lane
+stages ran at `f271f3b`, whose lane inputs are those of `b523b4b`; its top stages ran at `b523b4b`, and its
+sign-off figures are from the second whole `signoff run` of each level, at `2ac4d63` on the same build. R12
+was built from commit `b4d7c47` and R13's outline attempts from `c2eb673`. Figures that touch the
+fakeregfile macros rest on their typical-only views and are estimates.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Sustained rate | at least 7.0 lane-FMAs per cycle | 7.111 (bench run workload), 3.556 with one pipe per lane | R20 | `f7e8e6b` |
-| Testbench | every run passes | the bench items of both levels pass (lane 11 of 11, top 13 of 13 with run `first_pair`, the first pair after a core reset), resets at their specified minimum lengths; the bench also checks the one-pipe run and a random collection block against the model's issue schedule; `first_pair` fails on the design before `b523b4b` | test command, R22 (lane) | `b523b4b` |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | R20 | `f7e8e6b` |
-| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 15 of 20, top 28 of 30 and 19 of 20 (the top's draw changed with its RTL); the 11 survivors leave every port unchanged in every cycle of the bench runs (open items) | test command, R12 and R14 (lane survivors) | `b523b4b` |
-| Gate-level simulation | every run passes on the synthesized and final netlists | passes at both levels | R20 | `f7e8e6b` |
+| Sustained rate | at least 7.0 lane-FMAs per cycle | 7.111 (bench run workload), 3.556 with one pipe per lane | R22 | `b523b4b` |
+| Testbench | every run passes | the bench items of both levels pass (lane 11 of 11, top 13 of 13 with run `first_pair`, the first pair after a core reset), resets at their specified minimum lengths; the bench also checks the one-pipe run and a random collection block against the model's issue schedule; `first_pair` fails on the design before `b523b4b` | R22 | `b523b4b` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | R22 | `b523b4b` |
+| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 15 of 20, top 28 of 30 and 19 of 20; the 11 survivors leave every port unchanged in every cycle of the bench runs (open items) | R22, test command, R12 and R14 (lane survivors) | `b523b4b` |
+| Gate-level simulation | every run passes on the synthesized and final netlists | passes at both levels | R22 | `b523b4b` |
 | Latency, acceptance to bank write | at most 14 cycles | 12 (specification, section 4.1) | design | `73e1bdc` |
-| Lane cells | estimate 22,000 | 17,179 after synthesis, 19,658 routed | R20 | `e283fdb` |
-| Top cells | estimate 11,500 | 17,019 after synthesis in sign-off (the flow's synthesis report: 17,026), 19,672 routed; the scoreboard about 5,500 (R01) | R20, R01 | `f7e8e6b` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; the first sign-off of R20, before the stray clock buffer, failed on one clock pin's slew (63.8 ps at TT against 60 ps) | R20 | `e283fdb` |
-| Lane setup and hold, func and shift | 0 or better at SS and FF | setup +46.6 ps (func, SS), hold +8.6 ps (FF) | R20 | `e283fdb` |
-| Lane layout, DRC, LVS, equivalence | pass | pass (the kit has no antenna rules) | R20 | `e283fdb` |
-| Lane at the top's slew guarantee | 0 or better with 280 ps at every data input, no slew miss | setup +10.6 ps (SS), hold +8.6 ps (FF), no slew miss | R20 | `f7e8e6b` |
-| Lane IR drop | 0.8% (lane share of 2.4%) | 0.18% at 13.16 mW (estimates: fakeregfile views) | R20 | `e283fdb` |
-| Lane outline | at most 7,270 um2 | 7,036 um2 | R20 | `e283fdb` |
-| Lane clock tree | 300 ps and 50 ps budgets | sign-off: mean arrival 240.2 ps at SS, skew 45.0 ps, port register skew 25.5 ps, worst clock-pin slew 24.3 ps at TT; flat: 45.5 ps inside each lane at SS | R20 | `e283fdb` |
-| Core clock insertion and skew, flat | 595 ps, 100 ps | 351.4 ps and 83.7 ps at SS, 243.4 ps and 71.5 ps at FF, on the final netlists (estimates: fakeregfile views); lane clock pins within 19.3 ps at SS | R20 | `f7e8e6b` |
-| Top outline | at most 36,700 um2 | 40,208 um2, open (four attempts within the goal missed) | R20, R13 | `f7e8e6b`, `c2eb673` |
-| Top routing | routed, no violation | 0 global route overflow, 0 router violations after the route (13 passes) and after the ECO stage's new route (12 passes) | R20 | `f7e8e6b` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, open only on the outline goal (in the pending list); the record check passed against R16's recorded figures | R20 | `f7e8e6b` |
-| Top setup and hold | 0 or better at SS and FF | sign-off setup +11.2 ps (func, SS), hold +8.0 ps (FF); flat timing setup +11.2 ps, hold +29.3 ps (SS) and +8.0 ps (FF), shift the same hold; R20's finish-stage report read +3.1 ps on a maximum delay from `scan_en`, with its SDC read before the extracted wires (open items) | R20 | `f7e8e6b` |
-| Flat timing check, own | no slack or slew miss in the flat block, each pin at its own level's slew limit | passes in both modes at SS and FF; no top or lane slew miss, and 76 lane pins at SS (60 at FF) between the top's 280 ps and the lane's 320 ps on nets that the lane drives, worst 304.8 ps | R20 | `f7e8e6b` |
-| Top ECO stage (flow) | - | one delay buffer taken out above the top's branch and lane 1 (flat skew estimate 111.7 to 90.6 ps); extracted setup -32.0 ps, after repair +12.5 ps, 185 hold buffers; 400 nets changed, the whole top routed again to 0 violations in 2 hours 10 minutes | R20 | `f7e8e6b` |
-| Top hold buffers at the tree | - | 790 with chains by clock gate and a 10 ps margin, against 3,506 in R12 | R20, R12 | `e283fdb`, `b4d7c47` |
-| Top IR drop | 1.6% | VDD 0.84%, VSS 1.23% at 62.14 mW (estimates: fakeregfile views) | R20 | `f7e8e6b` |
-| Utilization at first placement | 53% lane and strip | lane 54.9%; strip 32.8% and die 44.8% at placement, the strip's 38.88 um height set by its routing | R20 | `e283fdb` |
-| SLVT share | at most 25% of cells | lane 15.6% of 19,658 cells, whole block 16.4% of 98,304 cells, routed | R20 | `f7e8e6b` |
-| Flops behind clock gates | at least 92% | lane 100% (each pipe 100%), top's own flops 98.6%, whole block 99.7% of 11,953, routed | R20 | `f7e8e6b` |
-| Scan chains | 20 chains, shifted through | 20 chains, 11,949 flops, pass on the routed netlists | R20 | `f7e8e6b` |
-| Four-state reset simulation | no control output unknown | passes on the routed netlists of both levels | R20 | `f7e8e6b` |
-| Hand-off views | built and read back | `make views-check` passes (16 of 16): GDS, LEF, Liberty, SDC and pin order of both levels, and the top on the lane's models against the flat top at SS and FF in both modes; worst port slack +19.2 ps at `scan_en`, +90.0 ps at the load link inputs | R20 | `f7e8e6b` |
-| Bank enables | none without an access | none at 19 macros (16 lane banks, 2 queues, uniform) in the bench runs, on the RTL and on the final netlists | R20 | `f7e8e6b` |
-| Idle and one-pipe power | 15% and 60% of full load | idle 5.2% (2.069 mW), one pipe 57.8% (22.998 of 39.775 mW) of standard-cell power at TT on the final netlists, within the 58% goal (R17: 59.4%) (estimates: fakeregfile views) | R20 | `f7e8e6b` |
+| Lane cells | estimate 22,000 | 17,179 after synthesis, 19,738 routed | R22 | `b523b4b` |
+| Top cells | estimate 11,500 | 17,004 after synthesis in sign-off (the flow's synthesis report: 17,011), 19,682 routed; the scoreboard about 5,500 (R01) | R22, R01 | `b523b4b` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, in both whole sign-off runs of R22 | R22 | `b523b4b` |
+| Lane setup and hold, func and shift | 0 or better at SS and FF | setup +58.0 ps (func, SS), hold +2.1 ps (FF), on the scan path into `g_pipe[1].u_pipe.control_e1[3]_reg` (open items) | R22 | `b523b4b` |
+| Lane layout, DRC, LVS, equivalence | pass | pass (the kit has no antenna rules) | R22 | `b523b4b` |
+| Lane at the top's slew guarantee | 0 or better with 280 ps at every data input, no slew miss | setup +24.2 ps (SS), hold +2.1 ps (FF), no slew miss | R22 | `b523b4b` |
+| Lane IR drop | 0.8% (lane share of 2.4%) | 0.18% at 13.17 mW (estimates: fakeregfile views) | R22 | `b523b4b` |
+| Lane outline | at most 7,270 um2 | 7,036 um2 | R22 | `b523b4b` |
+| Lane clock tree | 300 ps and 50 ps budgets | sign-off: mean arrival 243.4 ps at SS, skew 46.7 ps, port register skew 27.8 ps, worst clock-pin slew 23.6 ps at TT; flat: 48.6 ps inside each lane at SS | R22 | `b523b4b` |
+| Core clock insertion and skew, flat | 595 ps, 100 ps | 349.4 ps and 73.0 ps at SS, 241.5 ps and 64.2 ps at FF, on the final netlists (estimates: fakeregfile views); lane clock pins within 22.9 ps at SS, over the 20 ps of the specification's split (open items) | R22 | `b523b4b` |
+| Top outline | at most 36,700 um2 | 40,208 um2, open (four attempts within the goal missed) | R22, R13 | `b523b4b`, `c2eb673` |
+| Top routing | routed, no violation | 0 global route overflow; the route ended its 12 passes on one M4 short, and the ECO stage's new route of the whole top ended at 0 violations after 19 passes | R22 | `b523b4b` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, open only on the outline goal (in the pending list); the record check passes against `runs/signoff.csv` | R22 | `b523b4b` |
+| Top setup and hold | 0 or better at SS and FF | sign-off setup +8.1 ps (func, SS), hold +6.3 ps (FF); flat timing setup +4.0 ps, hold +18.8 ps (SS) and +2.0 ps (FF), shift the same hold; `scan_en` at the 77 `clk_reg` flops of chain 19, flat against `clk_reg`: setup +6,745.4 ps (SS), hold +325.6 ps (SS) and +202.2 ps (FF) | R22 | `b523b4b` |
+| Flat timing check, own | no slack or slew miss in the flat block, each pin at its own level's slew limit | passes in both modes at SS and FF; no top or lane slew miss, and no lane pin above the top's 280 ps | R22 | `b523b4b` |
+| Top ECO stage (flow) | - | no stray clock pin; two delay buffers taken out (flat skew estimate 133.1 to 93.3 ps); no setup miss on the extracted routing, 80 hold buffers; 161 nets changed, the whole top routed again to 0 violations in 1 hour 57 minutes | R22 | `b523b4b` |
+| Top hold buffers at the tree | - | 986 with chains by clock gate and a 10 ps margin, against 3,506 in R12 | R22, R12 | `b523b4b`, `b4d7c47` |
+| Top IR drop | 1.6% | VDD 0.84%, VSS 1.22% at 62.15 mW (estimates: fakeregfile views) | R22 | `b523b4b` |
+| Utilization at first placement | 53% lane and strip | lane 54.9%; strip 32.7% and die 44.8% at placement, the strip's 38.88 um height set by its routing | R22 | `b523b4b` |
+| SLVT share | at most 25% of cells | lane 15.5% of 19,738 cells, whole block 16.5% of 98,634 cells, routed | R22 | `b523b4b` |
+| Flops behind clock gates | at least 92% | lane 100% (each pipe 100%), top's own flops 98.6%, whole block 99.7% of 11,954, routed | R22 | `b523b4b` |
+| Scan chains | 20 chains, shifted through | 20 chains, 11,950 flops, pass on the routed netlists | R22 | `b523b4b` |
+| Four-state reset simulation | no control output unknown | passes on the routed netlists of both levels | R22 | `b523b4b` |
+| Hand-off views | built and read back | `make views-check` passes (16 of 16): GDS, LEF, Liberty, SDC and pin order of both levels, and the top on the lane's models against the flat top at SS and FF in both modes; worst port slack +8.1 ps at the load link inputs, +44.7 ps at the test inputs | R22 | `b523b4b` |
+| Bank enables | none without an access | none at 19 macros (16 lane banks, 2 queues, uniform) in the bench runs, on the RTL and on the final netlists | R22 | `b523b4b` |
+| Idle and one-pipe power | 15% and 60% of full load | idle 5.3% (2.114 mW), one pipe 57.9% (23.040 of 39.776 mW) of standard-cell power at TT on the final netlists, within the 58% goal (estimates: fakeregfile views) | R22 | `b523b4b` |
 
 ## Pending sign-off items
 
@@ -148,16 +130,13 @@ record); the later stages have not been shown to repeat.
 
 - The top's outline goal is missed (above). The top's cells need a strip about 39 um tall for their routing,
   clock tree and hold repair, and a smaller top would change the architecture (run R13).
-- R22 is the layout of the present design (above). Its power ratios, bank enables on the final netlists
-  and hand-off views have not ended, its top's sign-off has not been run again with the renewed record, and the
-  table above has not been moved to its figures. Release 1.0 has not been made. R20, on which the figures above rest, is a layout of the top before
-  `b523b4b` and `6c1299f`, and it was resumed in its clone at `e283fdb` after its lane's first sign-off failed
-  on one register's clock-pin slew (63.8 ps at TT against 60 ps, the register left 64.3 um from its leaf
-  buffer when the tree builder moved its clock gate), and at `f7e8e6b` before the top's ECO stage (R20
-  record, sections 2 to 4).
+- R22 is not one uninterrupted run of one commit: its lane was built at `f271f3b` (the same lane inputs as
+  `b523b4b`), its top at `b523b4b`, and its sign-off, own checks and views ran again at `2ac4d63` after the
+  top's first sign-off failed its record check on the two exception figures that the new crossing bounds
+  move (R22 record). Release 1.0 has not been made.
 - The lane's hold slack in R22's sign-off is +2.1 ps at FF (R20: +8.6 ps), on the scan path into
-  `g_pipe[1].u_pipe.control_e1[3]_reg`, whose clock pin the ECO stage's stray step buffers. R22's flat
-  check reads +2.0 ps at FF.
+  `g_pipe[1].u_pipe.control_e1[3]_reg`, whose clock pin the ECO stage's stray step buffers. The flat check
+  reads +2.0 ps at FF on the same path.
 - The ECO stage's stray clock step (a register clock pin more than 45 um from its leaf buffer gets a buffer
   halfway) is off at the top since `f7e8e6b`: it takes partition and macro clock pins driven by a buffer
   for register clock pins, measures from each instance's origin, and would have buffered all four lane
@@ -170,34 +149,33 @@ record); the later stages have not been shown to repeat.
   placement then gave the same database byte for byte. The global route stage gives files that differ from
   run to run but hold the same cells, places, connections and route guides (R21 record, section 2).
   Whether the detailed route, the ECO stage and the top repeat themselves has not been shown: that takes
-  two whole runs of one commit. R20's figures were built with the earlier mirroring.
-- R20's finish-stage report read +3.1 ps of setup on the maximum delay from `scan_en` to the register port's
-  registers, where the sign-off and the flat check read +11.2 ps as the worst setup. The stage read the SDC
-  before the extracted wires, so its port budgets counted from a mean clock arrival 38 ps later than the
-  sign-off's; read after them, the same path gives +19.2 ps, as in the views' port slack (R20 record, section
-  4.3). The finish stage now reads the SDC again after the extraction (R21 record, section 3); R20's report
-  was written before that change.
-- The flat clock check passes (83.7 ps at SS in R20) because the ECO stage takes out the tree builder's
+  two whole runs of one commit.
+- The flat clock check passes (73.0 ps at SS in R22) because the ECO stage takes out the tree builder's
   delay buffers that the routed wires do not need (R17 record). The tree builder itself still delays the
   top's branch to the lane model's longest clock path and balances the lane clock pins on its own wire
   estimate, and the same check on a placed top does not foretell the routed result (R16 record, section
   5.4), so the figure is known only after the ECO stage's route.
-- The one-pipe power ratio, 57.8% in R20, is within its 58% goal by 0.2 points, with the pipe side gates of
-  `df71539` (R19 record); R17, without them, gave 59.4%. It rests on the macros' typical-only views.
-- The top's ECO stage routes the whole top again (95 minutes in R15, 163 in R16, 2 hours 10 minutes in R20).
+- The four lane clock pins lie within 22.9 ps of each other at SS in R22 (88.3 to 111.2 ps, lane 0 the
+  earliest), 2.9 ps over the 20 ps that the specification's split of the skew limit gives them (specification, section
+  11.1); R20 gave 19.3 ps. The flat skew, 73.0 ps, meets its 100 ps limit, and the flat clock check bounds
+  only the insertion delay and the skew, so the miss of the split's term fails no check. It was not mended,
+  which would take another ECO round and route of the top.
+- The one-pipe power ratio, 57.9% in R22 (R20: 57.8%), is within its 58% goal by 0.1 points, with the pipe
+  side gates of `df71539` (R19 record); R17, without them, gave 59.4%. It rests on the macros' typical-only views.
+- The top's ECO stage routes the whole top again (95 minutes in R15, 163 in R16, 2 hours 10 minutes in R20, 1 hour 57 minutes in R22).
   Routing only the changed nets beside the kept wires left 276 router violations that 64 passes did not
   remove (R16 record, section 4), so the flow was not changed.
 - The lane's skew budget was moved from 40 ps to 50 ps and the lane pins' from 30 ps to 20 ps, after trials
-  of the lane's tree gave no less skew (specification, section 11.1, run R14). R20's lane gives 45.0 ps in
-  its sign-off, with the lane's own ECO-stage clock balance (R19 record).
+  of the lane's tree gave no less skew (specification, section 11.1, run R14). R22's lane gives 46.7 ps in
+  its sign-off and 48.6 ps in the flat check, with the lane's own ECO-stage clock balance (R19 record).
 - `make -j3 signoff` from a clean checkout took 4 hours 6 minutes to the top's GDS and 4 hours 41 minutes in
-  all (R15). R20's top took 1 hour 33 minutes for its route and 2 hours 10 minutes for the ECO stage's route.
+  all (R15). R22's top took 1 hour 52 minutes for its route and 1 hour 57 minutes for the ECO stage's route.
 - The record of sign-off figures (`runs/signoff.csv`) holds R16's figures, except the top's exception count
   and excepted endpoints, renewed from R22 with `signoff run --only exceptions --record` after the new
-  crossing bounds. R20's and R22's other figures are within its 2%.
+  crossing bounds. R22's other figures are within its 2%.
 - The 11 surviving mutants change no port in any cycle of the bench, so no port-level test can catch them.
-  The lane's 8 (reset held inactive, test pins, power only) are R20's; the bank-enable check catches three
-  of them. The top's 3, in the draw on `b523b4b`, are a bank read enable of the collection stage stuck at 1
+  The lane's 8 (reset held inactive, test pins, power only) are those of R20 and R22; the bank-enable check
+  catches three of them. The top's 3, in the draw on `b523b4b`, are a bank read enable of the collection stage stuck at 1
   (a read without an access, not run against the bank-enable check), a clock gate's test enable stuck at 1
   (power only), and lane 2's reset copy stuck at 0. Without its reset, lane 2's reset registers (launch,
   store, operand and reuse loads, bank write enables, pipe valid bits) still follow top signals that the
