@@ -247,6 +247,10 @@ SS, and hold +6.3 ps at FF; the flat top reads +4.0 ps, +18.8 ps and +2.0 ps, it
 the lanes, which the top on the models does not time. At each lane pin the models read from 44.6 ps less to
 27.1 ps more slack than the flat top in ``func``, within the check's 30 ps.
 
+``python3 scripts/review_cases.py --jobs 4`` on ``2ac4d63`` ran every entry: 18 of 18 review cases pass on
+the design and fail on their pre-fix patches, the six of R8 included; six entries are not run, each with
+its reason in the script.
+
 The layout pictures in ``runs/`` (``flufftail_route.png``, ``fma_lane_route.png``) are of R22's finished
 databases (``make image-BLOCK IMAGE_STAGE=6_finish``, the top with M8, M9, V7 and V8 hidden).
 
